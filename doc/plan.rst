@@ -1,0 +1,463 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst    mainmast_wsr specification and physical plan
+.. ----------------------------------------------------------------------------
+
+=====================================
+mainmast_wsr Specification and Plan
+=====================================
+
+1 Design
+========
+
+mainmast_wsr recovers a sector that an interrupted write left with new data up
+to a splice point and old data after it. The retried sector's samples and soft
+values are captured into on-block SRAM, the whole sector is scanned for the
+splice, and the soft values are then streamed to the LDPC decoder with the
+old-data span erased or replaced by the soft values of the sector's last good
+read. The SoC carries two instances, one for each actuator's read channel.
+
+The block is one flat level on one clock, ``clk``, at 1.5 GHz (666.7 ps). Its
+width is set by the top-level parameter ``LANES`` (W), the number of correlator
+lags scored in each cycle, which is 8, 16 or 24. The splice result does not
+depend on W.
+
+A sector holds 36,864 channel samples, numbered n = 0 to 36,863. The west
+stream delivers them as 18,432 beats of two samples and two soft values, and the
+east port returns them as 1,152 beats of 32 soft values.
+
+2 Data Formats
+==============
+
+The formats of the values that the engine handles are given in the following
+table.
+
+============== ====== ================================================================
+Value          Bits   Format
+============== ====== ================================================================
+Sample x[n]    8      two's complement, -128 to +127, equalized to the channel target
+Soft value     4      two's complement log-likelihood, -8 to +7; 0 means no information
+Coefficient    3      two's complement, -2 to +2
+Score          15     two's complement, sum of 32 coefficient-sample products
+Group energy   18     unsigned, sum of eight squared samples
+Window energy  21     unsigned, sum of eight group energies
+============== ====== ================================================================
+
+An erased soft value is 0. Sample beat m carries samples 2m and 2m + 1 and the
+soft values with the same indices. Soft value n belongs to sample n.
+
+3 Operation
+===========
+
+3.1 Input beats
+---------------
+
+Every west beat with ``w_valid`` high is taken in order, one a cycle. The tag
+selects the meaning of the beat's fields, as the following table shows.
+
+====== ========= =================== ================ ================= =================
+Tag    Name      w_sample0           w_sample1        w_soft0           w_soft1
+====== ========= =================== ================ ================= =================
+0      RETRY     sample 2m           sample 2m + 1    soft value 2m     soft value 2m + 1
+1      LGR       sample 2m (unused)  sample 2m + 1    soft value 2m     soft value 2m + 1
+                                     (unused)
+2      CONFIG    register address    data[7:0]        data[11:8]        data[15:12]
+3      READ      register address    unused           unused            unused
+====== ========= =================== ================ ================= =================
+
+RETRY and LGR beats are sample beats. ``w_sos`` marks the first beat of a sector
+and ``w_eos`` its last, and both are read only on sample beats. A beat may carry
+both marks. CONFIG and READ beats are single-beat packets that may arrive at any
+time, also between the beats of a sector, and they never advance a capture.
+
+3.2 Phases
+----------
+
+A sector passes through the phases of the following table. Cycle counts are for
+W = 16.
+
+=================== ================================ ========================== ==========================
+Phase               Started by                       Cycles                     Memories
+=================== ================================ ========================== ==========================
+LGR load            start mark on an LGR beat        one a beat, 18,432 at most G0 to G8 written
+Capture             start mark on a RETRY beat       one a beat, 18,432 at most S0 to S17, C0 to C8 written
+Scan                last capture write complete      36,864 / W plus prefetch   S0 to S17 read
+Decision            last lag group scored            a few                      none
+Readout             decision made                    1,152 beats                C0 to C8, G0 to G8 read
+=================== ================================ ========================== ==========================
+
+The engine is busy from the last beat of a RETRY capture until the last beat of
+its readout has left the east port. With ``e_ready`` high, a start mark at least
+36,864 / W + 64 + 1,152 + 16 cycles after a RETRY's last beat is accepted (the
+minimum sector spacing), and one less than 36,864 / W cycles after it is dropped. The phase from a sector's last beat to the
+first beat of its readout is bounded by 36,864 / W + 64 cycles, and the readout
+sends one beat a cycle while ``e_ready`` is high.
+
+3.3 Capture and limit cases
+---------------------------
+
+A start mark on a sample beat opens a capture of that tag when the engine is
+not busy. The capture takes every later sample beat of the same tag until its end
+mark or its 18,432nd beat, whichever comes first. The captured length L is twice
+the number of captured beats. The west stream has no ready, so every limit case
+has a fixed outcome:
+
+- A start mark while a capture is open cuts that capture off. The cut-off
+  capture is dropped and counted in CUT_COUNT, and the new one opens.
+- A start mark of either tag while the engine is busy is dropped, together with
+  the rest of that sector, and counted in DROP_COUNT.
+- A sample beat without a start mark, whose tag is not that of the open capture
+  or that arrives with no capture open, is ignored. Beats after the 18,432nd of a
+  capture are ignored until the next start mark.
+- A capture that ends on its end mark before 18,432 beats is a short sector, and
+  one whose 18,432nd beat has no end mark is a long sector. Both flags go into the
+  decision record. Samples and soft values at n >= L read as zero in the scan
+  and are erased in the readout.
+- The RETRY capture's last beat freezes the active configuration (section 5.2)
+  and makes the engine busy. A CONFIG write in the next cycle applies to the next
+  sector, and a start mark in the next cycle is dropped.
+- Scan reads start only after the capture's last memory write has completed.
+
+3.4 Last good read
+------------------
+
+An LGR capture writes only the soft values, into G0 to G8. The last-good-read
+valid flag is cleared when an LGR start mark is accepted or dropped, and by
+reset and by BIST. It is set when the 18,432nd beat of an LGR capture has been
+written, and an LGR capture that is cut off or ends early leaves it clear. The
+sector identifier in SECTOR_ID is copied into LGR_ID when an LGR start mark is
+accepted, and into the retry identifier when a RETRY start mark is accepted.
+Substitution takes the stored soft values only when the flag is set and LGR_ID
+equals the retry identifier. Otherwise the span is erased, so that a RETRY of one
+sector never receives another sector's last good read.
+
+4 Splice Detection
+==================
+
+4.1 Correlator
+--------------
+
+The correlator scores every lag l = 0 to 36,863 against the 32-coefficient
+template c[0] to c[31]:
+
+.. code-block:: text
+
+   score[l] = sum over i = 0..31 of c[i] * x[l + i]
+
+where x[n] = 0 for n >= L, and so also for n >= 36,864. W consecutive lags are
+scored in each cycle, starting from lag 0.
+
+4.2 Peak tracker
+----------------
+
+Lags are taken in groups of eight, g = 0 to 4,607, holding lags 8g to 8g + 7.
+The group maximum m[g] is the largest score of the group, at its lowest lag when
+scores are equal. A group maximum with m[g] >= PEAK_THRESHOLD is a candidate. The
+tracker keeps the four best candidates of the sector, ordered by score from the
+highest, with the lower lag first when scores are equal. The list is the same for
+every W.
+
+4.3 Energy scanner
+------------------
+
+Samples are taken in groups of eight, j = 0 to 4,607. For each group
+e[j] = sum of x[n]^2 over n = 8j to 8j + 7. For each group boundary b, at sample
+8b, the window energies are
+
+.. code-block:: text
+
+   before[b] = e[b-8] + ... + e[b-1]
+   after[b]  = e[b]   + ... + e[b+7]
+   step[b]   = |before[b] - after[b]|
+
+over the boundaries 8 <= b <= floor(L / 8) - 8, so that both windows lie inside
+the captured samples. The scanner keeps the largest step S and its position
+E = 8b, at the lowest b when steps are equal. A sector with L < 128 has no
+boundary and no step.
+
+4.4 Splice decision
+-------------------
+
+A candidate at lag l marks a splice at Q = min(l + SPLICE_OFFSET, 36,863). The
+energy step is found when S >= 32 x ENERGY_THRESHOLD. The splice position P and
+the basis are chosen in this order:
+
+1. The energy step is found and some candidate lies with |Q - E| <= 64. The first
+   such candidate in list order gives P = Q, basis 3 (both agree).
+2. The energy step is found. P = E, basis 1 (energy alone).
+3. Some candidate exists. The first in list order gives P = Q, basis 2
+   (correlator alone).
+4. No splice is found, basis 0.
+
+4.5 Spans
+---------
+
+Each soft value of the readout takes one of three sources: the retry value
+captured in C0 to C8, erasure (0), or the last good read's value in G0 to G8. With
+the guard length G from GUARD, the spans are given in the following table.
+
+====================================== ==========================================
+Positions                              Source
+====================================== ==========================================
+n >= L                                 erased
+No splice found, n < L                 retry
+n < P - G                              retry
+P - G <= n < P + G                     erased (guard span)
+n >= P + G, substitution allowed       last good read
+n >= P + G, substitution not allowed   erased
+====================================== ==========================================
+
+Substitution is allowed when CONTROL.SUBSTITUTE is set in the active
+configuration, the last-good-read valid flag is set and the identifiers match
+(section 3.4). Bounds are clipped to 0 and L.
+
+4.6 Decision record
+-------------------
+
+The 32-bit record goes out on ``e_decision`` with every beat of the sector's
+readout, and is also held in LAST_DECISION. Its fields are given in the following
+table.
+
+======= ================= ======================================================
+Bits    Field             Meaning
+======= ================= ======================================================
+15:0    POSITION          splice position P, 0 when no splice is found
+17:16   BASIS             0 none, 1 energy alone, 2 correlator alone, 3 both
+18      SUBSTITUTED       the old-data span took last-good-read values
+19      LGR_VALID         the last-good-read valid flag at the decision
+20      ID_MATCH          LGR_ID equals the retry identifier
+21      SHORT             the capture ended on its end mark before 18,432 beats
+22      LONG              the 18,432nd beat had no end mark
+23      reserved          0
+31:24   SECTOR_ID         the retry identifier
+======= ================= ======================================================
+
+5 Configuration
+===============
+
+5.1 Register map
+----------------
+
+Registers are 16 bits wide. A CONFIG beat writes one register, and a READ beat
+queues a response with its value. Unused bits and unused addresses read as 0,
+and writes to them and to read-only registers are ignored. The registers are
+given in the following table.
+
+======= ================== ====== ======== ====================================================
+Address Name               Access Reset    Fields
+======= ================== ====== ======== ====================================================
+0x00    CAPABILITY         RO     --       [7:0] LANES, [11:8] version 1
+0x01    CONTROL            RW     0x0000   [0] SUBSTITUTE
+0x02    PEAK_THRESHOLD     RW     0x0600   [13:0] candidate threshold on scores
+0x03    ENERGY_THRESHOLD   RW     0x0100   [15:0] step threshold in units of 32
+0x04    GUARD              RW     0x0010   [9:0] guard length G in samples
+0x05    SPLICE_OFFSET      RW     0x0000   [4:0] splice position within the template
+0x06    SECTOR_ID          RW     0x0000   [7:0] identifier of the next LGR or RETRY sector
+0x08    TEMPLATE0 to 7     RW     0x0000   coefficient 4k + i in [4i+2:4i], k = address - 8
+to 0x0F
+0x10    STATUS             RO     0x0000   [0] BUSY, [1] LGR_VALID, [2] RESPONSE_DROPPED,
+                                           [3] BIST_DONE, [4] BIST_FAIL
+0x11    STATUS_CLEAR       WO     --       [2] writes 1 to clear RESPONSE_DROPPED
+0x12    DROP_COUNT         RO     0x0000   [15:0] sectors dropped while busy, saturating
+0x13    CUT_COUNT          RO     0x0000   [15:0] captures cut off, saturating
+0x14    LAST_DECISION_LO   RO     0x0000   record bits [15:0] of the last decision
+0x15    LAST_DECISION_HI   RO     0x0000   record bits [31:16] of the last decision
+0x16    LGR_ID             RO     0x0000   [7:0] identifier of the stored last good read
+0x18    BIST_MAP0          RO     0x0000   fail flags of macros 0 to 15
+0x19    BIST_MAP1          RO     0x0000   fail flags of macros 16 to 31
+0x1A    BIST_MAP2          RO     0x0000   [3:0] fail flags of macros 32 to 35
+======= ================== ====== ======== ====================================================
+
+A coefficient field written as +3, -3 or -4 is stored as +2, -2 or -2, and bit
+4i + 3 of a template register reads as 0. The reset values of the thresholds are
+those that the reference model uses at the channel's nominal SNR (section 8).
+
+5.2 Active configuration
+------------------------
+
+CONTROL, the thresholds, GUARD, SPLICE_OFFSET and the template are copied into
+active registers at the last beat of a RETRY capture, and the scan, decision and
+readout of that sector use only the active copies. A write at any later beat
+applies to the next sector. A read returns the programmed value, not the active
+copy.
+
+5.3 Read responses
+------------------
+
+A READ beat places a response in a four-entry queue, in beat order. Responses
+leave on the east port between sectors, never inside a readout. At most four
+responses wait at a time, a response on the east port counting as waiting until
+it transfers. A READ beat that finds four waiting is dropped and sets
+RESPONSE_DROPPED. Beats are taken in
+order, so a READ that follows a CONFIG write to the same register returns the new
+value. The response beat is given in the following table.
+
+=========== =====================================
+Port        Value
+=========== =====================================
+e_valid     1
+e_resp      1
+e_sop       0
+e_eop       0
+e_data      [15:0] data, [23:16] address, rest 0
+e_decision  0
+=========== =====================================
+
+6 East Port and Readout
+=======================
+
+6.1 Beats
+---------
+
+A readout sends the sector's 36,864 soft values as 1,152 beats. Beat k carries
+soft values 32k to 32k + 31, with soft value 32k + i in ``e_data[4i+3:4i]``.
+``e_sop`` marks beat 0 and ``e_eop`` beat 1,151, and ``e_resp`` is 0. A beat
+transfers in a cycle with ``e_valid`` and ``e_ready`` both high.
+
+6.2 Handshake
+-------------
+
+``e_valid`` never waits for ``e_ready``: the first beat of a readout is fetched
+and offered whatever ``e_ready`` does, and a beat once offered stays on the port
+unchanged until it transfers. While ``e_ready`` stays high, the readout sends one
+beat a cycle with no gap, so that one sector takes exactly 1,152 cycles from its
+first beat to its last. The read path holds at most 4 cycles from the read
+address register to the east port register while ``e_ready`` is high. ``e_ready``
+drives only the east port register's load enable and is registered for all other
+logic. A skid buffer of 6 beats takes the beats in flight when ``e_ready`` falls,
+and reads are issued only against free places in it.
+
+6.3 Memory reads
+----------------
+
+Beat k reads C words 2k and 2k + 1 and the G words of the same numbers. Word w of a
+soft store lies in bank w mod 9 at row w div 9, so the two words lie in different
+banks. The source of each soft value (retry, erased, last good read) is found one
+cycle ahead of the read and registered with the address, so that the read cycle
+holds only the select.
+
+7 Reset, BIST and Modes
+=======================
+
+7.1 Reset
+---------
+
+``rst_n`` is active low and synchronous to ``clk``. It must be held low for at
+least 16 cycles, which covers the two reset pipeline registers, the BIST
+synchronizer, the six-beat skid buffer and the four-entry response queue with
+margin. The first reset register clears ``e_valid`` and the west capture, and
+the second carries the reset to all other control registers. Reset returns every
+register to its reset value, empties the queues, cuts off any capture, scan or
+readout and clears the last-good-read valid flag. Memory contents are kept. No
+beat transfers on the east port from the first clock edge at which ``rst_n`` is
+sampled low. A west beat presented in the first cycle in which ``rst_n`` is high
+again is taken. A sector cut off by reset reaches the decoder without ``e_eop``,
+and the decoder discards it at the next ``e_sop``.
+
+7.2 Memory BIST
+---------------
+
+Four BIST controllers test the 36 macros by group: S0 to S8, S9 to S17, C0 to C8
+and G0 to G8. ``bist_start`` passes through a two-flop synchronizer, and only the
+synchronizer's output is used. Its rising edge clears every fail flag and starts
+all four controllers. Each runs March C- on its nine macros in parallel, once
+with an all-zero background and once with a checkerboard, and compares each read
+in a collar beside the macro. ``bist_done`` rises when all four have finished.
+``bist_fail`` is high when any macro failed, and ``bist_fail_macro`` gives the
+lowest failing macro number, 63 when none failed. BIST_MAP0 to BIST_MAP2 hold the
+36 fail flags. The results hold until the next rising edge of ``bist_start`` or
+reset.
+
+While the synchronized ``bist_start`` is high, the functional engine is held in
+reset, ``e_valid`` is low, west beats are ignored and the last-good-read valid
+flag is cleared. ``bist_start`` must stay high until ``bist_done`` rises and for
+at least 8 cycles, and low for at least 16 cycles between tests. The engine
+returns to idle when it falls.
+
+The macros are numbered as in the following table.
+
+=========================== ========= ========= ==========================================
+Store                       Macros    Numbers   Word w holds
+=========================== ========= ========= ==========================================
+Samples                     S0 to S17 0 to 17   samples 8w to 8w + 7, bank w mod 18, row w div 18
+Soft values, retry          C0 to C8  18 to 26  soft values 16w to 16w + 15, bank w mod 9, row w div 9
+Soft values, last good read G0 to G8  27 to 35  soft values 16w to 16w + 15, bank w mod 9, row w div 9
+=========================== ========= ========= ==========================================
+
+Sample 8w + i lies in bits [8i+7:8i] of word w, and soft value 16w + i in bits
+[4i+3:4i]. Row counters stop at 255.
+
+7.3 Modes
+---------
+
+The three modes are held by case analysis, as the following table shows.
+
+====== ========== ========= =========== ============
+Mode   clk        scan_en   test_mode   bist_start
+====== ========== ========= =========== ============
+func   666.7 ps   0         0           0
+bist   666.7 ps   0         0           1
+shift  5.0 ns     1         1           timed, 2.5 ns
+====== ========== ========= =========== ============
+
+8 Reference Model and Channel
+=============================
+
+The reference model and the channel model that makes its test sectors are
+described in this section.
+
+9 RTL Structure
+===============
+
+The RTL has one module for each unit, as given in the following table.
+Instance names of the macros follow the store and bank, so that the floorplan
+finds each macro by query.
+
+=========================== ============================================ ====================================
+Module                      Function                                     Instances
+=========================== ============================================ ====================================
+mainmast_wsr                top level, stores and wiring                 --
+wsr_capture                 input register, tag decode, write pipeline   u_capture
+wsr_config                  registers, active copies, response queue     u_config
+wsr_scan_read               sample reads, slot registers, window         u_scan_read
+wsr_correlator              template replicas, lane groups               u_correlator
+wsr_correlator_lane         one lag, 32 taps, three stages               u_correlator.g_lane[i].u_lane
+wsr_peak                    group maxima, four best candidates           u_peak
+wsr_energy                  squarers, group and window energies, step    u_energy
+wsr_decision                splice position, spans, record               u_decision
+wsr_readout                 addresses, sources, select, station, skid    u_readout
+wsr_bist_controller         March C- on one group of nine macros         g_bist[k].u_bist_controller
+wsr_bist_collar             input muxes and comparator of one macro      g_sample_bank[i].u_collar, g_retry_bank[i].u_collar, g_good_bank[i].u_collar
+wsr_sram                    macro wrapper                                ...u_collar.u_sram (macro u_macro)
+wsr_clock_gate              integrated clock gate wrapper                u_*_clock_gate
+wsr_reset                   reset pipeline                               u_reset
+wsr_sync                    two-flop synchronizer                        u_bist_start_sync
+=========================== ============================================ ====================================
+
+The ports are given in the following table. Every west input and ``e_ready`` is
+registered in the first flop after its pin, and every east output leaves a flop.
+
+====== ================== ====== ========= ==========================================
+Edge   Port               Width  Direction Function
+====== ================== ====== ========= ==========================================
+West   w_valid            1      in        beat valid
+West   w_sos, w_eos       1 each in        start and end marks of a sector
+West   w_tag              2      in        0 RETRY, 1 LGR, 2 CONFIG, 3 READ
+West   w_sample0, 1       8 each in        samples or register access
+West   w_soft0, 1         4 each in        soft values or register data
+East   e_valid            1      out       beat valid
+East   e_ready            1      in        decoder ready
+East   e_sop, e_eop       1 each out       first and last beat of a sector
+East   e_resp             1      out       the beat is a read response
+East   e_data             128    out       32 soft values or a response
+East   e_decision         32     out       decision record
+North  clk                1      in        clock, 1.5 GHz
+North  rst_n              1      in        synchronous reset, active low
+North  test_mode          1      in        clock gates open, scan mode
+North  scan_en            1      in        scan shift enable
+North  scan_in            16     in        scan chain inputs
+North  scan_out           16     out       scan chain outputs, tied low in RTL
+North  bist_start         1      in        start memory BIST
+North  bist_done          1      out       BIST finished
+North  bist_fail          1      out       some macro failed
+North  bist_fail_macro    6      out       lowest failing macro, 63 for none
+====== ================== ====== ========= ==========================================
