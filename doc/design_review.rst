@@ -1,0 +1,182 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst    failing cases found in the plan and their cover
+.. ----------------------------------------------------------------------------
+
+===========================
+mainmast_wsr Design Review
+===========================
+
+1 Findings
+==========
+
+Before design work the plan was examined against concrete failing cases,
+worked step by step through its function, limits, mode changes and budgets.
+This document holds the findings, each with its fix in mainmast_wsr
+Specification and Plan and the test or run that covers it.
+
+Severity is high where the block sends wrong data or fails a test requirement,
+medium where a case or a budget fails in some configuration, and low where a
+corner of the sector is wrong. Testbench runs are named by their ``+test``
+argument. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 35 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 1
+     - The kit's simulation model of fakeram_256x64 ORs write data into the
+       stored word. March C- then reads 1 where it wrote 0, so BIST fails on
+       all 36 macros, and a capture reads the OR of two sectors.
+     - high
+     - Simulations use the project's own model of the macro, with whole-word
+       writes, read data one cycle after a read and X in every other cycle.
+       Every consumer qualifies read data with a registered select.
+     - ``+test=bist``, passing on all 36 macros with both backgrounds
+   * - 2
+     - The five inner avenues held about 69,000 cells in 7,245 um2, 95% full,
+       and the middle avenue alone about 126%, while the block averaged 62%.
+     - high
+     - Each region is sized from the cells assigned to it at no more than
+       about 65%. Correlator lane groups also take the north and south strips,
+       each with its own window and template replica. A lane has three stages,
+       and each avenue has one slot register for its sample macros.
+     - Placement density map and region utilization (scripts/check_floorplan)
+   * - 3
+     - Clock gates opened only in their unit's phase, so the synchronous reset
+       never reached the readout and BIST flops. ``e_valid`` and the BIST
+       status stayed X, the east port register stopped between sectors while
+       responses waited, and a second test found its controller still done.
+     - high
+     - Every clock gate is open while reset is asserted. The east port
+       register, skid buffer, response queue and ``e_valid`` run on the
+       ungated clock, and the BIST gate stays open one cycle after
+       ``bist_start`` falls. Every rising edge of the synchronized
+       ``bist_start`` clears the fail flags and starts the controllers
+       (section 7.2).
+     - Four-state reset simulation, ``+test=config`` for a read with no sector
+       in flight, ``+test=bist_fault`` for a test with a fault followed by one
+       without
+   * - 4
+     - LGR A and RETRY A run, and ``e_ready`` held low stretches A's readout.
+       LGR B arrives during it and is dropped, and RETRY B is captured. The
+       valid flag, still set, gave B's old-data span A's soft values under a
+       normal record.
+     - high
+     - The valid flag is cleared when an LGR start mark is accepted or
+       dropped, and set only when a complete LGR load has been written
+       (section 3.4). Substitution with the flag clear erases (section 4.5),
+       and the record carries the flag in LGR_VALID (section 4.6).
+     - ``+test=limits``, with that sequence, expecting erasure and LGR_VALID
+       clear
+   * - 5
+     - With one maximum per W lags and energy groups of W samples, scores of
+       40 at lag 1,010 and 36 at lag 1,020 gave two candidates at W = 8 and
+       one at W = 16, and an energy step at 1,020 lay 12 samples from the
+       nearest boundary at W = 24. The model matched the RTL at one W only.
+     - medium
+     - Peaks and energies use a fixed grid of 8 lags and 8 samples, with W/8
+       groups a cycle, so the candidate list is the same for every W and the
+       model has no W (sections 4.2, 4.3).
+     - Bench at LANES = 8, 16 and 24 against the same model vectors
+   * - 6
+     - A standard cell was taken as 0.10 um2, 8,000 um2 in all. The flops
+       alone take about 2,900 um2, and about 10,150 um2 after scan
+       substitution fills the planned outline to 79%. The placer's
+       utilization setting also counts the macros.
+     - medium
+     - Utilization is standard-cell area over the core area less the macros.
+       The outline is sized from the area after scan substitution at 62%,
+       about 288 x 144 um, and fixed at RTL freeze.
+     - Placement density map and region utilization (scripts/check_floorplan)
+   * - 7
+     - M5 and M7 run north to south and M6 west to east, so only M6 crosses
+       the macro columns, with about 1,960 tracks. The read data of the nine
+       G banks (576 wires) and the lane traffic took 55% of it over one
+       column pair.
+     - medium
+     - Each soft store's nine-way select is made beside its macros, so one
+       word per store and half-beat crosses the columns, and west-to-east
+       traffic over a column pair stays under half of M6. The source of each
+       soft value is registered with the address, so the read cycle holds only
+       the select (section 6.3).
+     - Global-route congestion map, and the read cycle's slack in the routed
+       runs
+   * - 8
+     - ``bist_start`` rising at readout beat 600 switched the collars while
+       the readout went on sending test data as soft values. ``rst_n``
+       reached ``e_valid`` only at the third edge, so beats transferred during
+       reset.
+     - medium
+     - The first reset register clears ``e_valid`` and the west capture, and
+       no beat transfers from the first edge at which ``rst_n`` is sampled
+       low. A sector without ``e_eop`` is discarded at the next ``e_sop``
+       (section 7.1). While the synchronized ``bist_start`` is high the engine
+       is held in reset and ``e_valid`` is low (section 7.2).
+     - ``+test=resets`` and ``+test=bist``, each in mid-readout with
+       ``e_ready`` high and low
+   * - 9
+     - An end mark at beat 18,000 left the scan and readout with words that
+       the sector never wrote. A lost end mark let the next start mark either
+       lose sector A uncounted or send A in place of B.
+     - medium
+     - A capture ends at its end mark or its last possible beat. Positions
+       past the captured length read as zero in the scan and are erased in the
+       readout, and a start mark always opens a new capture, cutting off and
+       counting the open one (section 3.3).
+     - ``+test=limits``, with an early, a late and a missing end mark
+   * - 10
+     - The last lag group needs sample words up to 4,611, beyond the store's
+       last word 4,607. The row counter wrapped to row 0, so the last 31 lags
+       correlated the sector's end with its start.
+     - low
+     - Samples at and beyond the sector's length are zero (section 4.1), row
+       counters stop at their last row (section 7.2), and the scan time counts
+       the prefetch (section 3.2).
+     - ``+test=limits``, with a sync pattern at the sector's start and no
+       splice, expecting no candidate near the end
+   * - 11
+     - LGR A sets the valid flag, and RETRY B follows with no LGR of its own.
+       B's old-data span is filled with A's last good read.
+     - high
+     - Each LGR and RETRY sector takes its identifier from SECTOR_ID at its
+       start mark. Substitution needs LGR_ID to equal the retry identifier
+       (sections 3.4, 4.5), and the record shows the comparison in ID_MATCH
+       (section 4.6).
+     - ``+test=modes``, with matching and differing identifiers
+   * - 12
+     - ``bist_start`` enters logic clocked at 1.5 GHz with no timing and no
+       synchronizer, so flops of the engine can take its edge in different
+       cycles.
+     - medium
+     - ``bist_start`` passes through a two-flop synchronizer and only its
+       output is used. The pin has a minimum high and a minimum low time
+       (section 7.2).
+     - ``+test=bist`` at the minimum times, and the sign-off clock-domain
+       crossing check
+   * - 13
+     - A readout that waits for ``e_ready`` before raising ``e_valid`` meets a
+       decoder that waits for ``e_valid`` before raising ``e_ready``, and
+       neither moves.
+     - high
+     - ``e_valid`` never waits for ``e_ready``, and a beat once offered stays
+       on the port until it transfers. ``e_ready`` drives only the east port
+       register's load enable, and reads are issued only against free places
+       in the skid buffer (section 6.2).
+     - ``+test=stalls``, with a decoder that raises ``e_ready`` only after
+       ``e_valid``
+   * - 14
+     - The change from capture to scan has no defined place in the input
+       stream, so a CONFIG write or a start mark just after a RETRY's end
+       mark has no defined outcome, and the scan may read words still being
+       written.
+     - medium
+     - The last beat of a RETRY capture freezes the active configuration and
+       makes the engine busy, and scan reads start only after the capture's
+       last memory write (sections 3.3, 5.2).
+     - ``+test=config``, with a write and a start mark in the cycle after the
+       last beat
