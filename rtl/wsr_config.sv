@@ -1,0 +1,306 @@
+// ----------------------------------------------------------------------------
+// wsr_config.sv    register file, active copies and response queue
+// ----------------------------------------------------------------------------
+
+module wsr_config #(
+  parameter int LANES = 16
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               queue_rst,
+
+  input  logic               config_write,
+  input  logic               config_read,
+  input  logic [7:0]         config_address,
+  input  logic [15:0]        config_data,
+
+  input  logic               retry_start,
+  input  logic               lgr_start,
+  input  logic               retry_end,
+  input  logic               sector_dropped,
+  input  logic               capture_cut,
+  input  logic               busy,
+  input  logic               lgr_valid,
+
+  input  logic               decision_done,
+  input  logic [31:0]        decision_record,
+
+  input  logic               bist_done,
+  input  logic               bist_fail,
+  input  logic [35:0]        bist_map,
+
+  output logic [95:0]        active_template,
+  output logic [13:0]        active_peak_threshold,
+  output logic [15:0]        active_energy_threshold,
+  output logic [9:0]         active_guard,
+  output logic [4:0]         active_splice_offset,
+  output logic               active_substitute,
+  output logic [7:0]         lgr_id,
+  output logic [7:0]         retry_id,
+
+  input  logic               response_loaded,
+  input  logic               response_sent,
+  output logic               response_valid,
+  output logic [23:0]        response_data
+);
+
+  // --------------------------------------------------------------------------
+  // Register addresses
+  // --------------------------------------------------------------------------
+
+  localparam logic [7:0] ADDRESS_CAPABILITY       = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL          = 8'h01;
+  localparam logic [7:0] ADDRESS_PEAK_THRESHOLD   = 8'h02;
+  localparam logic [7:0] ADDRESS_ENERGY_THRESHOLD = 8'h03;
+  localparam logic [7:0] ADDRESS_GUARD            = 8'h04;
+  localparam logic [7:0] ADDRESS_SPLICE_OFFSET    = 8'h05;
+  localparam logic [7:0] ADDRESS_SECTOR_ID        = 8'h06;
+  localparam logic [7:0] ADDRESS_STATUS           = 8'h10;
+  localparam logic [7:0] ADDRESS_STATUS_CLEAR     = 8'h11;
+  localparam logic [7:0] ADDRESS_DROP_COUNT       = 8'h12;
+  localparam logic [7:0] ADDRESS_CUT_COUNT        = 8'h13;
+  localparam logic [7:0] ADDRESS_DECISION_LO      = 8'h14;
+  localparam logic [7:0] ADDRESS_DECISION_HI      = 8'h15;
+  localparam logic [7:0] ADDRESS_LGR_ID           = 8'h16;
+  localparam logic [7:0] ADDRESS_BIST_MAP0        = 8'h18;
+  localparam logic [7:0] ADDRESS_BIST_MAP1        = 8'h19;
+  localparam logic [7:0] ADDRESS_BIST_MAP2        = 8'h1A;
+
+  localparam logic [15:0] CAPABILITY = {4'd0, 4'd1, 8'(LANES)};
+
+  // --------------------------------------------------------------------------
+  // Programmed registers
+  // --------------------------------------------------------------------------
+
+  logic               control_substitute;
+  logic [13:0]        peak_threshold;
+  logic [15:0]        energy_threshold;
+  logic [9:0]         guard;
+  logic [4:0]         splice_offset;
+  logic [7:0]         sector_id;
+  logic [95:0]        template_coefficients;
+
+  logic               template_write;
+  logic [2:0]         template_index;
+
+  assign template_write = config_write & (config_address[7:3] == 5'b00001);
+  assign template_index = config_address[2:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_substitute <= 1'b0;
+      peak_threshold     <= 14'h0600;
+      energy_threshold   <= 16'h0100;
+      guard              <= 10'h010;
+      splice_offset      <= 5'h00;
+      sector_id          <= 8'h00;
+    end else if (config_write) begin
+      case (config_address)
+        ADDRESS_CONTROL:          control_substitute <= config_data[0];
+        ADDRESS_PEAK_THRESHOLD:   peak_threshold     <= config_data[13:0];
+        ADDRESS_ENERGY_THRESHOLD: energy_threshold   <= config_data;
+        ADDRESS_GUARD:            guard              <= config_data[9:0];
+        ADDRESS_SPLICE_OFFSET:    splice_offset      <= config_data[4:0];
+        ADDRESS_SECTOR_ID:        sector_id          <= config_data[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Template with coefficient saturation
+  // Fields written as +3, -3 or -4 are stored as +2, -2 and -2.
+  function automatic logic [2:0] saturate(input logic [2:0] field);
+    case (field)
+      3'b011:  return 3'b010;
+      3'b100:  return 3'b110;
+      3'b101:  return 3'b110;
+      default: return field;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      template_coefficients <= '0;
+    end else if (template_write) begin
+      for (int i = 0; i < 4; i++)
+        template_coefficients[(template_index*4 + i)*3 +: 3] <= saturate(config_data[i*4 +: 3]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Active copies
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_substitute       <= 1'b0;
+      active_peak_threshold   <= 14'h0600;
+      active_energy_threshold <= 16'h0100;
+      active_guard            <= 10'h010;
+      active_splice_offset    <= 5'h00;
+      active_template         <= '0;
+    end else if (retry_end) begin
+      active_substitute       <= control_substitute;
+      active_peak_threshold   <= peak_threshold;
+      active_energy_threshold <= energy_threshold;
+      active_guard            <= guard;
+      active_splice_offset    <= splice_offset;
+      active_template         <= template_coefficients;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sector identifiers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_id <= '0;
+      lgr_id   <= '0;
+    end else begin
+      if (retry_start)
+        retry_id <= sector_id;
+      if (lgr_start)
+        lgr_id <= sector_id;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status and counters
+  // --------------------------------------------------------------------------
+
+  logic               response_dropped;
+  logic               read_dropped;
+  logic [15:0]        drop_count;
+  logic [15:0]        cut_count;
+  logic [31:0]        last_decision;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      response_dropped <= 1'b0;
+    else if (read_dropped)
+      response_dropped <= 1'b1;
+    else if (config_write & (config_address == ADDRESS_STATUS_CLEAR) & config_data[2])
+      response_dropped <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_count <= '0;
+      cut_count  <= '0;
+    end else begin
+      if (sector_dropped & (drop_count != 16'hFFFF))
+        drop_count <= drop_count + 16'd1;
+      if (capture_cut & (cut_count != 16'hFFFF))
+        cut_count <= cut_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      last_decision <= '0;
+    else if (decision_done)
+      last_decision <= decision_record;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register read
+  // --------------------------------------------------------------------------
+
+  logic [15:0]        read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (config_address)
+      ADDRESS_CAPABILITY:       read_value = CAPABILITY;
+      ADDRESS_CONTROL:          read_value = {15'd0, control_substitute};
+      ADDRESS_PEAK_THRESHOLD:   read_value = {2'd0, peak_threshold};
+      ADDRESS_ENERGY_THRESHOLD: read_value = energy_threshold;
+      ADDRESS_GUARD:            read_value = {6'd0, guard};
+      ADDRESS_SPLICE_OFFSET:    read_value = {11'd0, splice_offset};
+      ADDRESS_SECTOR_ID:        read_value = {8'd0, sector_id};
+      ADDRESS_STATUS:           read_value = {11'd0, bist_fail, bist_done, response_dropped, lgr_valid, busy};
+      ADDRESS_DROP_COUNT:       read_value = drop_count;
+      ADDRESS_CUT_COUNT:        read_value = cut_count;
+      ADDRESS_DECISION_LO:      read_value = last_decision[15:0];
+      ADDRESS_DECISION_HI:      read_value = last_decision[31:16];
+      ADDRESS_LGR_ID:           read_value = {8'd0, lgr_id};
+      ADDRESS_BIST_MAP0:        read_value = bist_map[15:0];
+      ADDRESS_BIST_MAP1:        read_value = bist_map[31:16];
+      ADDRESS_BIST_MAP2:        read_value = {12'd0, bist_map[35:32]};
+      default: begin
+        if (config_address[7:3] == 5'b00001) begin
+          for (int i = 0; i < 4; i++)
+            read_value[i*4 +: 3] = template_coefficients[(template_index*4 + i)*3 +: 3];
+        end
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Response queue
+  // --------------------------------------------------------------------------
+
+  // The queue holds every waiting response, including the one on the east
+  // port until it transfers. The port reports loads and transfers one cycle
+  // late, so the pointers are corrected here before use.
+  logic               result_valid;
+  logic [23:0]        result_data;
+  logic [23:0]        queue_data [4];
+  logic [1:0]         queue_head;
+  logic [1:0]         queue_tail;
+  logic [2:0]         queue_count;
+  logic               queue_on_port;
+
+  logic [1:0]         head_now;
+  logic [2:0]         count_now;
+  logic               on_port_now;
+  logic [2:0]         waiting;
+  logic               read_accepted;
+
+  always_comb begin
+    head_now      = queue_head + {1'b0, response_sent};
+    count_now     = queue_count - {2'd0, response_sent};
+    on_port_now   = (queue_on_port & ~response_sent) | response_loaded;
+    waiting       = count_now + {2'd0, result_valid};
+    read_accepted = config_read & (waiting != 3'd4);
+    read_dropped  = config_read & (waiting == 3'd4);
+  end
+
+  assign response_valid = (count_now != {2'd0, on_port_now});
+  assign response_data  = queue_data[head_now + {1'b0, on_port_now}];
+
+  // Read result stage
+  always_ff @(posedge clk) begin
+    if (queue_rst)
+      result_valid <= 1'b0;
+    else
+      result_valid <= read_accepted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_accepted)
+      result_data <= {config_address, read_value};
+  end
+
+  // Queue entries
+  always_ff @(posedge clk) begin
+    if (queue_rst) begin
+      queue_head    <= '0;
+      queue_tail    <= '0;
+      queue_count   <= '0;
+      queue_on_port <= 1'b0;
+    end else begin
+      queue_head    <= head_now;
+      queue_tail    <= queue_tail + {1'b0, result_valid};
+      queue_count   <= count_now + {2'd0, result_valid};
+      queue_on_port <= on_port_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid)
+      queue_data[queue_tail] <= result_data;
+  end
+
+endmodule
