@@ -58,19 +58,16 @@ module mainmast_wsr #(
     .reset       (reset)
   );
 
+  // The synchronizer and the edge detector have no reset, so that a
+  // bist_start held high through a reset does not start a second test.
   wsr_sync u_bist_start_sync (
     .clk      (clk),
-    .rst      (reset),
     .data_in  (bist_start),
     .data_out (bist_hold)
   );
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      bist_hold_last <= 1'b0;
-    else
-      bist_hold_last <= bist_hold;
-  end
+  always_ff @(posedge clk)
+    bist_hold_last <= bist_hold;
 
   assign bist_begin    = bist_hold & ~bist_hold_last;
   assign capture_reset = reset_first | bist_hold;

@@ -4,7 +4,6 @@
 
 module wsr_sync (
   input  logic clk,
-  input  logic rst,
   input  logic data_in,
   output logic data_out
 );
@@ -15,19 +14,11 @@ module wsr_sync (
   // The input is a static pin that may change in any cycle, so its path into
   // this flop is excluded from timing; the second flop gives a full cycle for
   // a metastable value to resolve.
-  always_ff @(posedge clk) begin
-    if (rst)
-      meta <= 1'b0;
-    else
-      meta <= data_in;
-  end
+  always_ff @(posedge clk)
+    meta <= data_in;
 
   // Second flop
-  always_ff @(posedge clk) begin
-    if (rst)
-      data_out <= 1'b0;
-    else
-      data_out <= meta;
-  end
+  always_ff @(posedge clk)
+    data_out <= meta;
 
 endmodule
