@@ -1,0 +1,131 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x64.v    simulation model of the 256 x 64 SRAM macro
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output     [63:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [63:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [63:0]       memory [0:255];
+  reg [63:0]       read_word;
+  wire [7:0]       address;
+  wire             write_enable;
+  wire [63:0]      write_data;
+  wire             chip_enable;
+
+  reg [8*256-1:0]  fault_name;
+  reg [8*1024-1:0] instance_name;
+  reg              fault_match;
+  integer          fault_cycles;
+  integer          cycle;
+  integer          name_length;
+  integer          instance_length;
+  integer          offset;
+  integer          position;
+  integer          equal;
+  integer          word;
+  wire             fault_active;
+  wire [63:0]      fault_mask;
+  wire             address_known;
+
+  // Fault injection
+  // +ram_fault=NAME holds bit 5 of every word read at 1 in each instance whose
+  // hierarchical name (%m) contains the string NAME. +ram_fault_cycles=N ends
+  // the fault after the first N clock cycles, so that one simulation can run
+  // BIST with the fault and again without it.
+  initial begin
+    fault_match  = 1'b0;
+    fault_cycles = 0;
+    fault_name   = 0;
+    name_length  = 0;
+
+    if ($value$plusargs("ram_fault=%s", fault_name)) begin
+      instance_name = 0;
+      $sformat(instance_name, "%m");
+
+      instance_length = 0;
+      for (position = 0; position < 1024; position = position + 1)
+        if (instance_name[8*position +: 8] != 8'd0)
+          instance_length = position + 1;
+
+      for (position = 0; position < 256; position = position + 1)
+        if (fault_name[8*position +: 8] != 8'd0)
+          name_length = position + 1;
+
+      for (offset = 0; offset + name_length <= instance_length; offset = offset + 1) begin
+        equal = 1;
+        for (position = 0; position < name_length; position = position + 1)
+          if (instance_name[8*(offset+position) +: 8] != fault_name[8*position +: 8])
+            equal = 0;
+        if (equal == 1 && name_length > 0)
+          fault_match = 1'b1;
+      end
+
+      if (!$value$plusargs("ram_fault_cycles=%d", fault_cycles))
+        fault_cycles = 0;
+
+      if (fault_match)
+        $display("fakeram_256x64: fault in %m, bit 5 reads 1, for %0d cycles (0 for all)", fault_cycles);
+    end
+  end
+
+  initial
+    cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  assign fault_active  = fault_match && (fault_cycles == 0 || cycle < fault_cycles);
+  assign fault_mask    = fault_active ? 64'h0000_0000_0000_0020 : 64'h0;
+
+  // Input hold and read delay
+  // Inputs reach the array 10 ps late and read data leaves 25 ps after the
+  // clock. In a zero-delay netlist simulation a cell flop can see the clock a
+  // few delta cycles before or after the macro, and the delays keep the macro
+  // from taking an input of the same edge and the flops from taking its new
+  // read data. Files compiled after this one without a timescale of their own
+  // inherit its 1ns/1ps.
+  assign #0.010 chip_enable  = ce_in;
+  assign #0.010 write_enable = we_in;
+  assign #0.010 address      = addr_in;
+  assign #0.010 write_data   = wd_in;
+  assign #0.025 rd_out       = read_word;
+
+  assign address_known = (^address === 1'b0) || (^address === 1'b1);
+
+  // Write
+  // A write enable, chip enable or address that is unknown while a write can
+  // happen makes every word unknown.
+  always @(posedge clk) begin
+    if (chip_enable === 1'b1 && write_enable === 1'b1 && address_known)
+      memory[address] <= write_data;
+    else if (chip_enable !== 1'b0 && write_enable !== 1'b0)
+      for (word = 0; word < 256; word = word + 1)
+        memory[word] <= {64{1'bx}};
+  end
+
+  // Read
+  // Read data is valid only in the cycle after a read, and unknown after a
+  // write or a cycle without chip enable.
+  always @(posedge clk) begin
+    if (chip_enable === 1'b1 && write_enable === 1'b0 && address_known)
+      read_word <= memory[address] | fault_mask;
+    else
+      read_word <= {64{1'bx}};
+  end
+
+endmodule
