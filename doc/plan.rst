@@ -247,10 +247,10 @@ Address Name               Access Reset    Fields
 ======= ================== ====== ======== ====================================================
 0x00    CAPABILITY         RO     --       [7:0] LANES, [11:8] version 1
 0x01    CONTROL            RW     0x0000   [0] SUBSTITUTE
-0x02    PEAK_THRESHOLD     RW     0x0600   [13:0] candidate threshold on scores
-0x03    ENERGY_THRESHOLD   RW     0x0100   [15:0] step threshold in units of 32
-0x04    GUARD              RW     0x0010   [9:0] guard length G in samples
-0x05    SPLICE_OFFSET      RW     0x0000   [4:0] splice position within the template
+0x02    PEAK_THRESHOLD     RW     0x0D40   [13:0] candidate threshold on scores
+0x03    ENERGY_THRESHOLD   RW     0x1100   [15:0] step threshold in units of 32
+0x04    GUARD              RW     0x0028   [9:0] guard length G in samples
+0x05    SPLICE_OFFSET      RW     0x001F   [4:0] splice position within the template
 0x06    SECTOR_ID          RW     0x0000   [7:0] identifier of the next LGR or RETRY sector
 0x08    TEMPLATE0 to 7     RW     0x0000   coefficient 4k + i in [4i+2:4i], k = address - 8
 to 0x0F
