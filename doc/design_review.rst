@@ -33,10 +33,13 @@ argument. The findings are given in the following table.
        stored word. March C- then reads 1 where it wrote 0, so BIST fails on
        all 36 macros, and a capture reads the OR of two sectors.
      - high
-     - Simulations use the project's own model of the macro, with whole-word
-       writes, read data one cycle after a read and X in every other cycle.
-       Every consumer qualifies read data with a registered select.
-     - ``+test=bist``, passing on all 36 macros with both backgrounds
+     - Simulations use the project's own model of the macro
+       (sim/fakeram_256x64.v), with whole-word writes, read data one cycle
+       after a read and X in every other cycle. Every consumer qualifies read
+       data with a registered select.
+     - ``+test=config``, with a word and then its complement in every store
+       position read back through the readout, and ``+test=bist``, passing on
+       all 36 macros
    * - 2
      - The five inner avenues held about 69,000 cells in 7,245 um2, 95% full,
        and the middle avenue alone about 126%, while the block averaged 62%.
@@ -58,9 +61,10 @@ argument. The findings are given in the following table.
        ``bist_start`` falls. Every rising edge of the synchronized
        ``bist_start`` clears the fail flags and starts the controllers
        (section 7.2).
-     - Four-state reset simulation, ``+test=config`` for a read with no sector
-       in flight, ``+test=bist_fault`` for a test with a fault followed by one
-       without
+     - Four-state reset simulation, ``+test=config`` for reads with no sector
+       in flight, ``+test=bist`` for two tests back to back and a test
+       restarted while it runs, and ``+test=bist_fault`` for a test with a
+       fault followed by one without
    * - 4
      - LGR A and RETRY A run, and ``e_ready`` held low stretches A's readout.
        LGR B arrives during it and is dropped, and RETRY B is captured. The
@@ -71,8 +75,8 @@ argument. The findings are given in the following table.
        dropped, and set only when a complete LGR load has been written
        (section 3.4). Substitution with the flag clear erases (section 4.5),
        and the record carries the flag in LGR_VALID (section 4.6).
-     - ``+test=limits``, with that sequence, expecting erasure and LGR_VALID
-       clear
+     - ``+test=limits``, with that sequence and a RETRY of the same
+       identifier after the drop, expecting erasure and LGR_VALID clear
    * - 5
      - With one maximum per W lags and energy groups of W samples, scores of
        40 at lag 1,010 and 36 at lag 1,020 gave two candidates at W = 8 and
@@ -82,7 +86,8 @@ argument. The findings are given in the following table.
      - Peaks and energies use a fixed grid of 8 lags and 8 samples, with W/8
        groups a cycle, so the candidate list is the same for every W and the
        model has no W (sections 4.2, 4.3).
-     - Bench at LANES = 8, 16 and 24 against the same model vectors
+     - Bench at LANES = 8, 16 and 24, with ``+test=workload`` and
+       ``+test=splice`` against the model's vectors at each
    * - 6
      - A standard cell was taken as 0.10 um2, 8,000 um2 in all. The flops
        alone take about 2,900 um2, and about 10,150 um2 after scan
@@ -117,8 +122,9 @@ argument. The findings are given in the following table.
        low. A sector without ``e_eop`` is discarded at the next ``e_sop``
        (section 7.1). While the synchronized ``bist_start`` is high the engine
        is held in reset and ``e_valid`` is low (section 7.2).
-     - ``+test=resets`` and ``+test=bist``, each in mid-readout with
-       ``e_ready`` high and low
+     - ``+test=resets``, with resets in mid-capture, mid-scan and
+       mid-readout, and ``+test=bist`` and ``+test=modes``, with tests in
+       mid-readout while ``e_ready`` is high and low
    * - 9
      - An end mark at beat 18,000 left the scan and readout with words that
        the sector never wrote. A lost end mark let the next start mark either
@@ -137,8 +143,8 @@ argument. The findings are given in the following table.
      - Samples at and beyond the sector's length are zero (section 4.1), row
        counters stop at their last row (section 7.2), and the scan time counts
        the prefetch (section 3.2).
-     - ``+test=limits``, with a sync pattern at the sector's start and no
-       splice, expecting no candidate near the end
+     - ``+test=limits``, with a sync pattern at the sector's start, half a
+       pattern at its end and no splice, expecting no candidate near the end
    * - 11
      - LGR A sets the valid flag, and RETRY B follows with no LGR of its own.
        B's old-data span is filled with A's last good read.
@@ -147,7 +153,8 @@ argument. The findings are given in the following table.
        start mark. Substitution needs LGR_ID to equal the retry identifier
        (sections 3.4, 4.5), and the record shows the comparison in ID_MATCH
        (section 4.6).
-     - ``+test=modes``, with matching and differing identifiers
+     - ``+test=modes``, with a matching identifier that substitutes and a
+       differing one that erases
    * - 12
      - ``bist_start`` enters logic clocked at 1.5 GHz with no timing and no
        synchronizer, so flops of the engine can take its edge in different
@@ -156,8 +163,9 @@ argument. The findings are given in the following table.
      - ``bist_start`` passes through a two-flop synchronizer and only its
        output is used. The pin has a minimum high and a minimum low time
        (section 7.2).
-     - ``+test=bist`` at the minimum times, and the sign-off clock-domain
-       crossing check
+     - ``+test=modes``, with ``bist_start`` edges at any point of the cycle
+       and pulses shorter than a cycle, ``+test=bist`` at the minimum high and
+       low times, and the sign-off clock-domain crossing check
    * - 13
      - A readout that waits for ``e_ready`` before raising ``e_valid`` meets a
        decoder that waits for ``e_valid`` before raising ``e_ready``, and
@@ -178,5 +186,5 @@ argument. The findings are given in the following table.
      - The last beat of a RETRY capture freezes the active configuration and
        makes the engine busy, and scan reads start only after the capture's
        last memory write (sections 3.3, 5.2).
-     - ``+test=config``, with a write and a start mark in the cycle after the
-       last beat
+     - ``+test=config``, with writes during a capture and in the cycle after
+       its last beat, and a start mark in that cycle

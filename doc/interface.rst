@@ -80,7 +80,7 @@ READ   none           queues one response and never advances a capture          
 A sector is a run of sample beats of one tag from a start mark to an end mark,
 and CONFIG and READ beats may lie between its beats. Section 3.3 fixes the
 outcome of every irregular sequence, such as an early, late or missing end mark
-or a beat of the other tag. The sender keeps the minimum sector spacing of
+or a beat of the other tag. The sender must keep the minimum sector spacing of
 section 3.2 after every RETRY sector, because the west stream cannot be stalled
 and a sector that starts while the engine is busy is lost.
 
