@@ -14,10 +14,11 @@ worked step by step through its function, limits, mode changes and budgets.
 This document holds the findings, each with its fix in mainmast_wsr
 Specification and Plan and the test or run that covers it.
 
-Severity is high where the block sends wrong data or fails a test requirement,
-medium where a case or a budget fails in some configuration, and low where a
-corner of the sector is wrong. Testbench runs are named by their ``+test``
-argument. The findings are given in the following table.
+Severity is high where the block sends wrong data, stops or fails a test
+requirement, medium where a case or a budget fails in some configuration, and
+low where a corner of the sector is wrong. Testbench runs are named by their
+``+test`` argument, as tests/run_bench.sh lists them. The findings are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
