@@ -22,7 +22,6 @@ module mainmast_wsr_tb;
   localparam int DECISION_MARGIN   = 64;
   localparam int BIST_LIMIT        = 40000;
   localparam int DRAIN_LIMIT       = 16000;
-  localparam int ERROR_LIMIT       = 20;
   localparam int NO_MACRO          = 63;
 
   // e_ready modes of control.hex
@@ -120,6 +119,7 @@ module mainmast_wsr_tb;
   string        cases_folder;
   int           seed;
   int           fault_cycles;
+  int           error_limit;
   real          period_ns;
 
   int           line_total;
@@ -202,7 +202,7 @@ module mainmast_wsr_tb;
   task automatic fail(input string text);
     error_count++;
     $display("ERROR cycle %0d: %s", edge_number, text);
-    if (error_count >= ERROR_LIMIT)
+    if (error_count >= error_limit)
       finish_run();
   endtask
 
@@ -780,6 +780,8 @@ module mainmast_wsr_tb;
       cases_folder = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("max_errors=%d", error_limit))
+      error_limit = 20;
     if (!$value$plusargs("ram_fault_cycles=%d", fault_cycles))
       fault_cycles = 0;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'h0000_0100_0000_01B3;

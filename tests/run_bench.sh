@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: tests/run_bench.sh [RUN ...]    (from any folder; RUN as in RUNS below)
-# THREADS sets the parallel runs and build jobs (default 3).
+# THREADS sets the parallel runs and build jobs (default 3). LANES=8 or 24
+# builds the design at that width from a copy of the bench and runs it
+# against cases generated for that width in the build folder.
 
 set -u
 
@@ -14,6 +16,9 @@ cd "$root"
 folder=build/bench
 threads=${THREADS:-3}
 period_ns=0.6667
+lanes=${LANES:-16}
+bench_files="tb/*.sv"
+extra_args=""
 
 # Runs, as the sign-off takes them
 RUNS=(
@@ -36,11 +41,21 @@ RUNS=(
 
 mkdir -p "$folder"
 sources=$(grep -v '^\s*$' rtl/files.f)
+
+# Another width, for local runs only: the sign-off bench sets no parameter
+if [ "$lanes" != 16 ]; then
+  folder=build/bench/lanes$lanes
+  mkdir -p "$folder/tb"
+  python3 tests/gen_cases.py --lanes "$lanes" --out "$folder/cases" > "$folder/cases.log" || exit 1
+  sed "s/^  mainmast_wsr dut (/  mainmast_wsr #(.LANES($lanes)) dut (/" tb/mainmast_wsr_tb.sv > "$folder/tb/mainmast_wsr_tb.sv"
+  bench_files="$folder/tb/*.sv"
+  extra_args="+cases=$folder/cases"
+fi
 verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique -O1 -j "$threads" \
   --Mdir "$folder/obj" --top-module mainmast_wsr_tb -o bench \
-  $sources sim/*.v tb/*.sv > "$folder/build.log" 2>&1
+  $sources sim/*.v $bench_files > "$folder/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -m 5 '%Error' "$folder/build.log"
   echo "build failed, see $folder/build.log"
@@ -72,14 +87,14 @@ run_one() {
   local start end
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$folder/obj/bench" +verilator+seed+1 $run +period_ns=$period_ns > "$log" 2>&1
+  "$folder/obj/bench" +verilator+seed+1 $run $extra_args ${BENCH_ARGS:-} +period_ns=$period_ns > "$log" 2>&1
   end=$(date +%s.%N)
   local verdict
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   printf '%-75s %-11s %6.1f s\n' "$name" "${verdict:-NO VERDICT}" "$(echo "$end - $start" | bc)"
 }
 export -f run_one
-export folder period_ns
+export folder period_ns extra_args BENCH_ARGS
 
 printf '%s\n' "${selected[@]}" | xargs -P "$threads" -I{} bash -c 'run_one "$@"' _ {}
 failed=$(grep -L '^BENCH PASS' "$folder"/run.*.log 2>/dev/null | wc -l)
