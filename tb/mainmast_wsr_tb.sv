@@ -43,6 +43,7 @@ module mainmast_wsr_tb;
   localparam int FLAG_LATENCY      = 'h20;
   localparam int FLAG_MINIMUM      = 'h40;
   localparam int FLAG_RESTART      = 'h80;
+  localparam int FLAG_BIST_RUNNING = 'h100;
 
   // --------------------------------------------------------------------------
   // Design ports
@@ -119,7 +120,7 @@ module mainmast_wsr_tb;
   string        cases_folder;
   int           seed;
   int           fault_cycles;
-  int           error_limit;
+  int           error_limit = 20;
   real          period_ns;
 
   int           line_total;
@@ -135,10 +136,10 @@ module mainmast_wsr_tb;
   // --------------------------------------------------------------------------
 
   logic [63:0]  random_state;
-  int           edge_number;
-  int           error_count;
-  int           watchdog_limit;
-  bit           checking;
+  int           edge_number = 0;
+  int           error_count = 0;
+  int           watchdog_limit = 1 << 30;
+  bit           checking = 0;
   realtime      last_edge_time;
 
   // Scoreboard
@@ -470,12 +471,22 @@ module mainmast_wsr_tb;
   endtask
 
   task automatic apply_reset(input int length, input int flags);
+    bit running;
+
+    // A test that reset stops, with bist_start falling inside the reset
+    running = (flags & FLAG_BIST_RUNNING) != 0;
+    if (running) begin
+      set_bist(1'b1, 1'b0);
+      pins_check = 0;
+      repeat (1000) @(negedge clk);
+    end
+
     for (int i = 0; i < length; i++) begin
       @(negedge clk);
       if (i > 0)
         checking = 1;
       rst_n = 1'b0;
-      bist_start = 1'b0;
+      bist_start = running && i < length / 2;
       if ((flags & FLAG_TRAFFIC) != 0)
         west_random();
       else
@@ -651,8 +662,8 @@ module mainmast_wsr_tb;
     int param;
 
     word = number * SEGMENT_WORDS;
-    kind = int'(segment_words[word][7:0]);
-    flags = int'(segment_words[word][15:8]);
+    kind = int'(segment_words[word][3:0]);
+    flags = int'(segment_words[word][15:4]);
     param = int'(segment_words[word][31:16]);
 
     pins_check = 0;
@@ -717,7 +728,7 @@ module mainmast_wsr_tb;
       sectors += int'(segment_words[number * SEGMENT_WORDS + 2]);
       responses += int'(segment_words[number * SEGMENT_WORDS + 5]);
       watchdog_limit += int'(segment_words[number * SEGMENT_WORDS + 1]) + 2000;
-      if (segment_words[number * SEGMENT_WORDS][7:0] == 8'(KIND_BIST))
+      if (segment_words[number * SEGMENT_WORDS][3:0] == 4'(KIND_BIST))
         watchdog_limit += 2 * BIST_LIMIT;
     end
     if (lines != line_total || sectors != int'(count_words[1]) || responses != int'(count_words[2])) begin

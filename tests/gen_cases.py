@@ -52,6 +52,7 @@ FLAG_FAULT_END    = 0x10
 FLAG_LATENCY      = 0x20
 FLAG_MINIMUM      = 0x40
 FLAG_RESTART      = 0x80
+FLAG_BIST_RUNNING = 0x100
 
 NO_MACRO = 63
 
@@ -329,7 +330,7 @@ class Case:
             sectors += [encode_east(beat) for beat in segment.sector_beats]
             responses += [encode_east(beat) for beat in segment.responses]
             pins = segment.pins[0] << 8 | segment.pins[1] << 9 | segment.pins[2]
-            table += [segment.kind | segment.flags << 8 | segment.param << 16,
+            table += [segment.kind | segment.flags << 4 | segment.param << 16,
                       segment.cycle, len(segment.sector_beats), segment.least, segment.most,
                       len(segment.responses), pins, 0]
             summary.append(f"  segment {number}: {segment.cycle} cycles, "
@@ -773,6 +774,12 @@ def bist(case):
     # Reset clears the results
     s = case.segment()
     s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
+
+    # Reset while a test runs stops it; the next test passes
+    s = case.segment(flags=FLAG_BIST_RUNNING)
+    s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0])
+    s = case.segment(KIND_BIST, NO_MACRO)
+    s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0 + 1])
 
 
 def bist_fault(case):
