@@ -402,8 +402,147 @@ shift  5.0 ns     1         1           timed, 2.5 ns
 8 Reference Model and Channel
 =============================
 
-The reference model and the channel model that makes its test sectors are
-described in this section.
+8.1 Reference model
+-------------------
+
+The reference model is the Python package in model/. It computes the function
+of sections 2 to 6 bit for bit and is the source of every expected east beat in
+the testbench. It has no W, because the peak tracker and the energy scanner
+work on the fixed grids of 4.2 and 4.3. LANES enters only the CAPABILITY
+register and the busy window. The model takes one west beat for each cycle and
+returns the sector beats and the read responses as two lists, since their
+interleaving on the east port depends on timing. Its timing assumptions are
+given in the following table.
+
+======================= ===========================================================
+Item                    Model
+======================= ===========================================================
+e_ready                 high in every cycle
+Busy window             36,864 / W + 64 + 1,152 + 16 cycles from a RETRY's last
+                        beat, with start marks inside it dropped
+Decision                taken 36,864 / W + 64 cycles after the RETRY's last beat
+Response queue          never full, so RESPONSE_DROPPED stays 0
+Register read           value at the READ beat, after every earlier beat
+Reset and BIST          not modelled, BIST fields read as 0
+======================= ===========================================================
+
+An input whose outcome depends on timing that the model does not fix is listed
+by the model and refused by the case writer. These inputs are a start mark or a
+STATUS read from 36,864 / W + 1,152 cycles after a RETRY's last beat to the end
+of the busy window, a dropped LGR start mark or a LAST_DECISION read from
+36,864 / W to 36,864 / W + 64 cycles after it, and a STATUS read within 8
+cycles of an LGR capture's last beat.
+
+The model reads the points of sections 3 and 4 that leave a choice as given in
+the following table, and the RTL must follow the same reading.
+
+=========================== ===================================================
+Point                       Reading
+=========================== ===================================================
+Candidate threshold         the signed score is compared with PEAK_THRESHOLD as
+                            a non-negative integer
+SUBSTITUTED                 set when a splice is found and substitution is
+                            allowed, also when the span after P + G is empty
+LGR_VALID, ID_MATCH         recorded in every record, also with basis 0
+SHORT and LONG              both 0 when the 18,432nd beat carries the end mark
+Span bounds                 P - G and P + G are each clipped to 0 to L
+Retry identifier            taken at the accepted RETRY start mark
+=========================== ===================================================
+
+8.2 Channel model
+-----------------
+
+The channel model makes the test sectors. New data is random NRZ data with
+levels +1 and -1, read through a PR4 target (1 - D^2), so that a sample is
+32 x (a[n] - a[n-2]) and takes the levels 0, +64 and -64. White Gaussian noise
+is added, and the sum is rounded and clipped to -128 to +127. The SNR is the
+mean power of new-data samples (2 x 32^2) over the noise power. The nominal
+SNR is 12 dB, which is a noise deviation of 11.4.
+
+A write that is cut off ends with the write driver's shut-down sequence, 31 bit
+cells of a 2T tone of fixed polarity (+1 +1 -1 -1 repeated, ending in -1). The
+write current then stops, and the sector's old data follows. The splice is the
+first sample of old data. Old data was written with its own clock and at
+another radial offset, so it is read at a bit phase drawn uniformly from 0 to 1
+bit cell and at 0.35 to 0.65 of the new amplitude, also drawn uniformly. Its
+samples are formed with the band-limited PR4 transition response
+sinc(t) + sinc(t - 1), truncated to 24 bit cells on each side. The last good
+read is a read of the same old data on its own clock and at full amplitude.
+
+The tone uses every cell of the signature at the largest PR4 level. This gives
+the largest correlation against random data that 31 cells allow. The mean peak
+score is about 3,875, and the score of random data has a deviation of about
+700, against about 126 from the noise. Its energy is twice that of random data,
+which sharpens the energy step at the splice.
+
+Each soft value is a quantized log-likelihood ratio of the precoded bit of its
+sample, whose value is 1 where the sample is +64 or -64 and 0 where it is 0.
+With y the sample and s the noise deviation, the ratio is
+L = ln cosh(64 y / s^2) - 2048 / s^2, and the soft value is L / 2 rounded to the
+nearest integer and clipped to -8 to +7. A positive soft value means that a 1 is
+more likely.
+
+8.3 Template and defaults
+-------------------------
+
+The template is the mean signature in units of 32, over the 31 tone cells and
+the first sample of old data. Coefficients c[0] to c[31] are given in the
+following table.
+
+======== ==============================
+Taps     Coefficients
+======== ==============================
+0 to 3   +1 +1 -2 -2
+4 to 31  +2 +2 -2 -2, repeated 7 times
+======== ==============================
+
+Written to TEMPLATE0 to TEMPLATE7, these are 0x6611 and then 0x6622 seven
+times. The reset values of section 5.1 are set for this channel at the nominal
+SNR, as the following table gives.
+
+================== ======== ===================================================
+Register           Reset    Reason
+================== ======== ===================================================
+SPLICE_OFFSET      0x001F   the first sample of old data is tap 31
+GUARD              0x0028   40 samples cover the 31 tone cells with the 8-sample
+                            tolerance and one sample of margin
+PEAK_THRESHOLD     0x0D40   3,392, about 4.9 deviations of the score on random
+                            data and 3.8 noise deviations below the mean peak
+ENERGY_THRESHOLD   0x1100   a step of 139,264, above the largest step that
+                            random data gave in the 1,000 sectors without a
+                            splice of 8.4 (135,759)
+CONTROL            0x0000   substitution stays off until the host enables it
+================== ======== ===================================================
+
+8.4 Splice tolerance
+--------------------
+
+The splice tolerance is +/-8 samples at the nominal SNR. It was measured with
+``python3 -m model.tolerance --seed 1 --sectors 5000 --clean 1000`` over 5,000
+sectors with the splice drawn uniformly from sample 31 to 36,863 and 1,000
+sectors without a splice, in about 20 seconds. The error P minus the true
+splice is given in the following table.
+
+================== ======= ========
+P - true splice    Sectors Share %
+================== ======= ========
+below -64          1       0.02
+-8 to -5           2       0.04
+-4 to -1           107     2.14
+0                  4,870   97.40
+1 to 4             20      0.40
+other              0       0
+================== ======= ========
+
+Of the sectors with a splice, 4,999 (99.98%) lie within the tolerance and none
+is missed. Both results agreed in 3,913, the correlator alone decided 1,086 in
+which the energy step stayed below its threshold, and the energy step alone
+decided one. In that sector the step at the splice was 117,071, with old data
+near 0.65 of the new amplitude, and random new data gave a step of 139,633 at
+sample 7,392, just above the threshold. Rule 2 of 4.4 then takes the energy
+position before the correlator's candidate, which lay at the splice. Of the
+sectors without a splice, 6 (0.6%) were reported as a splice by the
+correlator alone. The run record in runs/ gives the full output.
 
 9 RTL Structure
 ===============
