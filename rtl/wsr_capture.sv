@@ -219,6 +219,9 @@ module wsr_capture (
     if (rst) begin
       sample_bank <= '0;
       sample_row  <= '0;
+    end else if (start_accepted & ~sample_done) begin
+      sample_bank <= 5'd0;
+      sample_row  <= 8'd0;
     end else if (sample_done) begin
       if (current_sample_bank == 5'd17) begin
         sample_bank <= 5'd0;
@@ -237,6 +240,9 @@ module wsr_capture (
     if (rst) begin
       soft_bank <= '0;
       soft_row  <= '0;
+    end else if (start_accepted & ~soft_done) begin
+      soft_bank <= 4'd0;
+      soft_row  <= 8'd0;
     end else if (soft_done) begin
       if (current_soft_bank == 4'd8) begin
         soft_bank <= 4'd0;
