@@ -64,8 +64,8 @@ module wsr_energy #(
     assign value     = window_samples[sample*8 +: 8];
     assign magnitude = value[7] ? 8'(-value) : value;
 
-    // Squarer from the symmetric partial products: bit i alone at weight 2i,
-    // and each pair i < k at weight i + k + 1.
+    // The squarer adds each bit i once at weight 2i and each pair i < k once
+    // at weight i + k + 1.
     always_comb begin
       row_sum = '0;
       for (int i = 0; i < 8; i++) begin

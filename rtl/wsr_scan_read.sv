@@ -152,8 +152,8 @@ module wsr_scan_read #(
   // Slot registers
   // --------------------------------------------------------------------------
 
-  // Read data goes straight into a register; no select or test logic sits in
-  // front of it.
+  // Read data goes straight into one register for each macro, with no select
+  // or test logic in front of it.
   logic [18*64-1:0]             slot_data;
 
   always_ff @(posedge clk) begin
@@ -191,8 +191,8 @@ module wsr_scan_read #(
   // Window buffer
   // --------------------------------------------------------------------------
 
-  // The buffer shifts every cycle; a block is valid once PREFETCH more groups
-  // of words have followed its first group.
+  // The buffer shifts in every cycle. A block is valid once PREFETCH more
+  // groups of words have followed its first group.
   logic [BUFFER_WORDS*64-1:0]   buffer;
 
   always_ff @(posedge clk) begin
