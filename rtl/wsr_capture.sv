@@ -54,8 +54,8 @@ module wsr_capture (
   // Input register
   // --------------------------------------------------------------------------
 
-  // The valid bit has no reset: a beat presented in the first cycle after
-  // reset must be taken, and the decode below ignores beats while in reset.
+  // The valid bit has no reset, because a beat presented in the first cycle
+  // after reset must be taken. The decode ignores beats while in reset.
   logic               in_valid;
   logic               in_sos;
   logic               in_eos;
@@ -325,8 +325,8 @@ module wsr_capture (
   // Scan start and last-good-read flag
   // --------------------------------------------------------------------------
 
-  // Both wait until the last word has reached its macro: the end of a
-  // capture is seen two edges before the write register holds that word.
+  // Both act three edges after the last beat is decoded, one edge after the
+  // write register has presented the last word to its macro.
   logic [2:0]         retry_finish;
   logic [2:0]         lgr_finish;
   logic               lgr_clear;

@@ -333,7 +333,7 @@ module wsr_readout (
   // --------------------------------------------------------------------------
 
   // Every station beat is written, also when the east port takes it in the
-  // same cycle; the port's load then removes it one cycle later.
+  // same cycle. The port's load then removes it one cycle later.
   logic [127:0]       skid_soft [SKID_DEPTH];
   logic [SKID_DEPTH-1:0] skid_sop;
   logic [SKID_DEPTH-1:0] skid_eop;
