@@ -69,6 +69,15 @@ module wsr_config #(
   localparam logic [15:0] CAPABILITY = {4'd0, 4'd1, 8'(LANES)};
 
   // --------------------------------------------------------------------------
+  // Reset values
+  // --------------------------------------------------------------------------
+
+  localparam logic [13:0] RESET_PEAK_THRESHOLD   = 14'h0D40;
+  localparam logic [15:0] RESET_ENERGY_THRESHOLD = 16'h1100;
+  localparam logic [9:0]  RESET_GUARD            = 10'h028;
+  localparam logic [4:0]  RESET_SPLICE_OFFSET    = 5'h1F;
+
+  // --------------------------------------------------------------------------
   // Programmed registers
   // --------------------------------------------------------------------------
 
@@ -89,10 +98,10 @@ module wsr_config #(
   always_ff @(posedge clk) begin
     if (rst) begin
       control_substitute <= 1'b0;
-      peak_threshold     <= 14'h0600;
-      energy_threshold   <= 16'h0100;
-      guard              <= 10'h010;
-      splice_offset      <= 5'h00;
+      peak_threshold     <= RESET_PEAK_THRESHOLD;
+      energy_threshold   <= RESET_ENERGY_THRESHOLD;
+      guard              <= RESET_GUARD;
+      splice_offset      <= RESET_SPLICE_OFFSET;
       sector_id          <= 8'h00;
     end else if (config_write) begin
       case (config_address)
@@ -134,10 +143,10 @@ module wsr_config #(
   always_ff @(posedge clk) begin
     if (rst) begin
       active_substitute       <= 1'b0;
-      active_peak_threshold   <= 14'h0600;
-      active_energy_threshold <= 16'h0100;
-      active_guard            <= 10'h010;
-      active_splice_offset    <= 5'h00;
+      active_peak_threshold   <= RESET_PEAK_THRESHOLD;
+      active_energy_threshold <= RESET_ENERGY_THRESHOLD;
+      active_guard            <= RESET_GUARD;
+      active_splice_offset    <= RESET_SPLICE_OFFSET;
       active_template         <= '0;
     end else if (retry_end) begin
       active_substitute       <= control_substitute;
