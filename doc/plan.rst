@@ -88,7 +88,8 @@ Readout             decision made                    1,152 beats                
 The engine is busy from the last beat of a RETRY capture until the last beat of
 its readout has left the east port. With ``e_ready`` high, a start mark at least
 36,864 / W + 64 + 1,152 + 16 cycles after a RETRY's last beat is accepted (the
-minimum sector spacing), and one less than 36,864 / W cycles after it is dropped. The phase from a sector's last beat to the
+minimum sector spacing). A start mark that comes before 36,864 / W cycles have
+passed is dropped, and one that comes in between may be either. The phase from a sector's last beat to the
 first beat of its readout is bounded by 36,864 / W + 64 cycles, and the readout
 sends one beat a cycle while ``e_ready`` is high.
 
@@ -126,8 +127,11 @@ reset and by BIST. It is set when the 18,432nd beat of an LGR capture has been
 written, and an LGR capture that is cut off or ends early leaves it clear. The
 sector identifier in SECTOR_ID is copied into LGR_ID when an LGR start mark is
 accepted, and into the retry identifier when a RETRY start mark is accepted.
-Substitution takes the stored soft values only when the flag is set and LGR_ID
-equals the retry identifier. Otherwise the span is erased, so that a RETRY of one
+The flag and the comparison of LGR_ID with the retry identifier are frozen at the
+RETRY capture's last beat, together with the active configuration, so that an
+LGR start mark dropped during the scan changes nothing for the sector in hand.
+Substitution takes the stored soft values only when the frozen flag is set and
+the identifiers matched. Otherwise the span is erased, so that a RETRY of one
 sector never receives another sector's last good read.
 
 4 Splice Detection
@@ -181,7 +185,7 @@ A candidate at lag l marks a splice at Q = min(l + SPLICE_OFFSET, 36,863). The
 energy step is found when S >= 32 x ENERGY_THRESHOLD. The splice position P and
 the basis are chosen in this order:
 
-1. The energy step is found and some candidate lies with |Q - E| <= 64. The first
+1. The energy step is found and some candidate lies with \|Q - E\| <= 64. The first
    such candidate in list order gives P = Q, basis 3 (both agree).
 2. The energy step is found. P = E, basis 1 (energy alone).
 3. Some candidate exists. The first in list order gives P = Q, basis 2
@@ -207,8 +211,9 @@ n >= P + G, substitution not allowed   erased
 ====================================== ==========================================
 
 Substitution is allowed when CONTROL.SUBSTITUTE is set in the active
-configuration, the last-good-read valid flag is set and the identifiers match
-(section 3.4). Bounds are clipped to 0 and L.
+configuration, the frozen last-good-read valid flag is set and the identifiers
+matched (section 3.4). The sources and the record are fixed at the decision for
+the whole readout. Bounds are clipped to 0 and L.
 
 4.6 Decision record
 -------------------
@@ -223,8 +228,8 @@ Bits    Field             Meaning
 15:0    POSITION          splice position P, 0 when no splice is found
 17:16   BASIS             0 none, 1 energy alone, 2 correlator alone, 3 both
 18      SUBSTITUTED       the old-data span took last-good-read values
-19      LGR_VALID         the last-good-read valid flag at the decision
-20      ID_MATCH          LGR_ID equals the retry identifier
+19      LGR_VALID         the last-good-read valid flag, frozen at the last beat
+20      ID_MATCH          LGR_ID equalled the retry identifier at the last beat
 21      SHORT             the capture ended on its end mark before 18,432 beats
 22      LONG              the 18,432nd beat had no end mark
 23      reserved          0
@@ -278,7 +283,8 @@ CONTROL, the thresholds, GUARD, SPLICE_OFFSET and the template are copied into
 active registers at the last beat of a RETRY capture, and the scan, decision and
 readout of that sector use only the active copies. A write at any later beat
 applies to the next sector. A read returns the programmed value, not the active
-copy.
+copy. A READ sees the effect of every earlier beat, and LAST_DECISION is written
+before the first beat of the sector's readout.
 
 5.3 Read responses
 ------------------
@@ -286,7 +292,8 @@ copy.
 A READ beat places a response in a four-entry queue, in beat order. Responses
 leave on the east port between sectors, never inside a readout. At most four
 responses wait at a time, a response on the east port counting as waiting until
-it transfers. A READ beat that finds four waiting is dropped and sets
+it transfers, and a response that transfers in the cycle of a READ beat no
+longer counts. A READ beat that finds four waiting is dropped and sets
 RESPONSE_DROPPED. Beats are taken in
 order, so a READ that follows a CONFIG write to the same register returns the new
 value. The response beat is given in the following table.
@@ -323,7 +330,9 @@ beat a cycle with no gap, so that one sector takes exactly 1,152 cycles from its
 first beat to its last. The read path holds at most 4 cycles from the read
 address register to the east port register while ``e_ready`` is high. ``e_ready``
 drives only the east port register's load enable and is registered for all other
-logic. A skid buffer of 6 beats takes the beats in flight when ``e_ready`` falls,
+logic. The east port register loads when it is empty or ``e_ready`` is high.
+When a response and the first beat of a readout are both ready, the readout goes
+first. A start mark in the cycle of the last beat's transfer is still dropped. A skid buffer of 6 beats takes the beats in flight when ``e_ready`` falls,
 and reads are issued only against free places in it.
 
 6.3 Memory reads
@@ -344,11 +353,13 @@ holds only the select.
 ``rst_n`` is active low and synchronous to ``clk``. It must be held low for at
 least 16 cycles, which covers the two reset pipeline registers, the BIST
 synchronizer, the six-beat skid buffer and the four-entry response queue with
-margin. The first reset register clears ``e_valid`` and the west capture, and
-the second carries the reset to all other control registers. Reset returns every
+margin. ``e_valid`` takes ``rst_n`` directly and is low from the first clock edge
+at which ``rst_n`` is sampled low, and ``e_sop``, ``e_eop`` and ``e_resp`` are 0
+while it is low. The first reset register clears the west capture and the
+configuration, and the second carries the reset to all other control registers. Reset returns every
 register to its reset value, empties the queues, cuts off any capture, scan or
 readout and clears the last-good-read valid flag. Memory contents are kept. No
-beat transfers on the east port from the first clock edge at which ``rst_n`` is
+beat transfers on the east port after the first clock edge at which ``rst_n`` is
 sampled low. A west beat presented in the first cycle in which ``rst_n`` is high
 again is taken. A sector cut off by reset reaches the decoder without ``e_eop``,
 and the decoder discards it at the next ``e_sop``.
@@ -385,6 +396,14 @@ Soft values, last good read G0 to G8  27 to 35  soft values 16w to 16w + 15, ban
 
 Sample 8w + i lies in bits [8i+7:8i] of word w, and soft value 16w + i in bits
 [4i+3:4i]. Row counters stop at 255.
+
+The kit's simulation model of fakeram_256x64 ORs write data into the old word
+and can never clear a bit. Every simulation of the RTL and of netlists therefore
+uses the project's own model, sim/fakeram_256x64.v, with the same pins, a
+whole-word write, read data in the cycle after a read and X in every other
+cycle. Every consumer qualifies read data with a registered select. The macro's
+timing view is typical only, so its timing carries a 10% derate, and results that
+rest on it are estimates.
 
 7.3 Modes
 ---------

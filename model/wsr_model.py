@@ -316,10 +316,13 @@ class _Capture:
 
 class _Pending:
 
-    def __init__(self, capture, config, retry_id, last_cycle, decision_cycle, long):
+    def __init__(self, capture, config, retry_id, lgr_valid, id_match, last_cycle,
+                 decision_cycle, long):
         self.capture = capture
         self.config = config
         self.retry_id = retry_id
+        self.lgr_valid = lgr_valid
+        self.id_match = id_match
         self.last_cycle = last_cycle
         self.decision_cycle = decision_cycle
         self.long = long
@@ -447,8 +450,6 @@ class Engine:
             if self._in_zone(cycle, self.scan_cycles + READOUT_BEATS, self.busy_cycles):
                 self.uncertain.append((cycle, "start mark near the end of a readout"))
             if beat.tag == TAG_LGR:
-                if self._in_zone(cycle, self.scan_cycles, self.decision_delay):
-                    self.uncertain.append((cycle, "LGR start mark dropped while the decision may be taken"))
                 self.lgr_valid = False
             return
         if self.capture is not None:
@@ -487,7 +488,9 @@ class Engine:
             return
         self._complete()
         self.last_retry_cycle = cycle
-        self.pending = _Pending(capture, self.config(), self.retry_id, cycle,
+        # The flag and the identifier match are frozen with the configuration
+        self.pending = _Pending(capture, self.config(), self.retry_id, self.lgr_valid,
+                                self.lgr_id == self.retry_id, cycle,
                                 cycle + self.decision_delay, long)
 
     def _sample_beat(self, cycle, beat):
@@ -506,8 +509,8 @@ class Engine:
         capture = pending.capture
         length = 2 * capture.beats
         analysis = analyse(capture.samples, length, pending.config,
-                           lgr_valid=self.lgr_valid,
-                           id_match=self.lgr_id == pending.retry_id,
+                           lgr_valid=pending.lgr_valid,
+                           id_match=pending.id_match,
                            long=pending.long,
                            sector_id=pending.retry_id)
         self.last_decision = analysis.record
