@@ -279,9 +279,9 @@ module mainmast_wsr_tb;
     beat = {e_resp, e_sop, e_eop, e_decision, e_data};
     bist_window = bist_start || bist_high_run > 0 || bist_low_run < 4;
 
-    // No beat from the first edge at which rst_n is sampled low
-    if (reset_before && e_valid)
-      fail("e_valid high in reset");
+    // No beat after the first edge at which rst_n is sampled low
+    if (reset_before && (e_valid || e_sop || e_eop || e_resp))
+      fail($sformatf("e_valid %0d, e_sop %0d, e_eop %0d, e_resp %0d in reset", e_valid, e_sop, e_eop, e_resp));
     if (reset_before || bist_high_run >= 4) begin
       readout_open = 0;
       in_sector = 0;
@@ -491,9 +491,7 @@ module mainmast_wsr_tb;
         west_random();
       else
         west_idle();
-      if (i == 0)
-        e_ready = 1'b0;
-      else if ((flags & FLAG_READY_RANDOM) != 0)
+      if ((flags & FLAG_READY_RANDOM) != 0)
         e_ready = random_word() % 2 == 0;
       else
         e_ready = 1'b1;

@@ -819,7 +819,14 @@ def modes(case):
     s.write(ADDRESS_SECTOR_ID, 0x00)
     _, last = s.sector(TAG_RETRY, soft, samples, beats=4096, measure=True)
 
-    # Memory test in mid-readout of a substituted sector, e_ready held low, edges at any time
+    # An LGR start mark dropped during the scan leaves this sector substituted and the next erased
+    s.until(last + 500)
+    s.sector(TAG_LGR, good, beats=50)
+    s.until(last + s.spacing)
+    s.reads([ADDRESS_STATUS, ADDRESS_DROP_COUNT, ADDRESS_LGR_ID])
+    _, last = s.sector(TAG_RETRY, soft, samples, beats=4096, measure=True)
+
+    # Memory test in mid-readout, e_ready held low, edges at any time
     s.until(last + s.bound + 300)
     s.set_ready(s.cycle - 20, s.cycle, READY_LOW)
     s.cut_readout(last)
