@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# flow.sdc    layout constraints covering every mode at 1.5 GHz
+# ----------------------------------------------------------------------------
+
+# Synthesis, placement and repair time all three modes at once: scan_en,
+# test_mode and bist_start stay free, so that functional, BIST and scan
+# paths are all repaired for setup at the fast clock and for hold.
+
+set constraints_dir  [file dirname [info script]]
+set clock_period     666.7
+set north_test_delay 330
+
+source [file join $constraints_dir clock.sdc]
+source [file join $constraints_dir ports.sdc]
+source [file join $constraints_dir derates.sdc]

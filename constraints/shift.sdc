@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# shift.sdc    scan shift mode at 200 MHz
+# ----------------------------------------------------------------------------
+
+set constraints_dir  [file dirname [info script]]
+set clock_period     5000
+set north_test_delay 2500
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+source [file join $constraints_dir clock.sdc]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan flops take SI, and test_mode holds every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# bist_start is not held in shift. It is a tester input with the north
+# budget, and its two-flop synchronizer is timed as ordinary register paths
+# at the shift clock.
+
+# ----------------------------------------------------------------------------
+# Interfaces and variation
+# ----------------------------------------------------------------------------
+
+source [file join $constraints_dir ports.sdc]
+source [file join $constraints_dir derates.sdc]
