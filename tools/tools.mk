@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# tools.mk    synthesis and layout programs of the flow
+# ----------------------------------------------------------------------------
+
+# Layout steps run the flow's scripts on laypnr, which takes OpenROAD's
+# commands. openroad itself draws the pictures, since laypnr draws none.
+LAYOUT_EXE  := /usr/local/bin/laypnr
+PICTURE_EXE := openroad
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# gatesyn at the slow corner, from the file list, with the flow's SDC. The
+# script's words are the output folder, the file list, LANES and the SDC.
+$(SYNTH_DIR)/mainmast_wsr.v: tools/synth.tcl $(RTL_FILELIST) $(RTL_SOURCES) $(wildcard constraints/*.sdc)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl \
+	  $(SYNTH_DIR) $(RTL_FILELIST) $(LANES) constraints/flow.sdc \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-044|FLOW-046" $(SYNTH_DIR)/synth.log || true
+
+# Cell count by unit, from a synthesis that keeps the modules' borders
+units: tools/synth.tcl tools/count_units.py
+	mkdir -p $(SYNTH_DIR)/units
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(RTL_FILELIST) $(LANES) constraints/flow.sdc units \
+	  > $(SYNTH_DIR)/units/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/units/synth.log; exit 1)
+	python3 tools/count_units.py $(SYNTH_DIR)/units/mainmast_wsr.v $(SYNTH_DIR)/units/cell_usage.rpt \
+	  | tee $(SYNTH_DIR)/units/units.txt
