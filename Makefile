@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# Makefile    synthesis, layout, sign-off and tests of mainmast_wsr
+# ----------------------------------------------------------------------------
+
+# The RTL's own LANES unless given, so that the netlist and the testbench
+# agree on the width
+LANES        ?= default
+RTL_FILELIST ?= rtl/files.f
+RTL_SOURCES   = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILELIST) 2>/dev/null)
+
+BUILD        ?= build/flow
+SYNTH_DIR     = $(BUILD)/synth
+FLOW_WORK     = $(abspath $(BUILD)/layout)
+RESULTS       = $(FLOW_WORK)/results/asap7/mainmast_wsr/base
+THREADS       = 8
+
+FLOW_HOME    ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+
+# The platform sets its own list of barred cells, so this one goes on the
+# command line. DFFHQx4 has no scan twin, and the falling-edge, set-reset,
+# latch and clock gate cells are kept out of repair.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* SDFL* DHL* DLL* ICG*
+
+# The synthesized netlist and its SDC stand in for the flow's own synthesis
+# (-o keeps make from rebuilding them).
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  FLOW_SDC=$(abspath constraints/flow.sdc) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# A DEF of each stage, for sign-off and pictures
+define write_def
+	ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def \
+	  $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(RESULTS)/$(1).def.log
+endef
+
+.PHONY: units synth floorplan place cts route gds signoff early ci cases bench clean
+
+synth: $(SYNTH_DIR)/mainmast_wsr.v
+	mkdir -p $(RESULTS)
+	cp -p $(SYNTH_DIR)/mainmast_wsr.v $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/flow.sdc)" > $(RESULTS)/1_2_yosys.sdc
+	touch -r $(SYNTH_DIR)/mainmast_wsr.v $(RESULTS)/1_2_yosys.sdc
+
+floorplan: synth
+	$(FLOW) floorplan
+	$(call write_def,2_floorplan)
+
+place: floorplan
+	$(FLOW) place
+	$(call write_def,3_place)
+
+cts: place
+	$(FLOW) cts
+	$(call write_def,4_cts)
+
+route: cts
+	$(FLOW) route
+	$(call write_def,5_route)
+
+gds: route
+	$(FLOW) finish
+	$(call write_def,6_final)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+early: place
+	signoff run signoff/mainmast_wsr.toml --early $(RESULTS)/3_place.def
+
+signoff: gds
+	signoff run signoff/mainmast_wsr.toml
+
+ci:
+	bash .ci/run
+
+cases:
+	python3 tests/gen_cases.py
+
+bench:
+	bash tests/run_bench.sh
+
+clean:
+	rm -rf $(BUILD)

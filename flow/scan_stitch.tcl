@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl    16 scan chains ordered by global placement
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set chain_count 16
+
+# Scan flops with their placed centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend flops [list $inst \
+    [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+
+# Chains
+# The flops are cut west to east into 16 bands of equal count, so that the
+# chains differ by at most one flop. Each chain runs south down the west
+# half of its band and back north up the east half, so that both ends lie
+# under its pins on the north edge.
+set bist_start_net [[$block findBTerm bist_start] getNet]
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end  [expr {($chain + 1) * $total / $chain_count}]
+  set band [lrange $flops $start [expr {$end - 1}]]
+  set half [expr {[llength $band] / 2}]
+  set order [concat \
+    [lsort -integer -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
+    [lsort -integer -increasing -index 2 [lrange $band $half end]]]
+  set order [lmap flop $order {lindex $flop 0}]
+
+  # A chain must not end on the first stage of the bist_start synchronizer.
+  set last [lindex $order end]
+  if {$bist_start_net ne "NULL" && [[$last findITerm D] getNet] eq $bist_start_net} {
+    set order [concat [lrange $order 0 end-2] [list $last [lindex $order end-1]]]
+  }
+
+  # Chain input
+  set scan_in_term [$block findBTerm "scan_in\[$chain\]"]
+  set scan_in_net  [$scan_in_term getNet]
+  if {$scan_in_net eq "NULL"} {
+    set scan_in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in_term connect $scan_in_net
+  }
+
+  # Links
+  set previous $scan_in_net
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # Chain output
+  # The RTL ties scan_out low, so the tie cell and its net give way to the
+  # last flop's output.
+  set scan_out_term [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out_term getNet]
+  $scan_out_term disconnect
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $scan_out_term connect $previous
+
+  utl::info FLW 20 "scan chain $chain: [llength $order] flops"
+  set start $end
+}
