@@ -89,6 +89,7 @@ module mainmast_wsr #(
   logic               readout_done;
   logic               busy;
   logic               lgr_valid;
+  logic               retry_lgr_valid;
   logic               scan_start;
   logic [15:0]        sector_length;
   logic               short_sector;
@@ -125,6 +126,7 @@ module mainmast_wsr #(
     .readout_done        (readout_done),
     .busy                (busy),
     .lgr_valid           (lgr_valid),
+    .retry_lgr_valid     (retry_lgr_valid),
     .scan_start          (scan_start),
     .sector_length       (sector_length),
     .short_sector        (short_sector),
@@ -366,7 +368,7 @@ module mainmast_wsr #(
     .sector_length       (sector_length),
     .short_sector        (short_sector),
     .long_sector         (long_sector),
-    .lgr_valid           (lgr_valid),
+    .lgr_valid           (retry_lgr_valid),
     .lgr_id              (lgr_id),
     .retry_id            (retry_id),
     .decision_done       (decision_done),

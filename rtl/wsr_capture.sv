@@ -29,6 +29,7 @@ module wsr_capture (
   input  logic               readout_done,
   output logic               busy,
   output logic               lgr_valid,
+  output logic               retry_lgr_valid,
 
   output logic               scan_start,
   output logic [15:0]        sector_length,
@@ -352,6 +353,15 @@ module wsr_capture (
       lgr_valid <= 1'b0;
     else if (lgr_finish[2])
       lgr_valid <= 1'b1;
+  end
+
+  // Flag frozen for the sector at the RETRY's last beat
+  // A complete LGR load whose last write is still on its way counts as set.
+  always_ff @(posedge clk) begin
+    if (rst)
+      retry_lgr_valid <= 1'b0;
+    else if (retry_last)
+      retry_lgr_valid <= lgr_valid | (|lgr_finish);
   end
 
 endmodule

@@ -373,8 +373,9 @@ module wsr_readout (
   logic               between_sectors;
   logic               port_load;
 
-  // Responses take the port only when no beat of a sector is on its way.
-  assign between_sectors = ~issuing & ~address_valid & ~select_valid & ~data_valid;
+  // Responses take the port only when no beat of a sector is on its way. From
+  // the decision on, a waiting response leaves after the sector.
+  assign between_sectors = ~decision_done & ~issuing & ~address_valid & ~select_valid & ~data_valid;
   assign select_skid     = (count_now != 3'd0);
   assign select_station  = ~select_skid & station_valid;
   assign select_response = ~select_skid & ~station_valid & between_sectors & response_valid;
