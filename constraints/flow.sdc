@@ -8,6 +8,7 @@
 
 set constraints_dir  [file dirname [info script]]
 set clock_period     666.7
+set west_delay       270
 set north_test_delay 330
 
 source [file join $constraints_dir clock.sdc]

@@ -4,7 +4,8 @@
 
 # Budgets count from the mean clock arrival at the registers. Before the
 # clock tree is built the helper gives the ideal clock. The mode file sets
-# north_test_delay, the budget of the scan and BIST pins.
+# west_delay and north_test_delay, the budgets of the west stream and of the
+# scan and BIST pins.
 
 source /opt/signoff/sdc.tcl
 
@@ -28,7 +29,7 @@ set outside [at_mean_arrival clk]
 # West stream from the read-channel detector
 # ----------------------------------------------------------------------------
 
-set_input_delay {*}$outside -max 270 $west_inputs
+set_input_delay {*}$outside -max $west_delay $west_inputs
 set_input_delay {*}$outside -min 0   $west_inputs
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,9 @@ set constraints_dir  [file dirname [info script]]
 set clock_period     5000
 set north_test_delay 2500
 
+# The west stream takes the budget of every other port in shift.
+set west_delay       330
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
