@@ -44,7 +44,7 @@ define write_def
 	  $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(RESULTS)/$(1).def.log
 endef
 
-.PHONY: units synth floorplan place cts route gds signoff early ci cases bench clean
+.PHONY: units synth floorplan place cts route gds signoff early check-floorplan picture ci cases bench clean
 
 synth: $(SYNTH_DIR)/mainmast_wsr.v
 	mkdir -p $(RESULTS)
@@ -78,6 +78,19 @@ gds: route
 
 early: place
 	signoff run signoff/mainmast_wsr.toml --early $(RESULTS)/3_place.def
+
+# The placed design against the floorplan and scan targets, with the top
+# routing layer that the flow takes
+check-floorplan: place
+	DEF_FILE=$(RESULTS)/3_place.def FLOW_HOME=$(FLOW_HOME) \
+	MAX_ROUTING_LAYER=$$($(FLOW) -s print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
+	  $(PICTURE_EXE) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|^read\|^OpenROAD\|^Features\|^This\|^Components' $(BUILD)/check_floorplan.log; exit $$status
+
+# Placement picture, small enough for the repository
+picture: place
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(BUILD)/placement.png \
+	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_EXE) -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 signoff: gds
 	signoff run signoff/mainmast_wsr.toml

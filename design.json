@@ -64,9 +64,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/bist.sdc",
-      "constraints/shift.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {
