@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mainmast_wsr #(
-  parameter int LANES = 16
+  parameter int LANES = 24
 ) (
   input  logic               clk,
   input  logic               rst_n,

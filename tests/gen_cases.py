@@ -872,7 +872,7 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("--lanes", type=int, default=24)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()

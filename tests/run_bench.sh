@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: tests/run_bench.sh [RUN ...]    (from any folder; RUN as in RUNS below)
-# THREADS sets the parallel runs and build jobs (default 3). LANES=8 or 24
+# THREADS sets the parallel runs and build jobs (default 3). LANES=8 or 16
 # builds the design at that width from a copy of the bench and runs it
 # against cases generated for that width in the build folder.
 
@@ -16,7 +16,7 @@ cd "$root"
 folder=build/bench
 threads=${THREADS:-3}
 period_ns=0.6667
-lanes=${LANES:-16}
+lanes=${LANES:-24}
 bench_files="tb/*.sv"
 extra_args=""
 
@@ -43,7 +43,7 @@ mkdir -p "$folder"
 sources=$(grep -v '^\s*$' rtl/files.f)
 
 # Another width, for local runs only: the sign-off bench sets no parameter
-if [ "$lanes" != 16 ]; then
+if [ "$lanes" != 24 ]; then
   folder=build/bench/lanes$lanes
   mkdir -p "$folder/tb"
   python3 tests/gen_cases.py --lanes "$lanes" --out "$folder/cases" > "$folder/cases.log" || exit 1
