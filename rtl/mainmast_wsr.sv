@@ -455,7 +455,13 @@ module mainmast_wsr #(
 
   assign bist_clock_enable = reset | bist_hold | bist_hold_last;
 
+  // A test ended early leaves a controller frozen with its select high, so the
+  // collars take the select only while the synchronized bist_start is high.
+  logic               collar_select [4];
+
   for (genvar k = 0; k < 4; k++) begin : g_bist
+    assign collar_select[k] = bus_select[k] & bist_hold;
+
     wsr_clock_gate u_bist_clock_gate (
       .clk         (clk),
       .enable      (bist_clock_enable),
@@ -520,7 +526,7 @@ module mainmast_wsr #(
       .func_addr   (sample_write_enable[i] ? sample_write_row : sample_read_address[i*8 +: 8]),
       .func_wdata  (sample_write_data),
       .rdata       (sample_read_data[i*64 +: 64]),
-      .bist_select (bus_select[i / 9]),
+      .bist_select (collar_select[i / 9]),
       .bist_ce     (bus_ce[i / 9]),
       .bist_we     (bus_we[i / 9]),
       .bist_addr   (bus_addr[i / 9]),
@@ -545,7 +551,7 @@ module mainmast_wsr #(
       .func_addr   (retry_write_enable[i] ? soft_write_row : read_address[i*8 +: 8]),
       .func_wdata  (soft_write_data),
       .rdata       (retry_read_data[i*64 +: 64]),
-      .bist_select (bus_select[2]),
+      .bist_select (collar_select[2]),
       .bist_ce     (bus_ce[2]),
       .bist_we     (bus_we[2]),
       .bist_addr   (bus_addr[2]),
@@ -566,7 +572,7 @@ module mainmast_wsr #(
       .func_addr   (good_write_enable[i] ? soft_write_row : read_address[i*8 +: 8]),
       .func_wdata  (soft_write_data),
       .rdata       (good_read_data[i*64 +: 64]),
-      .bist_select (bus_select[3]),
+      .bist_select (collar_select[3]),
       .bist_ce     (bus_ce[3]),
       .bist_we     (bus_we[3]),
       .bist_addr   (bus_addr[3]),
