@@ -44,7 +44,7 @@ define write_def
 	  $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(RESULTS)/$(1).def.log
 endef
 
-.PHONY: units synth floorplan place cts route gds signoff early check-floorplan picture ci cases bench clean
+.PHONY: units synth floorplan place cts route gds signoff early check-floorplan timing picture ci ci-signoff ci-place ci-early ci-floorplan cases bench clean
 
 synth: $(SYNTH_DIR)/mainmast_wsr.v
 	mkdir -p $(RESULTS)
@@ -87,6 +87,15 @@ check-floorplan: place
 	  $(PICTURE_EXE) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO\|^read\|^OpenROAD\|^Features\|^This\|^Components' $(BUILD)/check_floorplan.log; exit $$status
 
+# Slow-corner timing of the placed design in each mode
+timing: place
+	rm -f $(BUILD)/timing_place/summary.txt
+	for mode in func bist shift; do \
+	  ODB_FILE=$(RESULTS)/3_place.odb MODE=$$mode REPORT_DIR=$(BUILD)/timing_place FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(BUILD)/timing_place.$$mode.log 2>&1 || exit 1; \
+	done
+	cat $(BUILD)/timing_place/summary.txt
+
 # Placement picture, small enough for the repository
 picture: place
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(BUILD)/placement.png \
@@ -95,8 +104,40 @@ picture: place
 signoff: gds
 	signoff run signoff/mainmast_wsr.toml
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs, and the verdict counts them. The layout starts from a
+# clean folder of its own.
+CI_BUILD = build/ci
+CI_STEPS = ci-signoff ci-place ci-early ci-floorplan
+
 ci:
-	bash .ci/run
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS  $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run signoff/mainmast_wsr.toml --only lock,design,bench
+
+ci-place:
+	rm -rf $(CI_BUILD)
+	$(MAKE) --no-print-directory place BUILD=$(CI_BUILD) > $(CI_BUILD).place.log 2>&1 \
+	  || (tail -40 $(CI_BUILD).place.log; exit 1)
+
+ci-early:
+	$(MAKE) --no-print-directory early BUILD=$(CI_BUILD)
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan BUILD=$(CI_BUILD)
 
 cases:
 	python3 tests/gen_cases.py

@@ -30,6 +30,7 @@ export CORE_AREA          = $(shell tclsh $(FLOORPLAN_GEOMETRY) core)
 
 # Pins are placed by interface while the floorplan is made, so the flow's
 # own pin placement step is left out.
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/cell_use.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 

@@ -280,7 +280,7 @@ proc chain_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -298,6 +298,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set end "none"
+  set last_net $net
   while {$net ne "NULL"} {
     set loads [chain_loads $net]
     set inputs [lsearch -all -inline -regexp [lmap load $loads {
@@ -314,10 +315,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
       continue
     }
     set end [join [lmap load $loads {$load getName}]]
+    set last_net $net
     break
   }
   if {$end ne "scan_out\[$chain\]"} {
-    fault "chain $chain ends at $end after $length flops, not at scan_out\[$chain\]"
+    set readers [lmap iterm [$last_net getITerms] {
+      expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
+    fault "chain $chain ends at net [$last_net getName] ([lrange $readers 0 5]) after $length flops, not at scan_out\[$chain\]"
   }
   lappend lengths $length
   incr on_chains $length
