@@ -1,0 +1,21 @@
+.. ----------------------------------------------------------------------------
+.. README.rst    table of layout runs
+.. ----------------------------------------------------------------------------
+
+===========
+Layout Runs
+===========
+
+Each run that decided something is listed in the following table, with its
+record. Slack is at the slow corner in func mode; before the clock tree it is
+taken with ideal clocks and placement parasitics. Area is that of the standard
+cells, taps and repair buffers included. A dash marks a figure that the stage
+does not give.
+
+============================ ============ ========== ========== ========= ========== ========= ===========
+Record                       Stage        WNS, ps    TNS, ps    Hold, ps  Overflow   DRC       Area, um2
+============================ ============ ========== ========== ========= ========== ========= ===========
+placement_trial, run a       placement    -84.1      -6,676     -11.4     --         --        --
+placement_trial, run b       placement    -31.2      -2,142     -11.3     --         --        11,454
+placement_trial, run c       placement    -32.8      -975       -11.0     --         --        11,203
+============================ ============ ========== ========== ========= ========== ========= ===========
