@@ -176,11 +176,19 @@ module wsr_capture (
   assign sample_slot = current_beat[1:0];
   assign soft_slot   = current_beat[2:0];
 
+  // Constant part-selects only: a variable one becomes a negative part-select
+  // index in the open synthesizer's Verilog, which the simulator reads as zero.
   always_comb begin
     sample_merged = sample_word;
-    sample_merged[sample_slot*16 +: 16] = {in_sample1, in_sample0};
+    for (int slot = 0; slot < 4; slot++) begin
+      if (sample_slot == 2'(slot))
+        sample_merged[slot*16 +: 16] = {in_sample1, in_sample0};
+    end
     soft_merged = soft_word;
-    soft_merged[soft_slot*8 +: 8] = {in_soft1, in_soft0};
+    for (int slot = 0; slot < 8; slot++) begin
+      if (soft_slot == 3'(slot))
+        soft_merged[slot*8 +: 8] = {in_soft1, in_soft0};
+    end
   end
 
   // The assembly registers also hold a finished word for the write register,

@@ -127,12 +127,17 @@ module wsr_config #(
     endcase
   endfunction
 
+  // Constant part-selects only, as in the capture's word assembly
   always_ff @(posedge clk) begin
     if (rst) begin
       template_coefficients <= '0;
     end else if (template_write) begin
-      for (int i = 0; i < 4; i++)
-        template_coefficients[(template_index*4 + i)*3 +: 3] <= saturate(config_data[i*4 +: 3]);
+      for (int word = 0; word < 8; word++) begin
+        if (template_index == 3'(word)) begin
+          for (int i = 0; i < 4; i++)
+            template_coefficients[(word*4 + i)*3 +: 3] <= saturate(config_data[i*4 +: 3]);
+        end
+      end
     end
   end
 
@@ -239,8 +244,12 @@ module wsr_config #(
       ADDRESS_BIST_MAP2:        read_value = {12'd0, bist_map[35:32]};
       default: begin
         if (config_address[7:3] == 5'b00001) begin
-          for (int i = 0; i < 4; i++)
-            read_value[i*4 +: 3] = template_coefficients[(template_index*4 + i)*3 +: 3];
+          for (int word = 0; word < 8; word++) begin
+            if (template_index == 3'(word)) begin
+              for (int i = 0; i < 4; i++)
+                read_value[i*4 +: 3] = template_coefficients[(word*4 + i)*3 +: 3];
+            end
+          end
         end
       end
     endcase
