@@ -18,8 +18,8 @@ read. The SoC carries two instances, one for each actuator's read channel.
 
 The block is one flat level on one clock, ``clk``, at 1.5 GHz (666.7 ps). Its
 width is set by the top-level parameter ``LANES`` (W), the number of correlator
-lags scored in each cycle, which is 8, 16 or 24. The splice result does not
-depend on W.
+lags scored in each cycle, which may be 8, 16 or 24 and is set to 24
+(section 10.1). The splice result does not depend on W.
 
 A sector holds 36,864 channel samples, numbered n = 0 to 36,863. The west
 stream delivers them as 18,432 beats of two samples and two soft values, and the
@@ -619,3 +619,165 @@ North  bist_done          1      out       BIST finished
 North  bist_fail          1      out       some macro failed
 North  bist_fail_macro    6      out       lowest failing macro, 63 for none
 ====== ================== ====== ========= ==========================================
+
+10 Physical Plan
+================
+
+10.1 Size
+---------
+
+The first synthesis of the whole RTL at each width gave the counts of the
+following table (run record synthesis_width). A correlator lane came out at
+about 1,470 cells, half of the first estimate, so W = 24 is the width nearest
+the planned 80,000 cells, and the planned size is about 65,000 synthesized
+cells.
+
+=============================== ========== ========== ==========
+Figure                          W = 8      W = 16     W = 24
+=============================== ========== ========== ==========
+Synthesized cells               35,617     50,461     65,307
+Flops                           7,275      9,217      11,308
+Cell area, um2                  5,370      7,499      9,668
+Cell area after scan, um2       5,900      8,171      10,492
+=============================== ========== ========== ==========
+
+10.2 Outline
+------------
+
+Utilization is the standard-cell area, taps included, over the core area less
+the macro area. The 36 macros take 25,281 um2 (16.72 x 42.00 um each). At 62%
+the core must hold 25,281 + 10,492 / 0.62 = 42,203 um2. The macros stand in 12
+columns of three, 200.6 um wide and 126.0 um tall, and the avenues and strips
+of section 10.3 bring the core to 288.1 x 144.9 um (41,749 um2), close to 2:1.
+The synthesized cells after scan fill 63.7% of the 16,468 um2 beside the
+macros, and the placed design, with taps and repair buffers, 68.0% (run record
+placement_trial). The core lies 1.08 um inside the die, which is
+290.3 x 147.1 um. Row height is 0.27 um, and the strips and macro rows fall on
+2.16 um steps, so that the macros' M4 pins meet the routing tracks.
+
+10.3 Floorplan
+--------------
+
+The data flow runs from west to east: samples and soft values enter at the west
+edge, the sample store feeds the scan in the west and middle, and the soft
+stores feed the readout, which leaves at the east edge. The macro columns stand
+in back-to-back pairs, so that each avenue between two pairs faces the pins of
+both of its columns. Orientation R0 puts a macro's pins on its west edge and MY
+on its east edge. The columns are given in the following table, from west to
+east.
+
+====== ============ =============== =========== ===================
+Column Macros       Orientation     Faces       Numbers
+====== ============ =============== =========== ===================
+0      S0 to S2     R0              AV0         0 to 2
+1      S3 to S5     MY              AV1         3 to 5
+2      S6 to S8     R0              AV1         6 to 8
+3      S9 to S11    MY              AV2         9 to 11
+4      S12 to S14   R0              AV2         12 to 14
+5      S15 to S17   MY              AV3         15 to 17
+6      C0 to C2     R0              AV3         18 to 20
+7      C3 to C5     MY              AV4         21 to 23
+8      C6 to C8     R0              AV4         24 to 26
+9      G0 to G2     MY              AV5         27 to 29
+10     G3 to G5     R0              AV5         30 to 32
+11     G6 to G8     MY              AV6         33 to 35
+====== ============ =============== =========== ===================
+
+Each avenue holds the collars and first registers of the macros that face it,
+and the unit that the plan assigns to it. Its width is set from those cells at
+no more than about 65%, and the strips of 9.7 um (south) and 9.2 um (north)
+take the correlator lanes that the avenues cannot hold, with the BIST
+controllers in the north strip. The regions with their utilization in the
+placed design are given in the following table (run record placement_trial).
+
+========== ============== ============================================ =============
+Region     Size, um       Holds                                        Utilization
+========== ============== ============================================ =============
+AV0        9.7 x 126.0    west pins, capture, configuration            70.4%
+AV1        14.0 x 126.0   sample slots, correlator lanes               66.5%
+AV2        14.0 x 126.0   sample slots, window alignment, lanes        66.7%
+AV3        17.3 x 126.0   energy scanner, peak tracker, decision       68.9%
+AV4        11.9 x 126.0   readout addresses, sources, retry select     63.5%
+AV5        10.8 x 126.0   readout station, last-good-read select       62.6%
+AV6        9.7 x 126.0    skid buffer, east port, east pins            69.1%
+South      288.0 x 9.7    correlator lane groups                       70.4%
+North      288.0 x 9.3    correlator lane groups, BIST, north pins     70.1%
+========== ============== ============================================ =============
+
+No region is fenced, so the placer spreads the correlator lanes over every
+region. Every region is within 8 points of the mean, and the density over
+4.86 um bins has a median of 0.78 and a 99th percentile of 0.91.
+
+10.4 Pins and layers
+--------------------
+
+The west stream's pins lie on the west edge, the east port's on the east edge,
+and ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the BIST pins on the
+north edge, with ``clk`` in its middle. Each scan chain's input and output lie
+on the north edge above the chain's region. Signals are routed on M1 to M7.
+The macros block M1 to M4, so M5 and M7 (north to south) and M6 (west to east)
+are the layers over the columns, and M6 is the only one that carries traffic
+across them. The readout's 9-way select is made beside each store's macros, so
+that one word per store and half-beat crosses a column pair, not nine.
+
+10.5 Power grid
+---------------
+
+The grid has M1 rails on every row, straps on M5, M6 and M7 over the whole core,
+macros included, and the SoC's straps on M8 and M9, with the supply pins on M9.
+The static drop is held to 3% per rail. For the analysis every macro is taken as
+accessed every cycle, at 3.5 mW each (126 mW for all 36, the BIST case), added to
+the logic power of the sustained workload, an estimate because the macro's power
+figure is assumed.
+
+11 Clocking and Scan
+====================
+
+11.1 Clock tree
+---------------
+
+One tree is rooted at the ``clk`` pin in the middle of the north edge. A trunk
+runs west to east above the macro columns and a branch runs down each avenue,
+so that the port registers at the west and east edges lie within 30 ps of the
+mean arrival. The macros' clock pins are driven from the register tree about
+40 ps early, which covers most of the macros' 50 ps input hold, and the read
+cycle of section 6 carries that time.
+
+Clock gates (wsr_clock_gate) stop the scan side outside the scan and decision,
+the BIST controllers outside a test and one cycle after it, and the readout's
+address and select stages outside a readout. Every gate is open while reset is
+asserted, and ``test_mode`` opens every gate. The east port register, the skid
+buffer, the response queue and ``e_valid`` run on the ungated clock.
+
+11.2 Read-cycle budget
+----------------------
+
+The soft-value read is the tightest cycle. Its budget at the slow corner is given
+in the following table.
+
+============================================ ======
+Item                                         ps
+============================================ ======
+Clock to read data, with the 10% derate      240
+Wire from the farthest macro, about 100 um   40
+9-way AND-OR beside each store's macros      70
+Final OR of the two stores, erasure folded   35
+Register setup                               25
+Setup uncertainty                            20
+Skew allowance                               20
+Early macro clock                            40
+Total                                        490
+============================================ ======
+
+The scan's read path has no latency limit, so each sample macro is read into a
+register of its own beside it (no logic between the macro and that register),
+and the words are aligned in the next stage.
+
+11.3 Scan
+---------
+
+Every flop, the BIST controllers' and collars' included, is on one of 16 scan
+chains. Flops are replaced by SDFH cells after the floorplan, and the chains are
+stitched by placement after global placement, 706 or 707 flops each. SDFH cells
+have only an inverted output, so each chain inverts, which the scan shift
+simulation allows for. ``scan_en`` reaches the flops through a buffer tree.
