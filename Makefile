@@ -126,7 +126,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/mainmast_wsr.toml --only lock,design,bench
+	signoff run signoff/mainmast_wsr.toml --only lock,design,bench,mutants
 
 ci-place:
 	rm -rf $(CI_BUILD)

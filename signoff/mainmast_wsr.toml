@@ -74,3 +74,11 @@ sources.VSS = [
   ["M9", 264.28, 36.72], ["M9", 264.28, 110.16], ["M9", 285.88, 36.72],
   ["M9", 285.88, 110.16],
 ]
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "the macro's simulation model, whose X reads and plusarg fault injection are its function"
