@@ -393,6 +393,25 @@ module wsr_readout (
 
   // e_valid takes rst_n without the reset pipeline, so that no beat
   // transfers from the first edge at which rst_n is sampled low.
+  logic [127:0]       head_soft;
+  logic               head_sop;
+  logic               head_eop;
+
+  // Head of the skid buffer, by constant index, since head_now never passes
+  // the last place
+  always_comb begin
+    head_soft = '0;
+    head_sop  = 1'b0;
+    head_eop  = 1'b0;
+    for (int place = 0; place < SKID_DEPTH; place++) begin
+      if (head_now == 3'(place)) begin
+        head_soft = skid_soft[place];
+        head_sop  = skid_sop[place];
+        head_eop  = skid_eop[place];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || rst) begin
       e_valid <= 1'b0;
@@ -401,8 +420,8 @@ module wsr_readout (
       e_resp  <= 1'b0;
     end else if (port_load) begin
       e_valid <= select_skid | select_station | select_response;
-      e_sop   <= select_skid ? skid_sop[head_now] : (select_station & station_sop);
-      e_eop   <= select_skid ? skid_eop[head_now] : (select_station & station_eop);
+      e_sop   <= select_skid ? head_sop : (select_station & station_sop);
+      e_eop   <= select_skid ? head_eop : (select_station & station_eop);
       e_resp  <= select_response;
     end
   end
@@ -410,7 +429,7 @@ module wsr_readout (
   always_ff @(posedge clk) begin
     if (port_load) begin
       if (select_skid) begin
-        e_data     <= skid_soft[head_now];
+        e_data     <= head_soft;
         e_decision <= decision_record;
       end else if (select_station) begin
         e_data     <= station_soft;
