@@ -33,6 +33,7 @@ RUNS=(
   "+test=bist"
   "+test=bist_fault +ram_fault=g_good_bank[3] +ram_fault_cycles=12000"
   "+test=modes +seed=1"
+  "+test=datapath +ram_fault=u_macro +ram_fault_cycles=6000"
 )
 
 # ----------------------------------------------------------------------------
