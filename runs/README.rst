@@ -18,4 +18,5 @@ Record                       Stage        WNS, ps    TNS, ps    Hold, ps  Overfl
 placement_trial, run a       placement    -84.1      -6,676     -11.4     --         --        --
 placement_trial, run b       placement    -31.2      -2,142     -11.3     --         --        11,454
 placement_trial, run c       placement    -32.8      -975       -11.0     --         --        11,203
+placement_trial, run d       placement    -31.4      -1,198     -12.0     --         --        11,495
 ============================ ============ ========== ========== ========= ========== ========= ===========

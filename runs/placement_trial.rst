@@ -27,11 +27,13 @@ b     synthesis at high effort, setup repair on the    -31.2 ps   -2,142 ps   -4
       detailed placement
 c     the platform's barred cells also in the          -32.8 ps   -975 ps     -2,445 ps
       floorplan's and the placement hook's repair
+d     west and east port registers fenced beside       -31.4 ps   -1,198 ps   -2,800 ps
+      their pins
 ===== ================================================ ========== =========== ===========
 
-Run c is the flow as committed. It ends at -32.8 ps, within the 5% of the
-period (-33 ps) aimed at for placement, with 11,308 scan flops on 16 chains
-of 706 and 707 flops.
+Run d is the flow as committed. It ends at -31.4 ps in func and -35.2 ps in
+bist, about the 5% of the period (-33 ps) aimed at for placement, with 11,308
+scan flops on 16 chains of 706 and 707 flops.
 
 2 Run a
 =======
