@@ -102,13 +102,45 @@ South      288.0 x 9.7    1,971          70.4%
 North      288.0 x 9.3    1,872          70.1%
 ========== ============== ============== ===========
 
-5 Open
+5 Run d
+=======
+
+In run c the west input registers stood about 190 um from their pins (for
+example ``u_capture.in_valid`` at x = 195 um), pulled towards the capture's
+write pipeline, although the plan registers every west input beside its pin.
+``flow/regions.tcl`` now fences the 29 west input registers and the 164 east
+output registers in exclusive columns 3.24 um wide along their edges, over
+the span of their pins, and ``u_capture.in_valid`` stands at x = 2.7 um. The
+fences take about 600 um2 that only these flops may use, so the rest is
+denser: utilization beside the macros went from 68.0% to 69.7%, and the bins
+over 0.85 from 70 to 220 of 760 (median 0.82, 99th percentile 0.94). The worst
+paths stay in the correlator lanes and the energy scanner
+(``u_correlator.g_group[2].replica_samples[114]`` to
+``...g_lane[0].u_lane.quad_sum[3][11]``, -35.2 ps in bist). The utilization of
+run d by region is given in the following table.
+
+========== ============== ============== ===========
+Region     Size, um       Cells, um2     Utilization
+========== ============== ============== ===========
+AV0        9.7 x 126.0    786            64.2%
+AV1        14.0 x 126.0   1,248          70.6%
+AV2        14.0 x 126.0   1,244          70.4%
+AV3        17.3 x 126.0   1,583          72.8%
+AV4        11.9 x 126.0   1,008          67.4%
+AV5        10.8 x 126.0   896            65.9%
+AV6        9.7 x 126.0    636            52.0%
+South      288.0 x 9.7    2,119          75.7%
+North      288.0 x 9.3    1,974          73.9%
+========== ============== ============== ===========
+
+6 Open
 ======
 
 The clock tree, hold repair and routing have not run, so no figure of
 overflow, DRC or hold after the tree exists yet. The region widths are the
-starting table, taken from the plan's assignment of units to avenues, and no
-region is fenced, so the placer spreads the correlator lanes over every
-region. The check was seen to fail on a DEF with macro G3 turned to MY
-(``FAIL macro g_good_bank[3].u_collar.u_sram.u_macro is MY, its column faces
-its avenue with R0``).
+starting table, taken from the plan's assignment of units to avenues. Only
+the port registers are fenced, so the placer spreads the correlator lanes and
+the other units over every region (the capture's registers, for example,
+stand near x = 174 um). The check was seen to fail on a DEF with macro G3
+turned to MY (``FAIL macro g_good_bank[3].u_collar.u_sram.u_macro is MY, its
+column faces its avenue with R0``).
