@@ -41,7 +41,7 @@ e_valid, e_sop, e_eop,      out    func, bist   330 ps output      east port reg
 e_resp, e_data, e_decision
 e_ready                     in     func, bist   330 ps input       load enable of the east port register only
 clk                         in     all          set by section 7.3 clock root
-rst_n                       in     all          330 ps input       reset pipeline, the first flop
+rst_n                       in     all          330 ps input       e_valid flop and the reset pipeline
 test_mode, scan_en          in     all          constant per mode  clock gate test enables and scan selects
 scan_in                     in     shift        2.5 ns input       first flop of each chain
 scan_out                    out    shift        2.5 ns output      last flop of each chain
@@ -50,8 +50,9 @@ bist_done, bist_fail,       out    shift        2.5 ns output      BIST result r
 bist_fail_macro
 =========================== ====== ============ ================== =============================================
 
-Every west input, ``e_ready`` and ``rst_n`` ends in the first flop after its
-pin, and every east output leaves a flop with no logic after it. A registered
+Every west input and ``e_ready`` ends in the first flop after its pin, and
+``rst_n`` ends in the reset pipeline's first flop and in the reset of the
+``e_valid`` flop, and every east output leaves a flop with no logic after it. A registered
 copy of ``e_ready`` serves all logic other than the east port register's load
 enable. In the func and bist modes, ``bist_start`` is static during a test and
 the BIST outputs are static while the tester reads them. ``test_mode`` and
@@ -196,10 +197,11 @@ boundary in the following order:
 
 1. ``bist_start`` rises. It stays high until ``bist_done`` rises and for at
    least the minimum high time of section 7.2.
-2. From the cycle in which the synchronized ``bist_start`` is high, the
+2. From the third clock edge after ``bist_start`` is first sampled high, the
    functional engine is held in reset, ``e_valid`` is low, west beats are
    ignored and the last-good-read valid flag is cleared. A sector in readout is
-   cut off without ``e_eop``.
+   cut off without ``e_eop``. The register file, the counters, LAST_DECISION
+   and LGR_ID keep their values.
 3. ``bist_done`` rises when all four controllers have finished. The tester then
    reads ``bist_fail`` and ``bist_fail_macro``.
 4. ``bist_start`` falls, and the engine returns to idle. The results hold until
@@ -284,8 +286,8 @@ order is free, with the sections of the specification that fix it.
    * - LGR start mark during a scan or decision
      - The start mark is dropped with the rest of its sector and counted in
        DROP_COUNT, LGR_ID is kept and the valid flag is cleared. The sector in
-       progress is then decided with the flag clear, so its record has
-       LGR_VALID at 0 and its old-data span is erased.
+       progress keeps the flag and the identifier match frozen at its last
+       beat, so its decision does not change.
      - 3.3, 3.4, 4.5
    * - LGR start mark during a readout
      - The start mark is dropped with the rest of its sector and counted in

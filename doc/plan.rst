@@ -380,7 +380,14 @@ reset.
 
 While the synchronized ``bist_start`` is high, the functional engine is held in
 reset, ``e_valid`` is low, west beats are ignored and the last-good-read valid
-flag is cleared. ``bist_start`` must stay high until ``bist_done`` rises and for
+flag is cleared. This takes effect at the third clock edge after ``bist_start``
+is first sampled high. The test resets the capture, scan, readout, skid buffer,
+response queue and east port, and the register file, the counters,
+LAST_DECISION and LGR_ID keep their values. The collars follow the controllers
+only while the synchronized ``bist_start`` is high, so a test ended early
+returns every macro to the functional side. The synchronizer has no reset, so a
+``bist_start`` held high through a reset starts no new test until it has
+fallen. ``bist_start`` must stay high until ``bist_done`` rises and for
 at least 8 cycles, and low for at least 16 cycles between tests. The engine
 returns to idle when it falls.
 
@@ -650,8 +657,8 @@ the core must hold 25,281 + 10,492 / 0.62 = 42,203 um2. The macros stand in 12
 columns of three, 200.6 um wide and 126.0 um tall, and the avenues and strips
 of section 10.3 bring the core to 288.1 x 144.9 um (41,749 um2), close to 2:1.
 The synthesized cells after scan fill 63.7% of the 16,468 um2 beside the
-macros, and the placed design, with taps and repair buffers, 68.0% (run record
-placement_trial). The core lies 1.08 um inside the die, which is
+macros, and the placed design, with taps, repair buffers and the port
+fences, 69.7% (run record placement_trial, run d). The core lies 1.08 um inside the die, which is
 290.3 x 147.1 um. Row height is 0.27 um, and the strips and macro rows fall on
 2.16 um steps, so that the macros' M4 pins meet the routing tracks.
 
@@ -688,25 +695,27 @@ and the unit that the plan assigns to it. Its width is set from those cells at
 no more than about 65%, and the strips of 9.7 um (south) and 9.2 um (north)
 take the correlator lanes that the avenues cannot hold, with the BIST
 controllers in the north strip. The regions with their utilization in the
-placed design are given in the following table (run record placement_trial).
+placed design, port fences included, are given in the following table (run
+record placement_trial, run d).
 
 ========== ============== ============================================ =============
 Region     Size, um       Holds                                        Utilization
 ========== ============== ============================================ =============
-AV0        9.7 x 126.0    west pins, capture, configuration            70.4%
-AV1        14.0 x 126.0   sample slots, correlator lanes               66.5%
-AV2        14.0 x 126.0   sample slots, window alignment, lanes        66.7%
-AV3        17.3 x 126.0   energy scanner, peak tracker, decision       68.9%
-AV4        11.9 x 126.0   readout addresses, sources, retry select     63.5%
-AV5        10.8 x 126.0   readout station, last-good-read select       62.6%
-AV6        9.7 x 126.0    skid buffer, east port, east pins            69.1%
-South      288.0 x 9.7    correlator lane groups                       70.4%
-North      288.0 x 9.3    correlator lane groups, BIST, north pins     70.1%
+AV0        9.7 x 126.0    west pins, capture, configuration            64.2%
+AV1        14.0 x 126.0   sample slots, correlator lanes               70.6%
+AV2        14.0 x 126.0   sample slots, window alignment, lanes        70.4%
+AV3        17.3 x 126.0   energy scanner, peak tracker, decision       72.8%
+AV4        11.9 x 126.0   readout addresses, sources, retry select     67.4%
+AV5        10.8 x 126.0   readout station, last-good-read select       65.9%
+AV6        9.7 x 126.0    skid buffer, east port, east pins            52.0%
+South      288.0 x 9.7    correlator lane groups                       75.7%
+North      288.0 x 9.3    correlator lane groups, BIST, north pins     73.9%
 ========== ============== ============================================ =============
 
-No region is fenced, so the placer spreads the correlator lanes over every
-region. Every region is within 8 points of the mean, and the density over
-4.86 um bins has a median of 0.78 and a 99th percentile of 0.91.
+The 29 west input registers and the 164 east output registers are fenced in
+columns of 3.24 um along their edges, so that each port register lies beside
+its pin. Other regions are not fenced, and the placer spreads the correlator
+lanes over every region.
 
 10.4 Pins and layers
 --------------------
