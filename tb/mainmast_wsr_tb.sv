@@ -12,7 +12,7 @@ module mainmast_wsr_tb;
   // --------------------------------------------------------------------------
 
   localparam int MAX_LINES         = 1 << 19;
-  localparam int MAX_SECTOR_BEATS  = 1 << 17;
+  localparam int MAX_SECTOR_BEATS  = 1 << 18;
   localparam int MAX_RESPONSES     = 1 << 10;
   localparam int MAX_SEGMENTS      = 16;
   localparam int SEGMENT_WORDS     = 8;

@@ -241,7 +241,7 @@ class Segment:
         old_words = template_words(previous["template"]) if previous else [None] * 8
         for k, word in enumerate(template_words(values["template"])):
             if word != old_words[k]:
-                self.write(ADDRESS_TEMPLATE + k, word)
+                self.write(ADDRESS_TEMPLATE + k, self.alias(values["template"][4 * k:4 * k + 4]))
         self.programmed = dict(values)
         if self.last_directed is not None:
             self.until(self.last_directed + self.spacing)
@@ -251,6 +251,22 @@ class Segment:
         _, last = self.sector(TAG_RETRY, soft_values, padded, beats=length // 2, measure=True)
         self.last_directed = last
         return last
+
+    def alias(self, coefficients):
+        """Template word of four coefficients, with bit 3 of each field at random.
+
+        A coefficient of +2 is often written as +3, and -2 as -3 or -4, which
+        the register stores as +2 and -2.
+        """
+        word = 0
+        for i, coefficient in enumerate(coefficients):
+            field = coefficient & 0x7
+            if coefficient == 2:
+                field = int(self.case.fields.choice([2, 3]))
+            elif coefficient == -2:
+                field = int(self.case.fields.choice([4, 5, 6]))
+            word |= (field | int(self.case.fields.integers(2)) << 3) << (4 * i)
+        return word
 
     def set_ready(self, start, end, mode):
         self.ready.append((start, end, mode))
@@ -349,6 +365,7 @@ class Case:
         self.rng = np.random.default_rng(seed)
         self.segments = []
         self.noise = None
+        self.fields = np.random.default_rng(seed + 1000)
 
     def segment(self, kind=KIND_RESET, param=RESET_LENGTH, flags=0, fault=None):
         segment = Segment(self, kind, param, flags, fault)
@@ -667,23 +684,25 @@ def candidate_sector(rng, entries, offset, tap, step=True, position=None):
 
     The energy step lies at E, the start of a loud block followed by a softer
     one, so that E stays put whatever the candidates add. A distance of None
-    places the candidate far from E.
+    places the candidate far from E, "near" within the agreement span and
+    "any" anywhere within 300 samples.
     """
     width = GROUP_SIZE * 8
     if position is None:
-        position = 8 * int(rng.integers(40, 160))
+        position = 8 * int(rng.integers(50, 90))
+    spans = {None: (AGREEMENT_SPAN + 1, 300), "near": (0, AGREEMENT_SPAN), "any": (0, 300)}
     placed = []
     for score, distance in entries:
-        while True:
-            if distance is None:
-                far = int(rng.integers(AGREEMENT_SPAN + 2, 1200)) * int(rng.choice([-1, 1]))
-                lag = position + far - offset
+        for _ in range(1000):
+            if distance in spans:
+                size = int(rng.integers(spans[distance][0], spans[distance][1] + 1))
+                lag = position + size * int(rng.choice([-1, 1])) - offset
             else:
                 lag = position + distance - offset
             groups = {p[0] // GROUP_SIZE for p in placed}
             if lag >= 0 and lag // GROUP_SIZE not in groups:
                 break
-            if distance is not None:
+            if distance not in spans:
                 raise ValueError(f"candidate at distance {distance} collides")
         placed.append((lag, score))
     length = max([position + 3 * width] + [lag + tap + 80 for lag, _ in placed])
@@ -700,6 +719,87 @@ def candidate_sector(rng, entries, offset, tap, step=True, position=None):
         values["energy"] = outcome(x, length, values).step // ENERGY_UNIT
         assert outcome(x, length, values).step_position == position
     return x, length, values, [lag for lag, _ in placed]
+
+
+def merge_sector(rng, place, slot, pushes):
+    """The deciding candidate enters the list at slot as the place-th best of its block of lags.
+
+    Better candidates ahead of it in the list all lie far from the energy step:
+    slot - place of them arrive earlier, place of them share its block at
+    higher lags, and pushes of them arrive together in a later block and move
+    it down to slot + pushes, where it agrees with the step.
+    """
+    block = int(rng.integers(28, 36))
+    deciding = 24 * block + int(rng.integers(0, 2))
+    tap = int(rng.integers(TEMPLATE_TAPS))
+    offset = (60 - deciding) % 8 + 8 * int(rng.integers(4))
+    position = deciding + offset - 60
+    placed = [(deciding, 60)]
+    earlier = rng.choice(np.arange(5, 20), slot - place, replace=False)
+    for j, back in enumerate(earlier):
+        placed.append((deciding - 24 * int(back) + int(rng.integers(0, 8)), 100 - 3 * j))
+    for j in range(place):
+        placed.append((24 * block + 8 * j + 15, 80 - 3 * j))
+    later = 24 * (block + int(rng.integers(3, 6)))
+    for j in range(pushes):
+        placed.append((later + 8 * j + int(rng.integers(0, 8)), 70 - 3 * j))
+    for j in range(2):
+        placed.append((24 * (block + 7 + 2 * j) + int(rng.integers(0, 24)), 30 - j))
+    length = max(lag for lag, _ in placed) + tap + 80
+    length += length % 2
+    x = np.zeros(length, dtype=np.int64)
+    x[position:position + 64] = -100
+    x[position + 64:position + 128] = -70
+    for lag, score in placed:
+        x[lag + tap] = score
+    template = tuple(int(t == tap) for t in range(TEMPLATE_TAPS))
+    values = registers(template, 1, 0xFFFF, offset)
+    values["energy"] = outcome(x, length, values).step // ENERGY_UNIT
+    result = outcome(x, length, values)
+    assert result.basis == 3 and result.step_position == position
+    assert result.chosen.lag == deciding and result.candidates[slot + pushes].lag == deciding
+    assert len({lag // GROUP_SIZE for lag, _ in placed}) == len(placed)
+    assert all(lag // 24 == block for lag, _ in placed[slot - place + 1:slot + 1])
+    return x, length, values
+
+
+def length_sector(rng, length=0x7FFE):
+    """A single candidate on the last captured sample, with no guard span.
+
+    The splice lies past the sector's end, so every soft value is the retry
+    value. A sector length that loses or gains a bit moves the candidate or the
+    end of the retry span.
+    """
+    x = np.zeros(length, dtype=np.int64)
+    x[length - 1] = 1
+    template = (1,) + (0,) * (TEMPLATE_TAPS - 1)
+    values = registers(template, 1, offset=int(rng.integers(1, 32)), guard=0)
+    result = outcome(x, length, values)
+    assert result.basis == 2 and result.chosen.lag == length - 1
+    return x, length, values
+
+
+def clip_sector(rng, entry):
+    """Full sector whose list entry agrees with the step at the last boundary only once clipped.
+
+    The entries ahead of it lie far from the step at 36,800, and its own lag
+    plus SPLICE_OFFSET passes 36,863.
+    """
+    width = GROUP_SIZE * 8
+    position = SECTOR_SAMPLES - width
+    x = np.zeros(SECTOR_SAMPLES, dtype=np.int64)
+    x[position:] = -100
+    lags = sorted(8 * rng.choice(np.arange(3000, 4500), entry, replace=False) + rng.integers(0, 8, entry))
+    for j, lag in enumerate(rng.permutation(lags)):
+        x[lag] = 60 - 7 * j
+    x[SECTOR_SAMPLES - 14] = 60 - 7 * entry
+    template = (1,) + (0,) * (TEMPLATE_TAPS - 1)
+    values = registers(template, 1, offset=31, guard=int(rng.integers(0, 1024)))
+    values["energy"] = outcome(x, SECTOR_SAMPLES, values).step // ENERGY_UNIT
+    result = outcome(x, SECTOR_SAMPLES, values)
+    assert result.basis == 3 and result.position == SECTOR_SAMPLES - 1 and result.step_position == position
+    assert result.candidates[entry].lag == SECTOR_SAMPLES - 14
+    return x, SECTOR_SAMPLES, values
 
 
 # ----------------------------------------------------------------------------
@@ -868,6 +968,24 @@ def config(case):
     _, last = s.sector(TAG_RETRY, ~soft & 0xF, ~samples, beats=2304, measure=True)
     s.until(last + s.bound + READOUT_BEATS + 40)
     s.reads([ADDRESS_DECISION_LO, ADDRESS_DECISION_HI, ADDRESS_STATUS])
+
+    # Fields of +3 and -4, with and without bit 3, in every template position
+    for value in (0xB3C4, 0x4CB3):
+        for k in range(8):
+            s.write(ADDRESS_TEMPLATE + k, value)
+        s.reads([ADDRESS_TEMPLATE + k for k in range(8)])
+
+    # Counters past 1,024: start marks dropped during a scan, then captures cut off one after another
+    _, last = s.sector(TAG_RETRY, soft, samples, beats=32, measure=True)
+    s.idle(10)
+    for _ in range(1100):
+        s.emit(sample_beat(TAG_RETRY, 0, samples, soft, sos=True))
+    s.until(last + s.spacing)
+    for _ in range(1100):
+        s.emit(sample_beat(TAG_RETRY, 0, samples, soft, sos=True))
+    s.emit(sample_beat(TAG_LGR, 0, samples, soft, sos=True, eos=True))
+    s.idle(12)
+    s.reads([ADDRESS_DROP_COUNT, ADDRESS_CUT_COUNT, ADDRESS_STATUS])
 
 
 def resets(case):
@@ -1183,7 +1301,14 @@ def datapath(case):
     s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
     s = case.segment(KIND_BIST, NO_MACRO, FLAG_FAULT_END)
     s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
-    s.configure(template())
+    s.configure(template(), control=1)
+
+    # A full last good read, so that every sector with a splice takes its values after P + G
+    s.sector(TAG_LGR, rng.integers(-8, 8, SECTOR_SAMPLES))
+    s.idle(16)
+
+    def guard():
+        return int(rng.integers(0, 64 if rng.random() < 0.5 else 1024))
 
     def attempt(build, *arguments):
         for _ in range(20):
@@ -1203,20 +1328,28 @@ def datapath(case):
             score = max(int(draw_windows(rng, coefficients, kind, 0, 1)[1][0]), 400)
             return tie_sector(pool, coefficients, (2 * k + 1) % 24, [kind], score, int(rng.integers(32)))
         samples, length, values = attempt(tie)
+        values["guard"] = guard()
         s.directed(samples, length, values)
 
-    # Correlator: four peaks that hold the list, in four lanes at a time
+    # Correlator: four peaks that hold the list, in four lanes at a time. In its
+    # first four rounds each group of lanes sees every tap at -2, -1, +1 and +2.
     kinds = STRUCTURED + ("random",)
+    shuffle = rng.integers(0, 4, size=(6, TEMPLATE_TAPS))
     for k in range(36):
-        big = k >= 30
+        lanes, round_number = k % 6, k // 6
+        big = round_number == 5
         chosen = ["big"] if big else [kinds[(4 * k + j) % len(kinds)] for j in range(4)]
-        score = int(rng.integers(4800, 5000)) if big else int(rng.integers(1600, 1900))
 
-        def block(k=k, chosen=chosen, score=score, big=big):
-            coefficients = random_template(rng, 0.25 if k % 6 == 5 and not big else 0.0)
+        def block(k=k, chosen=chosen, big=big, lanes=lanes, round_number=round_number):
+            score = int(rng.integers(4800, 5000)) if big else int(rng.integers(1600, 1900))
+            if round_number < 4:
+                coefficients = tuple(int((-2, -1, 1, 2)[(shift + round_number) % 4]) for shift in shuffle[lanes])
+            else:
+                coefficients = random_template(rng, 0.25 if round_number == 4 else 0.0)
             return blocker_sector(pool, coefficients, (4 * k) % 24, chosen, score, (4 * k + 13) % 24,
                                   int(rng.integers(32)))
         samples, length, values = attempt(block)
+        values["guard"] = guard()
         s.directed(samples, length, values)
 
     # Energy: equal steps at both edges of every loud block
@@ -1225,6 +1358,7 @@ def datapath(case):
                                        ((8, 32), (70, 128)), ((0, 20), (30, 80)))):
         samples, length, values = attempt(energy_sector, rng, k % 3, 4, quiet, loud)
         values["offset"] = int(rng.integers(32))
+        values["guard"] = guard()
         s.directed(samples, length, values)
 
     # Thresholds at the score and step, or one above
@@ -1254,7 +1388,27 @@ def datapath(case):
             offset = 8 * int(rng.integers(4))
         tap = int(rng.integers(TEMPLATE_TAPS))
         samples, length, values, _ = attempt(candidate_sector, rng, entries, offset, tap)
-        values["guard"] = int(rng.integers(0, 1024))
+        values["guard"] = guard()
+        s.directed(samples, length, values)
+
+    # Peak tracker: the deciding entry enters each place of the list from each place
+    # in its block, and moves down from each place by one, two or three
+    merges = ((0, 0, 1), (0, 0, 2), (0, 0, 3), (0, 1, 1), (0, 1, 2), (0, 2, 1), (0, 3, 0), (1, 1, 0),
+              (1, 2, 1), (1, 3, 0), (2, 2, 0), (2, 3, 0), (1, 1, 2), (2, 2, 1))
+    for place, slot, pushes in merges:
+        samples, length, values = attempt(merge_sector, rng, place, slot, pushes)
+        values["guard"] = guard()
+        s.directed(samples, length, values)
+
+    # Peak tracker: the deciding entry arrives at random among others
+    for k in range(12):
+        deciding, count = k % 4, 4 + (k // 4) % 4
+        scores = sorted(rng.choice(np.arange(5, 120), count, replace=False), reverse=True)
+        entries = [(int(score), None if j < deciding else "near" if j == deciding else "any")
+                   for j, score in enumerate(scores)]
+        samples, length, values, _ = attempt(candidate_sector, rng, entries, int(rng.integers(32)),
+                                             int(rng.integers(TEMPLATE_TAPS)))
+        values["guard"] = guard()
         s.directed(samples, length, values)
 
     # Decision: entries left over from the last sector stay out of the list
@@ -1264,6 +1418,13 @@ def datapath(case):
     s.directed(samples, length, values)
     samples, length, values, _ = attempt(candidate_sector, rng, [(45, None)], 20, 3, True, position)
     s.directed(samples, length, values)
+
+    # Lengths: a candidate on the last sample of a sector of 32,766, and each entry clipped at 36,863
+    samples, length, values = length_sector(rng)
+    s.directed(samples, length, values)
+    for entry in (1, 2, 3):
+        samples, length, values = attempt(clip_sector, rng, entry)
+        s.directed(samples, length, values)
 
     # Peak tracker: equal scores inside one block of lags, the lower lag first
     for first, second in ((0, 8), (8, 16), (0, 16), (3, 21)):
