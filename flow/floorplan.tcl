@@ -11,8 +11,14 @@
 
 set macro_width    16.72
 set macro_height   42.00
-set stack_height   [expr {3 * $macro_height}]
 set pair_width     [expr {2 * $macro_width}]
+
+# Macros of a column stand apart by one step of the grid. Abutted, the pins
+# at the foot of the upper macro and the clock pin at the head of the lower
+# one lay closer than M4 spacing, and the router left violations there.
+set macro_gap      2.16
+set macro_pitch    [expr {$macro_height + $macro_gap}]
+set stack_height   [expr {3 * $macro_height + 2 * $macro_gap}]
 
 # Rows are 0.27 um and the M4 tracks 0.048 um. The margin, the strips and
 # the macro rows fall on both grids (2.16 um steps), so that the macros'

@@ -26,7 +26,7 @@ foreach column $column_origin {
   lassign $column store first x orientation
   for {set row 0} {$row < 3} {incr row} {
     set bank [expr {$first + $row}]
-    set y [expr {$macro_y0 + (2 - $row) * $macro_height}]
+    set y [expr {$macro_y0 + (2 - $row) * $macro_pitch}]
     place_macro -macro_name [dict get $bank_macro $store $bank] \
       -location [list $x $y] -orientation $orientation -exact
     incr placed

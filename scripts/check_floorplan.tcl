@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
     lassign $column column_store first x orientation
     if {$column_store ne $store || $bank < $first || $bank >= $first + 3} continue
     set found 1
-    set y [expr {$macro_y0 + (2 - ($bank - $first)) * $macro_height}]
+    set y [expr {$macro_y0 + (2 - ($bank - $first)) * $macro_pitch}]
     set at [list [microns [$box xMin]] [microns [$box yMin]]]
     if {abs([lindex $at 0] - $x) > 0.001 || abs([lindex $at 1] - $y) > 0.001} {
       fault "macro $name at $at, its column puts it at $x $y"
