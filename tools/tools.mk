@@ -27,3 +27,11 @@ units: tools/synth.tcl tools/count_units.py
 	  > $(SYNTH_DIR)/units/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/units/synth.log; exit 1)
 	python3 tools/count_units.py $(SYNTH_DIR)/units/mainmast_wsr.v $(SYNTH_DIR)/units/cell_usage.rpt \
 	  | tee $(SYNTH_DIR)/units/units.txt
+
+# ----------------------------------------------------------------------------
+# Layout tool settings
+# ----------------------------------------------------------------------------
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
+# bound stays under the 30 ps that the port registers may lie from the mean.
+LAYOUT_FLOW_ARGS := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 25"
