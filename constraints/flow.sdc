@@ -14,3 +14,13 @@ set north_test_delay 330
 source [file join $constraints_dir clock.sdc]
 source [file join $constraints_dir ports.sdc]
 source [file join $constraints_dir derates.sdc]
+
+# ----------------------------------------------------------------------------
+# Static test controls
+# ----------------------------------------------------------------------------
+
+# test_mode and scan_en are constant in func and bist, and in shift they
+# have 2.5 ns of the 5 ns period, so their setup at the functional clock is
+# no real path. Their hold stays timed, so that the shift paths get hold
+# repair.
+set_false_path -setup -from [get_ports {test_mode scan_en}]
