@@ -36,6 +36,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) \
   DONT_USE_CELLS="$(DONT_USE)" \
   FLOW_SDC=$(abspath constraints/flow.sdc) \
+  $(LAYOUT_FLOW_ARGS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # A DEF of each stage, for sign-off and pictures
@@ -44,7 +45,9 @@ define write_def
 	  $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(RESULTS)/$(1).def.log
 endef
 
-.PHONY: units synth floorplan place cts route gds signoff early check-floorplan timing picture ci ci-signoff ci-place ci-early ci-floorplan cases bench clean
+.PHONY: units synth floorplan place cts route gds views netlist signoff early timing picture layout-picture \
+  check-floorplan check-reset check-scan check-equivalence check-vt check-clock check-flow checks \
+  ci ci-signoff ci-route ci-early ci-floorplan ci-flow ci-equivalence cases bench clean
 
 synth: $(SYNTH_DIR)/mainmast_wsr.v
 	mkdir -p $(RESULTS)
@@ -73,6 +76,30 @@ gds: route
 	$(call write_def,6_final)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, from the
+# constraints without their driving cells, so that the clock port's driver
+# is not counted into every arc.
+VIEWS = $(BUILD)/views
+
+views: gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/constraints
+	for file in constraints/*.sdc; do \
+	  sed '/set_driving_cell/d' $$file > $(VIEWS)/constraints/$$(basename $$file); \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mainmast_wsr.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/mainmast_wsr.v
+	for corner in slow fast; do \
+	  ODB_FILE=$(RESULTS)/6_final.odb CORNER=$$corner VIEWS=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+	    || (tail -20 $(VIEWS)/$$corner.log; exit 1); \
+	done
+	ls -l $(VIEWS)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -96,22 +123,100 @@ timing: place
 	done
 	cat $(BUILD)/timing_place/summary.txt
 
+# Timing of the routed design in each mode, setup at the slow corner and
+# hold at the fast one, on extracted wires
+timing-route: route
+	rm -f $(BUILD)/timing_route/summary.txt
+	for mode in func bist shift; do \
+	  for corner in slow fast; do \
+	    ODB_FILE=$(RESULTS)/5_route.odb MODE=$$mode CORNER=$$corner CLOCK_TREE=1 EXTRACT=1 \
+	      REPORT_DIR=$(BUILD)/timing_route FLOW_HOME=$(FLOW_HOME) \
+	      $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/report_timing.tcl \
+	      > $(BUILD)/timing_route.$$mode.$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	cat $(BUILD)/timing_route/summary.txt
+
 # Placement picture, small enough for the repository
 picture: place
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(BUILD)/placement.png \
 	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_EXE) -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
+# Routed layout picture
+layout-picture: gds
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(BUILD)/layout.png IMAGE_WIDTH=560 \
+	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_EXE) -exit -no_init flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1
+
+# Netlist of a stage for the checks: the final one, or the routed one in CI
+NETLIST_STAGE ?= 6_final
+CHECK_NETLIST  = $(RESULTS)/$(NETLIST_STAGE).v
+netlist_after_6_final = gds
+netlist_after_5_route = route
+netlist_after_3_place = place
+
+netlist: $(netlist_after_$(NETLIST_STAGE))
+	ODB_FILE=$(RESULTS)/$(NETLIST_STAGE).odb VERILOG_FILE=$(CHECK_NETLIST) \
+	  $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_verilog.tcl > $(CHECK_NETLIST).log
+
+check-reset: netlist
+	tools/x_reset_check rtl/files.f
+	tools/x_reset_check $(CHECK_NETLIST)
+
+check-scan: netlist
+	tools/scan_flush $(CHECK_NETLIST)
+
+check-equivalence: netlist
+	tools/equivalence $(CHECK_NETLIST)
+
+check-vt: netlist
+	scripts/check_vt $(CHECK_NETLIST)
+
+# Insertion delay and skew of the routed tree at each corner. The port
+# registers may lie 30 ps from the mean; the insertion and skew limits hold
+# the tree to what the plan gives it.
+CLOCK_LIMITS = INSERTION_LIMIT=350 SKEW_LIMIT=60 PORT_SKEW_LIMIT=30
+
+check-clock: route
+	for corner in slow fast; do \
+	  ODB_FILE=$(RESULTS)/5_route.odb CORNER=$$corner EXTRACT=1 FLOW_HOME=$(FLOW_HOME) $(CLOCK_LIMITS) \
+	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(BUILD)/clock_report.$$corner.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|^read\|generated-by' $(BUILD)/clock_report.$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# The routed design against the pending list: unconstrained endpoints,
+# constraints that match nothing, placement, supplies, unrouted nets, the
+# router's violations and slack in each mode
+check-flow: route
+	for mode in func bist shift; do \
+	  log=$(BUILD)/check_flow.$$mode.log; \
+	  ODB_FILE=$(RESULTS)/5_route.odb MODE=$$mode DRC_REPORT=$(FLOW_WORK)/reports/asap7/mainmast_wsr/base/5_route_drc.rpt \
+	  PENDING=signoff/pending FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_flow.tcl > $$log 2>&1; \
+	  status=$$?; grep '^pending\|^FAIL\|^FLOW CHECK\|^timing\|^router\|^Error' $$log; \
+	  if grep -q 'unconstrained endpoints' $$log && ! grep -q '^mainmast_wsr:constrained ' signoff/pending; then \
+	    grep 'unconstrained endpoints' $$log; echo "FAIL     constrained: unconstrained endpoints in $$mode"; status=1; \
+	  fi; \
+	  if grep -q 'STA-[0-9]*\].* not found' $$log && ! grep -q '^mainmast_wsr:sdc ' signoff/pending; then \
+	    grep 'STA-[0-9]*\].* not found' $$log; echo "FAIL     sdc: a constraint of $$mode matches nothing"; status=1; \
+	  fi; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+checks: check-reset check-scan check-equivalence check-vt check-clock
+
 signoff: gds
-	signoff run signoff/mainmast_wsr.toml
+	signoff run signoff/mainmast_wsr.toml -j $(THREADS)
+	$(MAKE) --no-print-directory checks check-flow
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the verdict counts them. The layout starts from a
-# clean folder of its own.
+# clean folder of its own and goes through detailed routing.
 CI_BUILD = build/ci
-CI_STEPS = ci-signoff ci-place ci-early ci-floorplan
+CI_STEPS = ci-signoff ci-route ci-early ci-floorplan ci-flow ci-equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -128,16 +233,23 @@ ci:
 ci-signoff:
 	signoff run signoff/mainmast_wsr.toml --only lock,design,bench,mutants
 
-ci-place:
+ci-route:
 	rm -rf $(CI_BUILD)
-	$(MAKE) --no-print-directory place BUILD=$(CI_BUILD) > $(CI_BUILD).place.log 2>&1 \
-	  || (tail -40 $(CI_BUILD).place.log; exit 1)
+	mkdir -p $(CI_BUILD)
+	$(MAKE) --no-print-directory route BUILD=$(CI_BUILD) > $(CI_BUILD).route.log 2>&1 \
+	  || (tail -40 $(CI_BUILD).route.log; exit 1)
 
 ci-early:
 	$(MAKE) --no-print-directory early BUILD=$(CI_BUILD)
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan BUILD=$(CI_BUILD)
+
+ci-flow:
+	$(MAKE) --no-print-directory check-flow BUILD=$(CI_BUILD)
+
+ci-equivalence:
+	$(MAKE) --no-print-directory check-equivalence BUILD=$(CI_BUILD) NETLIST_STAGE=5_route
 
 cases:
 	python3 tests/gen_cases.py

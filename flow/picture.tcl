@@ -10,7 +10,8 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(DEF_FILE)
 
 # Cells and macros over the lower metals; the supply nets would hide them.
-save_image -width 800 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
