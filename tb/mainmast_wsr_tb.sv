@@ -11,7 +11,7 @@ module mainmast_wsr_tb;
   // Case file limits and codes
   // --------------------------------------------------------------------------
 
-  localparam int MAX_LINES         = 1 << 19;
+  localparam int MAX_LINES         = 1 << 20;
   localparam int MAX_SECTOR_BEATS  = 1 << 18;
   localparam int MAX_RESPONSES     = 1 << 10;
   localparam int MAX_SEGMENTS      = 16;

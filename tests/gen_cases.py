@@ -226,11 +226,13 @@ class Segment:
             self.measure.add(last)
         return first, last
 
-    def directed(self, samples, length, values, soft=3):
+    def directed(self, samples, length, values, soft=3, cut=0):
         """Registers that differ from the last directed sector, then a short sector of length samples.
 
         The writes follow the previous sector's last beat, inside its scan, so
-        that they also show an active copy that takes a value too late.
+        that they also show an active copy that takes a value too late. With
+        cut, a capture of that many beats of loud samples goes ahead, and the
+        sector's start mark cuts it off.
         """
         previous = self.programmed or {}
         names = (("peak", ADDRESS_PEAK_THRESHOLD), ("energy", ADDRESS_ENERGY_THRESHOLD),
@@ -245,6 +247,9 @@ class Segment:
         self.programmed = dict(values)
         if self.last_directed is not None:
             self.until(self.last_directed + self.spacing)
+        if cut:
+            loud = self.case.fields.integers(-128, 128, 2 * cut)
+            self.sector(TAG_RETRY, self.case.fields.integers(-8, 8, 2 * cut), loud, beats=cut, eos=False)
         padded = np.zeros(length + 2, dtype=np.int64)
         padded[:length] = samples[:length]
         soft_values = np.full(length + 2, soft, dtype=np.int64)
@@ -452,9 +457,13 @@ def periodic_template():
 # sectors put many exactly equal scores or steps side by side. A change of one
 # lane's score, one squarer or one window sum then moves the splice position.
 
+# Lanes of the design as signed off. The sectors step through them, and stay
+# valid tests at the other widths.
+LANE_COUNT      = 24
+
 # Peaks of a tie sector step one lane each, and so do the blocker peaks
-TIE_SPACING     = 49
-BLOCKER_SPACING = 97
+TIE_SPACING     = 2 * LANE_COUNT + 1
+BLOCKER_SPACING = 4 * LANE_COUNT + 1
 
 # Taps that a structured window drives weakly against the coefficient's sign,
 # so that the sums of those taps are small and negative
@@ -473,18 +482,18 @@ STRUCTURED = tuple(WEAK_TAPS)
 
 def random_template(rng, zeros=0.0):
     """Coefficients of -2 to +2, with at least one tap of magnitude one."""
-    c = rng.choice([-2, -1, 1, 2], size=TEMPLATE_TAPS)
+    coefficients = rng.choice([-2, -1, 1, 2], size=TEMPLATE_TAPS)
     if zeros:
-        c[rng.random(TEMPLATE_TAPS) < zeros] = 0
-    if not np.any(np.abs(c) == 1):
-        c[rng.integers(TEMPLATE_TAPS)] = rng.choice([-1, 1])
-    return tuple(int(v) for v in c)
+        coefficients[rng.random(TEMPLATE_TAPS) < zeros] = 0
+    if not np.any(np.abs(coefficients) == 1):
+        coefficients[rng.integers(TEMPLATE_TAPS)] = rng.choice([-1, 1])
+    return tuple(int(value) for value in coefficients)
 
 
 def draw_windows(rng, template, kind, score, count=20000):
     """Random 32-sample windows of one kind around a score, with their scores."""
-    c = np.array(template)
-    matched = np.where(c == 0, 1, np.sign(c))
+    coefficients = np.array(template)
+    matched = np.where(coefficients == 0, 1, np.sign(coefficients))
     if kind == "random":
         sign = np.where(rng.random((count, TEMPLATE_TAPS)) < 0.8, 1, -1) * matched
         size = rng.integers(0, 128, size=(count, TEMPLATE_TAPS))
@@ -493,7 +502,7 @@ def draw_windows(rng, template, kind, score, count=20000):
         size = rng.integers(80, 129, size=(count, TEMPLATE_TAPS))
     elif kind == "loud":
         # large samples with signs drawn to reach a moderate score, for the energy step
-        share = 0.5 + 0.5 * score / (np.abs(c).sum() * 114)
+        share = 0.5 + 0.5 * score / (np.abs(coefficients).sum() * 114)
         sign = np.where(rng.random((count, TEMPLATE_TAPS)) < share, 1, -1) * matched
         size = rng.integers(100, 129, size=(count, TEMPLATE_TAPS))
     else:
@@ -502,11 +511,11 @@ def draw_windows(rng, template, kind, score, count=20000):
         sign = np.where(weak, -1, 1)[None, :] * matched * np.ones((count, 1), dtype=np.int64)
         size = np.where(weak[None, :], rng.integers(0, 24, size=(count, TEMPLATE_TAPS)),
                         rng.integers(40, 129, size=(count, TEMPLATE_TAPS)))
-    zero = c == 0
+    zero = coefficients == 0
     if zero.any():
         sign[:, zero] = np.where(rng.random((count, int(zero.sum()))) < 0.5, 1, -1)
     x = np.clip(sign * size, -128, 127)
-    return x, x @ c
+    return x, x @ coefficients
 
 
 class WindowPool:
@@ -529,11 +538,12 @@ class WindowPool:
 
 def place_peak(pool, x, template, lag, kind, score):
     """Window at lag scoring exactly score, with every other lag it reaches scoring less."""
-    c = np.array(template)
+    coefficients = np.array(template)
     first = max(lag - TEMPLATE_TAPS + 1, 0)
     for _ in range(500):
         x[lag:lag + TEMPLATE_TAPS] = pool.take(template, kind, score)
-        near = np.array([int(c @ x[l:l + TEMPLATE_TAPS]) for l in range(first, lag + TEMPLATE_TAPS)])
+        near = np.array([int(coefficients @ x[other:other + TEMPLATE_TAPS])
+                         for other in range(first, lag + TEMPLATE_TAPS)])
         if np.all(np.delete(near, lag - first) < score):
             return
         x[lag:lag + TEMPLATE_TAPS] = 0
@@ -551,9 +561,9 @@ def outcome(samples, length, values):
     return analyse(samples, length, config)
 
 
-def tie_sector(pool, template, first_lane, kinds, score, offset, count=24):
+def tie_sector(pool, template, first_lane, kinds, score, offset, count=LANE_COUNT):
     """Peaks of equal score in consecutive lanes; the first peak decides (basis 2)."""
-    start = 24 + first_lane
+    start = LANE_COUNT + first_lane
     length = start + (count - 1) * TIE_SPACING + TEMPLATE_TAPS + 8
     x = np.zeros(length + TEMPLATE_TAPS, dtype=np.int64)
     for j in range(count):
@@ -571,10 +581,10 @@ def blocker_sector(pool, template, first_lane, kinds, score, probe_lane, offset)
     step alone (basis 1). A lower score at any of the four, or a higher one at
     the fifth, brings the fifth into the list, where it agrees with the step.
     """
-    start = 24 + first_lane
+    start = LANE_COUNT + first_lane
     lags = [start + j * BLOCKER_SPACING for j in range(4)]
     probe = lags[-1] + 200
-    probe += (probe_lane - probe) % 24
+    probe += (probe_lane - probe) % LANE_COUNT
     length = probe + TEMPLATE_TAPS + 80
     x = np.zeros(length + TEMPLATE_TAPS, dtype=np.int64)
     for j, lag in enumerate(lags):
@@ -615,9 +625,10 @@ def exact_energy(rng, block, energy):
 
 
 def energy_block(rng, sizes, energy):
+    width = GROUP_SIZE * 8
     for _ in range(50):
         try:
-            return exact_energy(rng, rng.integers(*sizes, GROUP_SIZE * 8) * rng.choice([-1, 1], GROUP_SIZE * 8), energy)
+            return exact_energy(rng, rng.integers(*sizes, width) * rng.choice([-1, 1], width), energy)
         except ValueError:
             pass
     raise ValueError(f"no block of energy {energy}")
@@ -730,22 +741,22 @@ def merge_sector(rng, place, slot, pushes):
     it down to slot + pushes, where it agrees with the step.
     """
     block = int(rng.integers(28, 36))
-    deciding = 24 * block + int(rng.integers(0, 2))
+    deciding = LANE_COUNT * block + int(rng.integers(0, 2))
     tap = int(rng.integers(TEMPLATE_TAPS))
     offset = (60 - deciding) % 8 + 8 * int(rng.integers(4))
     position = deciding + offset - 60
     placed = [(deciding, 60)]
     earlier = rng.choice(np.arange(5, 20), slot - place, replace=False)
     for j, back in enumerate(earlier):
-        placed.append((deciding - 24 * int(back) + int(rng.integers(0, 8)), 100 - 3 * j))
+        placed.append((deciding - LANE_COUNT * int(back) + int(rng.integers(0, 8)), 100 - 3 * j))
     for j in range(place):
-        placed.append((24 * block + 8 * j + 15, 80 - 3 * j))
-    later = 24 * (block + int(rng.integers(3, 6)))
+        placed.append((LANE_COUNT * block + 8 * j + 15, 80 - 3 * j))
+    later = LANE_COUNT * (block + int(rng.integers(3, 6)))
     for j in range(pushes):
         placed.append((later + 8 * j + int(rng.integers(0, 8)), 70 - 3 * j))
     for j in range(2):
-        placed.append((24 * (block + 7 + 2 * j) + int(rng.integers(0, 24)), 30 - j))
-    length = max(lag for lag, _ in placed) + tap + 80
+        placed.append((LANE_COUNT * (block + 7 + 2 * j) + int(rng.integers(0, LANE_COUNT)), 30 - j))
+    length = max([lag + tap + 80 for lag, _ in placed] + [position + 3 * 64])
     length += length % 2
     x = np.zeros(length, dtype=np.int64)
     x[position:position + 64] = -100
@@ -759,7 +770,42 @@ def merge_sector(rng, place, slot, pushes):
     assert result.basis == 3 and result.step_position == position
     assert result.chosen.lag == deciding and result.candidates[slot + pushes].lag == deciding
     assert len({lag // GROUP_SIZE for lag, _ in placed}) == len(placed)
-    assert all(lag // 24 == block for lag, _ in placed[slot - place + 1:slot + 1])
+    assert all(lag // LANE_COUNT == block for lag, _ in placed[slot - place + 1:slot + 1])
+    return x, length, values
+
+
+def block_sector(rng, scores, deciding):
+    """Two or three candidates in one block of lags, the one at slot deciding agreeing with the step.
+
+    scores gives the score at each group slot of the block (None for none). The
+    deciding candidate lies just inside the agreement span and the others of
+    its block just outside it, so that a wrong rank inside the block loses or
+    reorders the deciding candidate.
+    """
+    block = int(rng.integers(28, 36))
+    slots = [slot for slot, score in enumerate(scores) if score is not None]
+    lowest = deciding == slots[0]
+    lags = {slot: LANE_COUNT * block + (8 * slot if lowest else 8 * slot + 7) for slot in slots}
+    distance = 58 if lowest else -58
+    tap = int(rng.integers(TEMPLATE_TAPS))
+    offset = (distance - lags[deciding]) % 8 + 8 * int(rng.integers(4))
+    position = lags[deciding] + offset - distance
+    placed = [(lags[slot], scores[slot]) for slot in slots]
+    earlier = LANE_COUNT * (block - int(rng.integers(8, 20)))
+    placed.append((earlier + int(rng.integers(0, LANE_COUNT)), 20))
+    length = max([lag + tap + 80 for lag, _ in placed] + [position + 3 * 64])
+    length += length % 2
+    x = np.zeros(length, dtype=np.int64)
+    x[position:position + 64] = -100
+    x[position + 64:position + 128] = -70
+    for lag, score in placed:
+        x[lag + tap] = score
+    template = tuple(int(t == tap) for t in range(TEMPLATE_TAPS))
+    values = registers(template, 1, 0xFFFF, offset)
+    values["energy"] = outcome(x, length, values).step // ENERGY_UNIT
+    result = outcome(x, length, values)
+    assert result.basis == 3 and result.step_position == position and result.chosen.lag == lags[deciding]
+    assert all(abs(lags[slot] + offset - position) > AGREEMENT_SPAN for slot in slots if slot != deciding)
     return x, length, values
 
 
@@ -1326,10 +1372,11 @@ def datapath(case):
         def tie(k=k, kind=kind):
             coefficients = random_template(rng, 0.25 if k % 4 == 3 else 0.0)
             score = max(int(draw_windows(rng, coefficients, kind, 0, 1)[1][0]), 400)
-            return tie_sector(pool, coefficients, (2 * k + 1) % 24, [kind], score, int(rng.integers(32)))
+            return tie_sector(pool, coefficients, (2 * k + 1) % LANE_COUNT, [kind], score,
+                              int(rng.integers(32)))
         samples, length, values = attempt(tie)
         values["guard"] = guard()
-        s.directed(samples, length, values)
+        s.directed(samples, length, values, cut=(0, 1, 37, 0, 300, 515)[k % 6])
 
     # Correlator: four peaks that hold the list, in four lanes at a time. In its
     # first four rounds each group of lanes sees every tap at -2, -1, +1 and +2.
@@ -1343,14 +1390,15 @@ def datapath(case):
         def block(k=k, chosen=chosen, big=big, lanes=lanes, round_number=round_number):
             score = int(rng.integers(4800, 5000)) if big else int(rng.integers(1600, 1900))
             if round_number < 4:
-                coefficients = tuple(int((-2, -1, 1, 2)[(shift + round_number) % 4]) for shift in shuffle[lanes])
+                levels = (-2, -1, 1, 2)
+                coefficients = tuple(levels[(shift + round_number) % 4] for shift in shuffle[lanes])
             else:
                 coefficients = random_template(rng, 0.25 if round_number == 4 else 0.0)
-            return blocker_sector(pool, coefficients, (4 * k) % 24, chosen, score, (4 * k + 13) % 24,
-                                  int(rng.integers(32)))
+            return blocker_sector(pool, coefficients, (4 * k) % LANE_COUNT, chosen, score,
+                                  (4 * k + 13) % LANE_COUNT, int(rng.integers(32)))
         samples, length, values = attempt(block)
         values["guard"] = guard()
-        s.directed(samples, length, values)
+        s.directed(samples, length, values, cut=(0, 0, 0, 144, 0, 0, 0, 9)[k % 8])
 
     # Energy: equal steps at both edges of every loud block
     for k, (quiet, loud) in enumerate((((0, 48), (64, 128)), ((0, 32), (32, 96)), ((16, 40), (80, 128)),
@@ -1400,6 +1448,17 @@ def datapath(case):
         values["guard"] = guard()
         s.directed(samples, length, values)
 
+    # Peak tracker: every order of scores among the candidates of one block of lags
+    for order in ((90, 60, 30), (90, 30, 60), (60, 90, 30), (30, 90, 60), (60, 30, 90), (30, 60, 90)):
+        for deciding in (0, 2):
+            samples, length, values = attempt(block_sector, rng, order, deciding)
+            values["guard"] = guard()
+            s.directed(samples, length, values)
+    for scores in ((40, 60, None), (80, 60, None), (None, 60, 40), (None, 60, 80)):
+        samples, length, values = attempt(block_sector, rng, scores, 1)
+        values["guard"] = guard()
+        s.directed(samples, length, values)
+
     # Peak tracker: the deciding entry arrives at random among others
     for k in range(12):
         deciding, count = k % 4, 4 + (k // 4) % 4
@@ -1426,9 +1485,14 @@ def datapath(case):
         samples, length, values = attempt(clip_sector, rng, entry)
         s.directed(samples, length, values)
 
+    # A sector of one beat writes its only words at row 0 and bank 0, also after a capture cut off
+    single_tap = (1,) + (0,) * (TEMPLATE_TAPS - 1)
+    for cut in (300, 77):
+        s.directed(np.array([5, 7]), 2, registers(single_tap, 1, offset=int(rng.integers(1, 32)), guard=0), cut=cut)
+
     # Peak tracker: equal scores inside one block of lags, the lower lag first
     for first, second in ((0, 8), (8, 16), (0, 16), (3, 21)):
-        entries = [(50, 24 * 20 + second), (50, 24 * 20 + first), (30, None)]
+        entries = [(50, LANE_COUNT * 20 + second), (50, LANE_COUNT * 20 + first), (30, None)]
         samples, length, values, _ = attempt(candidate_sector, rng, entries, 0, 0, False, 0)
         s.directed(samples, length, values)
 
