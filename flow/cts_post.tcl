@@ -25,6 +25,9 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing_helper
+
+set ::port_buffer_cell BUFx4_ASAP7_75t_L
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
