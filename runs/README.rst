@@ -7,8 +7,10 @@ Layout Runs
 ===========
 
 Each run that decided something is listed in the following table, with its
-record. Slack is at the slow corner in func mode; before the clock tree it is
-taken with ideal clocks and placement parasitics. Area is that of the standard
+record. Slack is at the slow corner in func mode and hold at the fast corner
+(at the slow one before run a of route_trial); before the clock tree it is
+taken with ideal clocks and placement parasitics, after routing with
+extracted wires. Area is that of the standard
 cells, taps and repair buffers included. A dash marks a figure that the stage
 does not give.
 
@@ -19,4 +21,8 @@ placement_trial, run a       placement    -84.1      -6,676     -11.4     --    
 placement_trial, run b       placement    -31.2      -2,142     -11.3     --         --        11,454
 placement_trial, run c       placement    -32.8      -975       -11.0     --         --        11,203
 placement_trial, run d       placement    -31.4      -1,198     -12.0     --         --        11,495
+route_trial, trial           route        -106       --         --        281        32        --
+route_trial, run a           global route -74.8      --         +0.9      157        0         --
+route_trial, run b           route        -3.8       -15.4      +9.5      0          0         --
+route_trial, run c           route        +17.8      0          +4.6      0          0         12,139
 ============================ ============ ========== ========== ========= ========== ========= ===========
