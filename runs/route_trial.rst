@@ -28,9 +28,11 @@ b     test controls' setup out of the flow SDC,       -3.8 ps   -7.0 ps   +9.5 p
       global-route capacities, a buffer per macro
 c     one buffer per macro column beside the column,  +17.8 ps  +11.2 ps  +4.6 ps   0         0         31.1 ps
       setup margin of 15 ps in repair
+d     a kept buffer at every port, M2 reserve of 15%  +23.0 ps  +17.3 ps  +8.8 ps   0         0         32.7 ps
 ===== =============================================== ========= ========= ========= ========= ========= ========
 
-Run c is the flow as committed. Its figures are given in section 5.
+Run d is the flow as committed. Run c went to the first whole sign-off
+(signoff_first), and run d mends what that found in the layout.
 
 2 Trial
 =======
@@ -118,7 +120,22 @@ port registers 10 ps). Global routing ended with no overflow, the detailed
 router with no violation. The final netlist holds 80,829 cells beside the
 macros, against 65,574 synthesized, and SLVT holds 27.5% of them.
 
-6 Open
+6 Run d
+=======
+
+The first sign-off found seven scan outputs that met logic with no buffer
+between: the outputs are stitched after the flow buffers its ports, and setup
+repair removes port buffers where that gains time. After the tree's repair
+every port whose net meets logic now gets a BUFx4 of its own, kept from later
+repair (``flow/port_buffers.tcl``); all 16 scan outputs took one. Global
+routing then ended with two tracks of overflow on M2 and M4 in the avenue AV1
+(58 to 60 um, 90 um up), and with 15% of M2 in reserve instead of 20% it
+ended with none; the router again left no violation. Routed, func has
++23.0 ps, bist +17.3 ps and hold at the fast corner +8.8 ps; the clock report
+gives 32.7 ps of skew, port registers within 14.5 ps of the mean and macro
+clocks 6.8 ps late to 39.0 ps early at the slow corner.
+
+7 Open
 ======
 
 The macros are clocked between 6 ps late and 39 ps early, not 40 ps early
