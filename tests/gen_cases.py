@@ -926,6 +926,16 @@ def stalls(case):
     s.read(ADDRESS_LGR_ID)
     s.read(ADDRESS_CUT_COUNT)
 
+    # A response held on the port by e_ready low when the first beat arrives, which
+    # then waits in the skid buffer; its start is not timed
+    samples, soft = spliced(case, 3000)
+    s.until(s.next_start(last, 2 * READOUT_BEATS))
+    _, last = s.sector(TAG_RETRY, soft, samples, beats=2000)
+    s.set_ready(last + s.scan - 110, last + s.bound + 100, READY_LOW)
+    s.until(last + s.scan - 100)
+    s.read(ADDRESS_CONTROL)
+    s.until(last + s.bound + 200)
+
 
 def config(case):
     s = case.segment()
