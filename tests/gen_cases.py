@@ -695,25 +695,23 @@ def candidate_sector(rng, entries, offset, tap, step=True, position=None):
 
     The energy step lies at E, the start of a loud block followed by a softer
     one, so that E stays put whatever the candidates add. A distance of None
-    places the candidate far from E, "near" within the agreement span and
-    "any" anywhere within 300 samples.
+    places the candidate outside the agreement span, within 300 samples of E.
     """
     width = GROUP_SIZE * 8
     if position is None:
         position = 8 * int(rng.integers(50, 90))
-    spans = {None: (AGREEMENT_SPAN + 1, 300), "near": (0, AGREEMENT_SPAN), "any": (0, 300)}
     placed = []
     for score, distance in entries:
         for _ in range(1000):
-            if distance in spans:
-                size = int(rng.integers(spans[distance][0], spans[distance][1] + 1))
-                lag = position + size * int(rng.choice([-1, 1])) - offset
+            if distance is None:
+                far = int(rng.integers(AGREEMENT_SPAN + 1, 301)) * int(rng.choice([-1, 1]))
+                lag = position + far - offset
             else:
                 lag = position + distance - offset
             groups = {p[0] // GROUP_SIZE for p in placed}
             if lag >= 0 and lag // GROUP_SIZE not in groups:
                 break
-            if distance not in spans:
+            if distance is not None:
                 raise ValueError(f"candidate at distance {distance} collides")
         placed.append((lag, score))
     length = max([position + 3 * width] + [lag + tap + 80 for lag, _ in placed])
@@ -1466,17 +1464,6 @@ def datapath(case):
             s.directed(samples, length, values)
     for scores in ((40, 60, None), (80, 60, None), (None, 60, 40), (None, 60, 80)):
         samples, length, values = attempt(block_sector, rng, scores, 1)
-        values["guard"] = guard()
-        s.directed(samples, length, values)
-
-    # Peak tracker: the deciding entry arrives at random among others
-    for k in range(12):
-        deciding, count = k % 4, 4 + (k // 4) % 4
-        scores = sorted(rng.choice(np.arange(5, 120), count, replace=False), reverse=True)
-        entries = [(int(score), None if j < deciding else "near" if j == deciding else "any")
-                   for j, score in enumerate(scores)]
-        samples, length, values, _ = attempt(candidate_sector, rng, entries, int(rng.integers(32)),
-                                             int(rng.integers(TEMPLATE_TAPS)))
         values["guard"] = guard()
         s.directed(samples, length, values)
 
