@@ -69,7 +69,28 @@ to M9. A trial with M7 straps twice as wide and M8 and M9 straps of 2 um
 (the layers' widest) moved the flow's own worst drop by under 2 mV and left
 three tracks of global-route overflow, so it was not kept.
 
-4 Not checked
+4 Second run
+============
+
+Run d of route_trial, with the kept port buffers and the pending list cut to
+its open rows, was given to a second whole run. In it each bump is modelled as
+five points along its M9 strap, 4 um apart, since a bump's pad covers about
+16 um of the strap; one point a bump had concentrated the bump's whole
+current in a single spot of the 2 um strap. Electrical, slack, clocks,
+corners, parasitics and the remaining layout checks passed, and the drop
+came to the following figures.
+
+::
+
+  OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 3.285 % (at most 3), 23 mV at hold27884 (192.051, 96.93)
+        fail drop/VSS: 4.5279 % (at most 3), 31.7 mV at macro_clock_buffer_4 (192.078, 96.66)
+
+The worst spot on both rails lies midway between the bump rows, beside the
+column buffer of macros C3 to C5, where the macros' and the readout's current
+meet. The drop stands on the pending list with these figures.
+
+5 Not checked
 =============
 
 The drc deck ran on 96 of the die's 480 windows. The macros are black boxes
