@@ -27,4 +27,5 @@ route_trial, run b           route        -3.8       -15.4      +9.5      0     
 route_trial, run c           route        +17.8      0          +4.6      0          0         12,139
 signoff_first (run c)        sign-off     +24.2      0          +6.9      --         0         11,925
 route_trial, run d           route        +23.0      0          +8.8      0          0         12,172
+signoff_first (run d)        sign-off     +33.2      0          +8.5      --         0         11,958
 ============================ ============ ========== ========== ========= ========== ========= ===========

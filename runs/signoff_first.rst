@@ -86,6 +86,12 @@ came to the following figures.
         fail drop/VDD: 3.285 % (at most 3), 23 mV at hold27884 (192.051, 96.93)
         fail drop/VSS: 4.5279 % (at most 3), 31.7 mV at macro_clock_buffer_4 (192.078, 96.66)
 
+Its verdict was SIGNOFF OPEN: 27 checks passed, and only ir and record stay
+open, both on the pending list. The figures give a setup slack of +33.2 ps
+and a hold slack of +8.5 ps over every mode and corner, 34.1 ps of clock
+skew, port registers within 14.0 ps of the mean, 282 ps of clock latency,
+11,958 um2 of cells and 289.6 mW.
+
 The worst spot on both rails lies midway between the bump rows, beside the
 column buffer of macros C3 to C5, where the macros' and the readout's current
 meet. The drop stands on the pending list with these figures.
