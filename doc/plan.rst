@@ -654,13 +654,25 @@ Cell area after scan, um2       5,900      8,171      10,492
 Utilization is the standard-cell area, taps included, over the core area less
 the macro area. The 36 macros take 25,281 um2 (16.72 x 42.00 um each). At 62%
 the core must hold 25,281 + 10,492 / 0.62 = 42,203 um2. The macros stand in 12
-columns of three, 200.6 um wide and 126.0 um tall, and the avenues and strips
-of section 10.3 bring the core to 288.1 x 144.9 um (41,749 um2), close to 2:1.
-The synthesized cells after scan fill 63.7% of the 16,468 um2 beside the
-macros, and the placed design, with taps, repair buffers and the port
-fences, 69.7% (run record placement_trial, run d). The core lies 1.08 um inside the die, which is
-290.3 x 147.1 um. Row height is 0.27 um, and the strips and macro rows fall on
-2.16 um steps, so that the macros' M4 pins meet the routing tracks.
+columns of three, 200.6 um wide. The three macros of a column stand 2.16 um
+apart, because pins of abutted macros broke the M4 spacing rule at the seams,
+so a column is 130.3 um tall. The avenues and strips of section 10.3 bring the
+core to 288.04 x 149.31 um (43,007 um2), close to 2:1, and the core lies
+1.08 um inside the die. The synthesized cells after scan fill 59.2% of the
+17,726 um2 beside the macros, and the routed design, with taps, the clock
+tree, repair and port buffers, 67.5% (11,958 um2, run record route_trial,
+run d). Row height is 0.27 um, and the strips and macro rows fall on 2.16 um
+steps, so that the macros' M4 pins meet the routing tracks.
+
+The outline is fixed at RTL freeze (section 12) as given in the following
+table.
+
+============ ==================== ============
+Outline      Size, um             Area, um2
+============ ==================== ============
+Die          290.20 x 151.47      43,956
+Core         288.04 x 149.31      43,007
+============ ==================== ============
 
 10.3 Floorplan
 --------------
@@ -745,12 +757,30 @@ figure is assumed.
 11.1 Clock tree
 ---------------
 
-One tree is rooted at the ``clk`` pin in the middle of the north edge. A trunk
-runs west to east above the macro columns and a branch runs down each avenue,
-so that the port registers at the west and east edges lie within 30 ps of the
-mean arrival. The macros' clock pins are driven from the register tree about
-40 ps early, which covers most of the macros' 50 ps input hold, and the read
-cycle of section 6 carries that time.
+One tree is rooted at the ``clk`` pin in the middle of the north edge, and the
+port registers at the west and east edges must lie within 30 ps of the mean
+arrival. The plan's trunk west to east above the columns, with a branch down
+each avenue, is not built: the tree builder of the flow takes no such
+guidance, so the tree is its own, bounded to 25 ps of skew, with clock wires
+estimated on M5. The macros' clock pins are taken off the tree before it is
+built. Afterwards each column of three macros gets one buffer, fed from the
+register-tree net whose arrival lies nearest 40 ps ahead of the registers, so
+that most of the macros' 50 ps input hold is covered and the read cycle of
+section 6 carries that time. The measured figures are given in the following
+table (run record route_trial, run d, scripts/clock_report.tcl).
+
+================================ ============= =============
+Figure                           Slow corner   Fast corner
+================================ ============= =============
+Insertion delay, mean            280 ps        171 ps
+Insertion delay, latest          303 ps        180 ps
+Skew over all registers          32.7 ps       19.2 ps
+Port registers from the mean     14.5 ps       --
+Macro clock ahead of registers   -7 to +39 ps  --
+================================ ============= =============
+
+The macros far from a suitable tree net take a long wire, so their lead is
+uneven, and hold repair covers their input hold.
 
 Clock gates (wsr_clock_gate) stop the scan side outside the scan and decision,
 the BIST controllers outside a test and one cycle after it, and the readout's
@@ -790,3 +820,26 @@ chains. Flops are replaced by SDFH cells after the floorplan, and the chains are
 stitched by placement after global placement, 706 or 707 flops each. SDFH cells
 have only an inverted output, so each chain inverts, which the scan shift
 simulation allows for. ``scan_en`` reaches the flops through a buffer tree.
+
+12 RTL Freeze
+=============
+
+The RTL is frozen at the commit that declares it in this section. The last
+changes before the freeze and their reasons are given in the following table.
+
+=================================== ==============================================================
+Change                              Reason
+=================================== ==============================================================
+LANES set to 24                     first synthesis (run record synthesis_width)
+Flag and identifier match frozen    testbench modes run, a dropped LGR start during a scan
+at the RETRY's last beat            changed the sector in hand (section 3.4)
+Collars follow the select only      a test ended early left the macros on the BIST side
+while bist_start is high
+Constant part-selects in capture    the open synthesizer's Verilog read the variable part-selects
+and configuration                   as zero, so the mutant runs failed with no mutant on
+Skid buffer head by constant index  synthesis warned that reads could pass the buffer's end,
+                                    and equivalence needed unknowns treated as free
+=================================== ==============================================================
+
+A later change of the RTL needs a reason from a report, a review finding or a
+failing test.
