@@ -231,7 +231,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/mainmast_wsr.toml --only lock,design,bench,mutants
+	signoff run signoff/mainmast_wsr.toml --only lock,design,bench,mutants,goals
 
 ci-route:
 	rm -rf $(CI_BUILD)

@@ -132,3 +132,13 @@ sources.VSS = [
 [[mutants.keep]]
 module = "fakeram_256x64"
 reason = "the macro's simulation model, whose X reads and plusarg fault injection are its function"
+
+# ----------------------------------------------------------------------------
+# Own goals
+# ----------------------------------------------------------------------------
+
+# Memory BIST on all 36 macros within the tester's 40,000 cycles, as the bist
+# run measures it from bist_start to bist_done
+[[goal]]
+figure = "bench_bist_cycles"
+max    = 40000
