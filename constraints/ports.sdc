@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Budgets count from the mean clock arrival at the registers. Before the
-# clock tree is built the helper gives the ideal clock. The mode file sets
+# clock tree is built at_mean_arrival gives the ideal clock. The mode file sets
 # west_delay and north_test_delay, the budgets of the west stream and of the
 # scan and BIST pins.
 
