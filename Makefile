@@ -45,7 +45,7 @@ define write_def
 	  $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(RESULTS)/$(1).def.log
 endef
 
-.PHONY: units synth floorplan place cts route gds views netlist signoff early timing picture layout-picture \
+.PHONY: units synth floorplan place cts route gds views macro-view netlist signoff early timing picture layout-picture \
   check-floorplan check-reset check-scan check-equivalence check-vt check-clock check-flow checks \
   ci ci-signoff ci-route ci-early ci-floorplan ci-flow ci-equivalence cases bench clean
 
@@ -74,6 +74,20 @@ route: cts
 gds: route
 	$(FLOW) finish
 	$(call write_def,6_final)
+
+# ----------------------------------------------------------------------------
+# Macro view for sign-off
+# ----------------------------------------------------------------------------
+
+# The macro's Liberty without the kit's placeholder power, so that sign-off
+# counts the specification's 3.5 mW a macro once (signoff/mainmast_wsr.toml)
+MACRO_VIEW = build/flow/macro/fakeram_256x64.lib
+
+$(MACRO_VIEW): scripts/macro_power_view
+	mkdir -p $(dir $@)
+	scripts/macro_power_view $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $@
+
+macro-view: $(MACRO_VIEW)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -205,7 +219,7 @@ check-flow: route
 
 checks: check-reset check-scan check-equivalence check-vt check-clock
 
-signoff: gds
+signoff: gds macro-view
 	signoff run signoff/mainmast_wsr.toml -j $(THREADS)
 	$(MAKE) --no-print-directory checks check-flow
 
@@ -230,7 +244,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-signoff:
+ci-signoff: macro-view
 	signoff run signoff/mainmast_wsr.toml --only lock,design,bench,mutants,goals
 
 ci-route:

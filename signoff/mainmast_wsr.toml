@@ -32,9 +32,15 @@ sdc  = ["constraints/shift.sdc"]
 
 # The kit's model ORs write data into the old word; the project's own model
 # writes whole words.
+#
+# The kit's Liberty gives each macro about 4.2 mW of placeholder clock and
+# leakage power at 1.5 GHz, on top of which the specification's 3.5 mW is
+# added. scripts/macro_power_view writes the view without that power (timing
+# unchanged), so that each macro counts the specification's 3.5 mW once.
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+lib   = { slow = "build/flow/macro/fakeram_256x64.lib", typical = "build/flow/macro/fakeram_256x64.lib", fast = "build/flow/macro/fakeram_256x64.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
