@@ -5,11 +5,13 @@
 # Each macro's clock arrives this much before the registers' mean, which
 # covers most of the macro's 50 ps input hold.
 # Each column of three macros has a buffer of its own, whose delay into
-# the wire and the pins' 75 fF is taken as below at the slow corner.
-set ::macro_clock_lead         40.0
-set ::macro_clock_buffer       BUFx16f_ASAP7_75t_L
-set ::macro_clock_buffer_delay 40.0
-set ::macro_clock_wire_rate    0.2
+# the wire and the pins' 75 fF is taken as below at the slow corner. The
+# buffer keeps the clearance below from the macro's halo.
+set ::macro_clock_lead          40.0
+set ::macro_clock_buffer        BUFx16f_ASAP7_75t_L
+set ::macro_clock_buffer_delay  40.0
+set ::macro_clock_wire_rate     0.2
+set ::macro_clock_pin_clearance 1.2
 
 source [file join [file dirname [info script]] macro_clock.tcl]
 

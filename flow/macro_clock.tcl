@@ -131,6 +131,39 @@ foreach inst [$block getInsts] {
   dict lappend columns [format %.2f $x] [list $inst $pin $y]
 }
 
+# Ground straps on M5, by their centres
+set ground_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    lappend ground_straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+set ground_straps [lsort -real -unique $ground_straps]
+if {![llength $ground_straps]} {
+  utl::error FLW 12 "no ground straps on M5"
+}
+
+# Nearest strap on the avenue side of a column's clock pins
+proc avenue_strap {straps pin_x west clearance} {
+  if {$west} {
+    set found ""
+    foreach strap $straps {
+      if {$strap <= $pin_x - $clearance} { set found $strap }
+    }
+  } else {
+    set found ""
+    foreach strap [lreverse $straps] {
+      if {$strap >= $pin_x + $clearance} { set found $strap }
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 13 "no ground strap beside the clock pins at $pin_x"
+  }
+  return $found
+}
+set half_width [expr {[ord::dbu_to_microns [$buffer_master getWidth]] / 2.0}]
+
 set macro_aim [expr {$mean - $::macro_clock_lead}]
 set target [expr {$macro_aim - $::macro_clock_buffer_delay}]
 set index 0
@@ -149,8 +182,15 @@ dict for {x members} $columns {
     [lindex $member 1] connect $net
     lappend picked [list [lindex $member 0] $time [expr {abs($cx - $x) + abs($cy - [lindex $member 2])}]]
   }
-  set side [expr {[[lindex $members 0 0] getOrient] eq "R0" ? -3.0 : 1.5}]
-  $buffer setLocation [ord::microns_to_dbu [expr {$x + $side}]] [ord::microns_to_dbu $y]
+  # Each buffer draws about 0.1 mA, so it stands over the nearest ground
+  # strap of its avenue, where the rails' via stack is, and the two columns
+  # that face one avenue put theirs four rows apart, each on a rail pair of
+  # its own. Two buffers on one rail, 4 um from its stack, gave the worst
+  # static drop of the die.
+  set r0 [expr {[[lindex $members 0 0] getOrient] eq "R0"}]
+  set strap_x [avenue_strap $ground_straps $x $r0 [expr {$half_width + $::macro_clock_pin_clearance}]]
+  set rise [expr {$r0 ? 1.08 : -1.08}]
+  $buffer setLocation [ord::microns_to_dbu [expr {$strap_x - $half_width}]] [ord::microns_to_dbu [expr {$y + $rise}]]
   $buffer setPlacementStatus PLACED
   incr index
 }
