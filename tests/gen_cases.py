@@ -1290,6 +1290,22 @@ def bist_fault(case):
     s.idle(8)
 
 
+def bist_encoder(faults):
+    """BIST with +ram_fault on the given macros, then again once the fault has ended."""
+    def build(case):
+        s = case.segment()
+        s.read(ADDRESS_STATUS)
+        s.idle(8)
+
+        # The lowest failing macro comes out on bist_fail_macro
+        s = case.segment(KIND_BIST, min(faults), 0, fault=faults)
+        s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
+
+        s = case.segment(KIND_BIST, NO_MACRO, FLAG_FAULT_END)
+        s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
+    return build
+
+
 def modes(case):
     s = case.segment()
     s.configure(template(), control=1, sector_id=0x00)
@@ -1506,6 +1522,10 @@ RUNS = {
     "splice":     (splice,     16),
     "bist":       (bist,       17),
     "bist_fault": (bist_fault, 18),
+    # +ram_fault=bank[8] hits S8, C8 and G8; good_bank[8] G8; sample_bank[17] S17
+    "bist_low":   (bist_encoder((8, 26, 35)), 21),
+    "bist_high":  (bist_encoder((35,)),       22),
+    "bist_mid":   (bist_encoder((17,)),       23),
     "modes":      (modes,      19),
     "datapath":   (datapath,   20),
 }
