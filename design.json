@@ -51,10 +51,7 @@
       "+test=limits",
       "+test=splice",
       "+test=bist",
-      "+test=bist_fault +ram_fault=g_good_bank[3] +ram_fault_cycles=12000",
-   "+test=bist_low +ram_fault=bank[8] +ram_fault_cycles=12000",
-   "+test=bist_high +ram_fault=good_bank[8] +ram_fault_cycles=12000",
-   "+test=bist_mid +ram_fault=sample_bank[17] +ram_fault_cycles=12000",
+      "+test=bist_fault +ram_fault=sample_bank[8],sample_bank[17],g_good_bank[3],good_bank[8] +ram_fault_cycles=6000,12000,18000,24000",
       "+test=modes +seed=1",
       "+test=datapath +ram_fault=u_macro +ram_fault_cycles=6000"
     ]

@@ -28,6 +28,14 @@ module fakeram_256x64 (
   wire             chip_enable;
 
   reg [8*256-1:0]  fault_name;
+  reg [8*256-1:0]  cycles_text;
+  reg [7:0]        character;
+  integer          counts [0:15];
+  integer          count_total;
+  integer          name_total;
+  integer          name_index;
+  integer          low;
+  integer          high;
   reg [8*1024-1:0] instance_name;
   reg              fault_match;
   integer          fault_cycles;
@@ -46,11 +54,14 @@ module fakeram_256x64 (
   // +ram_fault=NAME holds bit 5 of every word read at 1 in each instance whose
   // hierarchical name (%m) contains the string NAME. +ram_fault_cycles=N ends
   // the fault after the first N clock cycles, so that one simulation can run
-  // BIST with the fault and again without it.
+  // BIST with the fault and again without it. Both take comma-separated
+  // lists of equal length, the k-th count ending the k-th name's fault; an
+  // instance that several names match keeps its fault until the last end.
   initial begin
     fault_match  = 1'b0;
     fault_cycles = 0;
     fault_name   = 0;
+    cycles_text  = 0;
     name_length  = 0;
 
     if ($value$plusargs("ram_fault=%s", fault_name)) begin
@@ -66,17 +77,57 @@ module fakeram_256x64 (
         if (fault_name[8*position +: 8] != 8'd0)
           name_length = position + 1;
 
-      for (offset = 0; offset + name_length <= instance_length; offset = offset + 1) begin
-        equal = 1;
-        for (position = 0; position < name_length; position = position + 1)
-          if (instance_name[8*(offset+position) +: 8] != fault_name[8*position +: 8])
-            equal = 0;
-        if (equal == 1 && name_length > 0)
-          fault_match = 1'b1;
+      // Counts, first in the list first
+      count_total = 0;
+      if ($value$plusargs("ram_fault_cycles=%s", cycles_text)) begin
+        count_total = 1;
+        counts[0]   = 0;
+        for (position = 255; position >= 0; position = position - 1) begin
+          character = cycles_text[8*position +: 8];
+          if (character == "," && count_total == 16) begin
+            $display("ERROR: fakeram_256x64: more than 16 counts in +ram_fault_cycles");
+            $finish;
+          end
+          else if (character == ",") begin
+            count_total = count_total + 1;
+            counts[count_total-1] = 0;
+          end
+          else if (character >= "0" && character <= "9")
+            counts[count_total-1] = counts[count_total-1] * 10 + (character - "0");
+        end
       end
 
-      if (!$value$plusargs("ram_fault_cycles=%d", fault_cycles))
-        fault_cycles = 0;
+      // Names, last in the list at the lowest bytes
+      name_total = 1;
+      for (position = 0; position < name_length; position = position + 1)
+        if (fault_name[8*position +: 8] == ",")
+          name_total = name_total + 1;
+      if (count_total != 0 && count_total != name_total) begin
+        $display("ERROR: fakeram_256x64: %0d names in +ram_fault and %0d counts in +ram_fault_cycles",
+                 name_total, count_total);
+        $finish;
+      end
+
+      name_index = name_total - 1;
+      low        = 0;
+      for (high = 0; high <= name_length; high = high + 1) begin
+        if (high == name_length || fault_name[8*high +: 8] == ",") begin
+          for (offset = 0; offset + high - low <= instance_length; offset = offset + 1) begin
+            equal = 1;
+            for (position = low; position < high; position = position + 1)
+              if (instance_name[8*(offset+position-low) +: 8] != fault_name[8*position +: 8])
+                equal = 0;
+            if (equal == 1 && high > low) begin
+              if (count_total == 0 || !fault_match ||
+                  (fault_cycles != 0 && (counts[name_index] == 0 || counts[name_index] > fault_cycles)))
+                fault_cycles = count_total == 0 ? 0 : counts[name_index];
+              fault_match = 1'b1;
+            end
+          end
+          name_index = name_index - 1;
+          low        = high + 1;
+        end
+      end
 
       if (fault_match)
         $display("fakeram_256x64: fault in %m, bit 5 reads 1, for %0d cycles (0 for all)", fault_cycles);

@@ -117,9 +117,11 @@ module mainmast_wsr_tb;
   logic [31:0]  count_words    [8];
 
   string        test_name;
+  string        counts_text;
   string        cases_folder;
   int           seed;
-  int           fault_cycles;
+  int           fault_ends[$];
+  int           fault_end_index;
   int           error_limit = 20;
   real          period_ns;
 
@@ -225,6 +227,21 @@ module mainmast_wsr_tb;
       $display("BENCH FAIL");
     $finish;
   endtask
+
+  // Counts of a comma-separated list, in order
+  function automatic void split_counts(input string text, ref int counts[$]);
+    int value = 0;
+    counts.delete();
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ",") begin
+        counts.push_back(value);
+        value = 0;
+      end
+      else
+        value = value * 10 + (text[i] - "0");
+    end
+    counts.push_back(value);
+  endfunction
 
   function automatic string beat_text(input logic [162:0] beat);
     return $sformatf("resp %0d sop %0d eop %0d decision %08x data %032x",
@@ -539,12 +556,15 @@ module mainmast_wsr_tb;
     any_time = ((flags & FLAG_ANY_TIME) != 0);
     wait_ready_low_idle(flags);
 
-    // The fault of +ram_fault ends after +ram_fault_cycles
+    // Each such test starts after the next end of +ram_fault_cycles
     if ((flags & FLAG_FAULT_END) != 0) begin
-      if (fault_cycles == 0)
-        fail("this test needs +ram_fault_cycles");
-      while (edge_number <= fault_cycles + 2)
-        @(negedge clk);
+      if (fault_end_index >= fault_ends.size())
+        fail("this test needs another count in +ram_fault_cycles");
+      else begin
+        while (edge_number <= fault_ends[fault_end_index] + 2)
+          @(negedge clk);
+        fault_end_index++;
+      end
     end
 
     // Sub-cycle glitches have no effect
@@ -791,8 +811,9 @@ module mainmast_wsr_tb;
       seed = 1;
     if (!$value$plusargs("max_errors=%d", error_limit))
       error_limit = 20;
-    if (!$value$plusargs("ram_fault_cycles=%d", fault_cycles))
-      fault_cycles = 0;
+    if ($value$plusargs("ram_fault_cycles=%s", counts_text))
+      split_counts(counts_text, fault_ends);
+    fault_end_index = 0;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'h0000_0100_0000_01B3;
 
     load_case();

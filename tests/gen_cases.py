@@ -1273,11 +1273,17 @@ def bist_fault(case):
     s.read(ADDRESS_STATUS)
     s.idle(8)
 
-    # Macro G3 (30) has data bit 5 stuck at 1 until +ram_fault_cycles
-    s = case.segment(KIND_BIST, 30, 0, fault=30)
+    # Macros S8, S17, G3 (30) and G8 (35) have data bit 5 stuck at 1, their
+    # faults ending one after another at the counts of +ram_fault_cycles, so
+    # that each test reports the lowest macro still failing
+    faults = [8, 17, 30, 35]
+    s = case.segment(KIND_BIST, 8, 0, fault=faults)
     s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
+    for ended in range(1, len(faults)):
+        s = case.segment(KIND_BIST, faults[ended], FLAG_FAULT_END, fault=faults[ended:])
+        s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
 
-    # The same macro passes once the fault has ended
+    # Every macro passes once the last fault has ended
     s = case.segment(KIND_BIST, NO_MACRO, FLAG_FAULT_END)
     s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
     s.configure(template())
@@ -1288,22 +1294,6 @@ def bist_fault(case):
     s = case.segment()
     s.read(ADDRESS_STATUS)
     s.idle(8)
-
-
-def bist_encoder(faults):
-    """BIST with +ram_fault on the given macros, then again once the fault has ended."""
-    def build(case):
-        s = case.segment()
-        s.read(ADDRESS_STATUS)
-        s.idle(8)
-
-        # The lowest failing macro comes out on bist_fail_macro
-        s = case.segment(KIND_BIST, min(faults), 0, fault=faults)
-        s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
-
-        s = case.segment(KIND_BIST, NO_MACRO, FLAG_FAULT_END)
-        s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
-    return build
 
 
 def modes(case):
@@ -1522,10 +1512,6 @@ RUNS = {
     "splice":     (splice,     16),
     "bist":       (bist,       17),
     "bist_fault": (bist_fault, 18),
-    # +ram_fault=bank[8] hits S8, C8 and G8; good_bank[8] G8; sample_bank[17] S17
-    "bist_low":   (bist_encoder((8, 26, 35)), 21),
-    "bist_high":  (bist_encoder((35,)),       22),
-    "bist_mid":   (bist_encoder((17,)),       23),
     "modes":      (modes,      19),
     "datapath":   (datapath,   20),
 }
