@@ -151,6 +151,12 @@ Plusarg                 Effect
                         then ends. Without it, or with N = 0, the fault holds for the whole run.
 ======================= ========================================================================
 
+Both plusargs also take comma-separated lists of equal length, such as
+``+ram_fault=g_sample_bank[8],g_good_bank[8] +ram_fault_cycles=6000,12000``, in
+which the k-th count ends the fault of the k-th name. An instance that several
+names match keeps its fault until the last of their ends, and lists of
+different lengths stop the simulation.
+
 A name should end with the closing bracket of the bank index, such as
 ``g_sample_bank[1]``, because ``g_sample_bank[1`` also matches banks 10 to 17.
 The fault of ``+ram_fault_cycles`` lets one run test a failing macro and then,
