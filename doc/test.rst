@@ -149,6 +149,11 @@ Plusarg                 Effect
                         reads bit 5 of every word as 1, and prints its name once at time 0.
 +ram_fault_cycles=N     The fault holds for the first N rising edges of the macro clock and
                         then ends. Without it, or with N = 0, the fault holds for the whole run.
++ram_bridge=NAME        Every instance whose name contains NAME reads bits 4 and 5 of one word
+                        as the AND of the two stored bits, a bridge that only a background
+                        writing the two bits apart finds.
++ram_bridge_word=N      The bridged word, required with +ram_bridge.
++ram_bridge_cycles=N    The bridge holds for the first N rising edges, as for a fault.
 ======================= ========================================================================
 
 Both plusargs also take comma-separated lists of equal length, such as
@@ -209,3 +214,33 @@ inputs from both sides of the collar multiplexers, so memory contents are lost
 in scan shift. The macros themselves are tested only by BIST. In a capture
 cycle their read data are unknown to the pattern generator, which masks the
 flops that take them.
+
+3 Mutants
+=========
+
+The sign-off command draws 30 mutants of the RTL and 20 more in its control
+logic, and the bench runs must catch at least 85% and 70% of them. The whole
+sign-off of run f caught 27 of 30 and 19 of 20 (run record signoff_pass). The
+survivors and what was done about each are given in the following table.
+
+=========================================== ===================================================
+Survivor                                    Finding
+=========================================== ===================================================
+``engine_reset | scan_start`` stuck at 1    The scan-side clock gate stays open. The gated
+in ``scan_clock_enable`` (two draws)        registers hold their values by their own enables,
+                                            so only the clock power changes; no run at the
+                                            ports can see it.
+``sorted_last`` loaded with the inverse of  The flag is read only together with
+``group_last`` during reset (wsr_peak)      ``sorted_valid``, which is 0 during reset and
+                                            loads normally in the first cycle after it; no
+                                            output can differ.
+``address[0]`` stuck at 0 in the            The even bits took the solid background at odd
+checkerboard of ``g_bist[3]``               addresses, which a stuck bit does not show. The
+                                            ``bist_fault`` run now bridges bits 4 and 5 of
+                                            word 85 of G8 (section 1.6), which only the
+                                            checkerboard finds; with the mutant applied by hand
+                                            its fifth test passes and the run fails.
+=========================================== ===================================================
+
+The first two are not caught by any run and stay listed here. The third is
+caught by the run as it stands since the whole sign-off of run f, which drew it.

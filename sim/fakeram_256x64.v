@@ -49,6 +49,12 @@ module fakeram_256x64 (
   wire             fault_active;
   wire [63:0]      fault_mask;
   wire             address_known;
+  reg [8*256-1:0]  bridge_name;
+  reg              bridge_match;
+  integer          bridge_word;
+  integer          bridge_cycles;
+  wire             bridge_active;
+  reg [63:0]       read_value;
 
   // Fault injection
   // +ram_fault=NAME holds bit 5 of every word read at 1 in each instance whose
@@ -132,6 +138,51 @@ module fakeram_256x64 (
       if (fault_match)
         $display("fakeram_256x64: fault in %m, bit 5 reads 1, for %0d cycles (0 for all)", fault_cycles);
     end
+
+    // Bridge
+    // +ram_bridge=NAME joins bits 4 and 5 of word +ram_bridge_word=N as a wired
+    // AND in each instance whose hierarchical name contains NAME: both read as
+    // the AND of the two stored bits. Only a background that writes the two
+    // bits apart finds it. +ram_bridge_cycles=N ends it after N clock cycles.
+    bridge_match  = 1'b0;
+    bridge_name   = 0;
+    bridge_word   = 0;
+    bridge_cycles = 0;
+
+    if ($value$plusargs("ram_bridge=%s", bridge_name)) begin
+      instance_name = 0;
+      $sformat(instance_name, "%m");
+
+      instance_length = 0;
+      for (position = 0; position < 1024; position = position + 1)
+        if (instance_name[8*position +: 8] != 8'd0)
+          instance_length = position + 1;
+
+      name_length = 0;
+      for (position = 0; position < 256; position = position + 1)
+        if (bridge_name[8*position +: 8] != 8'd0)
+          name_length = position + 1;
+
+      for (offset = 0; offset + name_length <= instance_length; offset = offset + 1) begin
+        equal = 1;
+        for (position = 0; position < name_length; position = position + 1)
+          if (instance_name[8*(offset+position) +: 8] != bridge_name[8*position +: 8])
+            equal = 0;
+        if (equal == 1 && name_length > 0)
+          bridge_match = 1'b1;
+      end
+
+      if (!$value$plusargs("ram_bridge_word=%d", bridge_word)) begin
+        $display("ERROR: fakeram_256x64: +ram_bridge needs +ram_bridge_word");
+        $finish;
+      end
+      if (!$value$plusargs("ram_bridge_cycles=%d", bridge_cycles))
+        bridge_cycles = 0;
+
+      if (bridge_match)
+        $display("fakeram_256x64: bridge in %m, bits 4 and 5 of word %0d, for %0d cycles (0 for all)",
+                 bridge_word, bridge_cycles);
+    end
   end
 
   initial
@@ -142,6 +193,7 @@ module fakeram_256x64 (
 
   assign fault_active  = fault_match && (fault_cycles == 0 || cycle < fault_cycles);
   assign fault_mask    = fault_active ? 64'h0000_0000_0000_0020 : 64'h0;
+  assign bridge_active = bridge_match && (bridge_cycles == 0 || cycle < bridge_cycles);
 
   // Input hold and read delay
   // Inputs reach the array 10 ps late and read data leaves 25 ps after the
@@ -173,8 +225,14 @@ module fakeram_256x64 (
   // Read data is valid only in the cycle after a read, and unknown after a
   // write or a cycle without chip enable.
   always @(posedge clk) begin
-    if (chip_enable === 1'b1 && write_enable === 1'b0 && address_known)
-      read_word <= memory[address] | fault_mask;
+    if (chip_enable === 1'b1 && write_enable === 1'b0 && address_known) begin
+      read_value = memory[address] | fault_mask;
+      if (bridge_active && address == bridge_word) begin
+        read_value[4] = read_value[4] & read_value[5];
+        read_value[5] = read_value[4];
+      end
+      read_word <= read_value;
+    end
     else
       read_word <= {64{1'bx}};
   end

@@ -122,6 +122,7 @@ module mainmast_wsr_tb;
   int           seed;
   int           fault_ends[$];
   int           fault_end_index;
+  int           bridge_end;
   int           error_limit = 20;
   real          period_ns;
 
@@ -556,7 +557,8 @@ module mainmast_wsr_tb;
     any_time = ((flags & FLAG_ANY_TIME) != 0);
     wait_ready_low_idle(flags);
 
-    // Each such test starts after the next end of +ram_fault_cycles
+    // Each such test starts after the next end of +ram_fault_cycles or
+    // +ram_bridge_cycles
     if ((flags & FLAG_FAULT_END) != 0) begin
       if (fault_end_index >= fault_ends.size())
         fail("this test needs another count in +ram_fault_cycles");
@@ -813,6 +815,9 @@ module mainmast_wsr_tb;
       error_limit = 20;
     if ($value$plusargs("ram_fault_cycles=%s", counts_text))
       split_counts(counts_text, fault_ends);
+    if ($value$plusargs("ram_bridge_cycles=%d", bridge_end))
+      fault_ends.push_back(bridge_end);
+    fault_ends.sort();
     fault_end_index = 0;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'h0000_0100_0000_01B3;
 

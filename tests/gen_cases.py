@@ -1283,6 +1283,11 @@ def bist_fault(case):
         s = case.segment(KIND_BIST, faults[ended], FLAG_FAULT_END, fault=faults[ended:])
         s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
 
+    # A bridge of bits 4 and 5 in word 85 of G8 (+ram_bridge), which only
+    # the checkerboard background writes apart at an odd address
+    s = case.segment(KIND_BIST, 35, FLAG_FAULT_END, fault=35)
+    s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])
+
     # Every macro passes once the last fault has ended
     s = case.segment(KIND_BIST, NO_MACRO, FLAG_FAULT_END)
     s.reads([ADDRESS_STATUS, ADDRESS_BIST_MAP0, ADDRESS_BIST_MAP0 + 1, ADDRESS_BIST_MAP0 + 2])

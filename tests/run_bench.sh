@@ -31,7 +31,7 @@ RUNS=(
   "+test=limits"
   "+test=splice"
   "+test=bist"
-  "+test=bist_fault +ram_fault=sample_bank[8],sample_bank[17],g_good_bank[3],good_bank[8] +ram_fault_cycles=6000,12000,18000,24000"
+  "+test=bist_fault +ram_fault=sample_bank[8],sample_bank[17],g_good_bank[3],good_bank[8] +ram_fault_cycles=6000,12000,18000,24000 +ram_bridge=good_bank[8] +ram_bridge_word=85 +ram_bridge_cycles=30000"
   "+test=modes +seed=1"
   "+test=datapath +ram_fault=u_macro +ram_fault_cycles=6000"
 )
