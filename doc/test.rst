@@ -227,9 +227,10 @@ survivors and what was done about each are given in the following table.
 Survivor                                    Finding
 =========================================== ===================================================
 ``engine_reset | scan_start`` stuck at 1    The scan-side clock gate stays open. The gated
-in ``scan_clock_enable`` (two draws)        registers hold their values by their own enables,
-                                            so only the clock power changes; no run at the
-                                            ports can see it.
+in ``scan_clock_enable`` (two draws)        registers either hold by their own enables or
+                                            carry data that valid flags qualify, so the
+                                            clock power changes and no run saw a difference
+                                            at the ports.
 ``sorted_last`` loaded with the inverse of  The flag is read only together with
 ``group_last`` during reset (wsr_peak)      ``sorted_valid``, which is 0 during reset and
                                             loads normally in the first cycle after it; no
