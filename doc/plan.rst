@@ -749,7 +749,16 @@ macros included, and the SoC's straps on M8 and M9, with the supply pins on M9.
 The static drop is held to 3% per rail. For the analysis every macro is taken as
 accessed every cycle, at 3.5 mW each (126 mW for all 36, the BIST case), added to
 the logic power of the sustained workload, an estimate because the macro's power
-figure is assumed.
+figure is assumed. The kit's Liberty view of the macro carries placeholder power
+of its own, about 4.2 mW a macro at 1.5 GHz, so sign-off reads a copy of the view
+without it (``scripts/macro_power_view``) and counts the 3.5 mW once.
+
+The avenue rails reach M5 only where an M5 strap of their net crosses them,
+every 5.4 um, through one via stack of single cuts. A cell that draws a tenth of
+a milliampere, such as a column's macro clock buffer, therefore stands over a
+ground strap, and no two such buffers share a rail pair (run record
+supply_drop). The SoC's bumps land on the M9 straps in two rows, a quarter of the
+height in from the north and south edges, one on every strap of each supply.
 
 11 Clocking and Scan
 ====================

@@ -12,7 +12,9 @@ record. Slack is at the slow corner in func mode and hold at the fast corner
 taken with ideal clocks and placement parasitics, after routing with
 extracted wires. Area is that of the standard
 cells, taps and repair buffers included. A dash marks a figure that the stage
-does not give.
+does not give. ``signoff.csv`` holds the main figures of the last whole
+sign-off, written by ``signoff run --record``; later runs are compared with
+it.
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
 Record                       Stage        WNS, ps    TNS, ps    Hold, ps  Overflow   DRC       Area, um2
@@ -28,4 +30,6 @@ route_trial, run c           route        +17.8      0          +4.6      0     
 signoff_first (run c)        sign-off     +24.2      0          +6.9      --         0         11,925
 route_trial, run d           route        +23.0      0          +8.8      0          0         12,172
 signoff_first (run d)        sign-off     +33.2      0          +8.5      --         0         11,958
+supply_drop, run f           route        +15.7      0          +8.9      0          0         --
+signoff_pass (run f)         sign-off     +28.3      0          +8.7      --         0         11,953
 ============================ ============ ========== ========== ========= ========== ========= ===========

@@ -14,12 +14,12 @@ correlator lanes.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. The whole sign-off of the routed layout ends
-SIGNOFF OPEN: 27 checks pass, and the static supply drop (3.29% on VDD, 4.53%
-on VSS against 3%) and the sign-off record stay open in signoff/pending. The
-RTL is frozen (doc/plan.rst, section 12). The figures below come from the
-routed layout of run d (runs/route_trial.rst) and the second whole sign-off
-(runs/signoff_first.rst), at commit `a81aec9`.
+The whole sign-off of the routed layout of run f gives **SIGNOFF PASS**: 28
+checks pass and six have nothing to judge (runs/signoff_pass.rst), and the
+project's own checks pass on the same layout. The RTL is frozen (doc/plan.rst,
+section 12). The figures below come from run f (runs/supply_drop.rst) and its
+whole sign-off, at commit `5ca0fdb`; the bench changes after it (the BIST fault
+run's bridged word) touch only the bench and the macro's simulation model.
 
 ## Targets and results
 
@@ -27,30 +27,33 @@ The targets are the specification's. Each figure names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func and bist | 666.7 ps, slack >= 0, SS with OCV | +33.2 ps over all modes and corners (flow: func +23.0, bist +17.3 ps) | signoff, run d |
-| Hold | slack >= 0, FF | +8.5 ps | signoff, run d |
-| Shift | 5.0 ns | +2,213 ps | route_trial, run d |
-| Port registers from the mean clock | 30 ps | 14.5 ps | scripts/clock_report.tcl, run d |
-| Clock skew, insertion delay | own report | 32.7 ps, 280 ps mean (SS) | scripts/clock_report.tcl, run d |
-| Routing | no overflow, no DRC | 0 overflow, 0 router violations, drc and lvs pass | signoff, run d |
-| Static IR drop | 3% per rail | VDD 3.29%, VSS 4.53% (open) | signoff, run d |
-| SLVT share | at most 35% of cells | 29.7% | scripts/check_vt, run d |
+| Setup, func and bist | 666.7 ps, slack >= 0, SS with OCV | +28.3 ps over all modes and corners (flow: func +15.7 ps) | signoff, run f |
+| Hold | slack >= 0, FF | +8.7 ps | signoff, run f |
+| Shift | 5.0 ns | +2,225 ps | scripts/check_flow.tcl, run f |
+| Port registers from the mean clock | 30 ps (sign-off: 5% of the period) | 12.7 ps (own script 13.6 ps) | signoff, run f |
+| Clock skew, insertion delay | own report | 29.6 ps, 279.6 ps mean (SS) | scripts/clock_report.tcl, run f |
+| Routing | no overflow, no DRC | 0 overflow, 0 router violations, drc and lvs pass | signoff, run f |
+| Static IR drop | 3% per rail | VDD 1.70%, VSS 2.39% at 139.4 mW | signoff, run f |
+| SLVT share | at most 35% of cells | 28.3% | scripts/check_vt, run f |
 | Correlator lanes | 8 to 24 | 24 | bench workload, `FIGURE lanes` |
 | Scan, end mark to first beat | (cycles - 64) x W <= 36,864 | 1,565 cycles, 36,024 | bench workload |
 | Readout of one sector | 1,152 cycles | 1,152 | bench workload |
 | Readout latency | at most 4 cycles | assertion in wsr_readout, passes | bench, all runs |
 | Splice tolerance | +/-8 samples at nominal SNR | 99.98% of 5,000 sectors at 12 dB | runs/model_tolerance.rst |
 | BIST time | 36 macros within 40,000 cycles | 5,126 cycles, all pass | bench bist, goal |
-| Cells | about 80,000 planned | 65,307 synthesized, 80,924 routed | runs/synthesis_width.rst, run d |
+| Cells | about 80,000 planned | 65,814 synthesized, 81,179 placed | signoff, run f |
 | Utilization | 62% at the start | 59.2% synthesized, 67.5% routed | doc/plan.rst 10.2 |
 | Outline | about 2:1, fixed at RTL freeze | die 290.20 x 151.47 um (43,956 um2) | doc/plan.rst 10.2 |
-| Scan chains | 16, lengths within 5% | 16 of 706 to 707 flops, flushed | tools/scan_flush, run d |
-| Equivalence | netlist equal to RTL | equivalent (signoff equiv and rtl, own job) | signoff, run d |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | signoff --only mutants |
-| Coverage | 90% of lines and branches | passes | signoff, run d |
+| Scan chains | 16, lengths within 5% | 16 of 706 to 707 flops, flushed | tools/scan_flush, run f |
+| Equivalence | netlist equal to RTL | equivalent (signoff equiv and rtl, own job) | signoff, run f |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | signoff, run f |
+| Coverage | 90% of lines and branches | 100% of 1,048 lines, 100% of 359 branches | signoff, run f |
+| Power | estimate | 139.4 mW, 126.0 mW of it the macros | signoff, run f |
 
-The macro's timing view is typical only and its power is the specification's
-assumed 3.5 mW, so figures on macro paths, power and IR drop are estimates.
+The macro's timing view is typical only, and its power is the specification's
+assumed 3.5 mW a macro. Sign-off reads a copy of the kit's macro view without
+its placeholder power (scripts/macro_power_view), so that the 3.5 mW is
+counted once; figures on macro paths, power and IR drop are estimates.
 
 ## What is closed and what is open
 
@@ -60,14 +63,14 @@ review table (doc/design_review.rst) and BIST and scan description
 unit at full size, frozen; the self-checking testbench with twelve runs, all
 passing; constraints for the three modes; the flow from synthesis to GDS with
 the designed floorplan, power grid, scan swap and stitching, port fences,
-macro clock feed, timing closed in every mode at both corners; the project's
-own checks (floorplan, clock, Vt mix, four-state reset, scan flush,
-equivalence).
+macro clock feed, timing closed in every mode at both corners; the static drop
+within 3%; the project's own checks (floorplan, clock, Vt mix, four-state
+reset, scan flush, equivalence); the sign-off record (runs/signoff.csv).
 
-Open, in signoff/pending with their figures: the static supply drop, and the
-sign-off record, which waits for a clean run. The clock tree is the flow's own
-builder bounded to 25 ps of skew, not the trunk and avenue branches that the
-plan describes (doc/plan.rst 11.1).
+Open: the clock tree is the flow's own builder bounded to 25 ps of skew, not
+the trunk and avenue branches that the plan describes (doc/plan.rst 11.1).
+Two mutants that no port can see survive (doc/test.rst, section 3). The drc
+deck runs on 96 of the die's 480 windows, as the command samples them.
 
 ## Use
 
