@@ -724,6 +724,12 @@ South      288.0 x 9.7    correlator lane groups                       75.7%
 North      288.0 x 9.3    correlator lane groups, BIST, north pins     73.9%
 ========== ============== ============================================ =============
 
+The sizing rule counts the cells that the plan assigns to a region. The placed
+figures lie above it in the strips and the inner avenues, because the placer
+spreads the correlator lanes over every region, and the clock tree, repair and
+port buffers add about eight points to the whole. The router met these regions
+with no overflow (run records route_trial and supply_drop).
+
 The 29 west input registers and the 164 east output registers are fenced in
 columns of 3.24 um along their edges, so that each port register lies beside
 its pin. Other regions are not fenced, and the placer spreads the correlator
