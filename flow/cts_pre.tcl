@@ -22,3 +22,12 @@ puts "cts_pre: $detached macro clock pins detached"
 # The tree runs on M5 and above, whose resistance is a third of the
 # platform's estimate for clock wires.
 set_wire_rc -clock -layer M5
+
+# Clock trunk
+# The planned trunk with its avenue taps is built, and the tree builder
+# builds below the taps alone (run record clock_trunk). CLOCK_TRUNK = 0
+# leaves the whole tree to the tree builder.
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+  append ::env(CTS_ARGS) " -clk_nets [list $tap_nets]"
+}
