@@ -81,7 +81,7 @@ gds: route
 
 # The macro's Liberty without the kit's placeholder power, so that sign-off
 # counts the specification's 3.5 mW a macro once (signoff/mainmast_wsr.toml)
-MACRO_VIEW = build/flow/macro/fakeram_256x64.lib
+MACRO_VIEW = build/macro/fakeram_256x64.lib
 
 $(MACRO_VIEW): scripts/macro_power_view
 	mkdir -p $(dir $@)

@@ -5,10 +5,14 @@
 include = "signoff/mainmast_wsr.limits.toml"
 design  = "design.json"
 
+# The build folder, which -D build=FOLDER changes for a flow variant
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/mainmast_wsr.v"
-def   = "build/flow/layout/results/asap7/mainmast_wsr/base/6_final.def"
-gds   = "build/flow/layout/results/asap7/mainmast_wsr/base/6_final.gds"
+synth = "$build/synth/mainmast_wsr.v"
+def   = "$build/layout/results/asap7/mainmast_wsr/base/6_final.def"
+gds   = "$build/layout/results/asap7/mainmast_wsr/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -40,7 +44,7 @@ sdc  = ["constraints/shift.sdc"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
-lib   = { slow = "build/flow/macro/fakeram_256x64.lib", typical = "build/flow/macro/fakeram_256x64.lib", fast = "build/flow/macro/fakeram_256x64.lib" }
+lib   = { slow = "build/macro/fakeram_256x64.lib", typical = "build/macro/fakeram_256x64.lib", fast = "build/macro/fakeram_256x64.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
