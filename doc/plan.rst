@@ -659,9 +659,9 @@ apart, because pins of abutted macros broke the M4 spacing rule at the seams,
 so a column is 130.3 um tall. The avenues and strips of section 10.3 bring the
 core to 288.04 x 149.31 um (43,007 um2), close to 2:1, and the core lies
 1.08 um inside the die. The synthesized cells after scan fill 59.2% of the
-17,726 um2 beside the macros, and the routed design, with taps, the clock
-tree, repair and port buffers, 67.5% (11,958 um2, run record route_trial,
-run d). Row height is 0.27 um, and the strips and macro rows fall on 2.16 um
+17,726 um2 beside the macros, and the routed design, with the clock tree,
+repair and port buffers, 68.7% (12,182 um2 of cells without taps, run record
+signoff_final, run i). Row height is 0.27 um, and the strips and macro rows fall on 2.16 um
 steps, so that the macros' M4 pins meet the routing tracks.
 
 The outline is fixed at RTL freeze (section 12) as given in the following
@@ -774,28 +774,37 @@ height in from the north and south edges, one on every strap of each supply.
 
 One tree is rooted at the ``clk`` pin in the middle of the north edge, and the
 port registers at the west and east edges must lie within 30 ps of the mean
-arrival. The plan's trunk west to east above the columns, with a branch down
-each avenue, is not built: the tree builder of the flow takes no such
-guidance, so the tree is its own, bounded to 25 ps of skew, with clock wires
-estimated on M5. The macros' clock pins are taken off the tree before it is
-built. Afterwards each column of three macros gets one buffer, fed from the
-register-tree net whose arrival lies nearest 40 ps ahead of the registers, so
-that most of the macros' 50 ps input hold is covered and the read cycle of
+arrival. A root buffer stands under the pin, with the ten clock gates beside
+it. The ungated clock and each gate drive a trunk of their own west and east
+along the north strip, split in the middle of each half, with a tap above each
+avenue that holds registers of that domain (44 taps). A tap feeds its avenue
+and the strips and macro gaps up to the middle of the column pairs beside it,
+and the tree builder builds the branches below the taps alone, with clock
+wires estimated on M5. The trunk runs on M6 and M7 with double spacing. Since
+each tap's branch is built on its own, delay buffers ahead of the early taps,
+found on a trial tree, balance the taps at the slow corner
+(``flow/clock_trunk.tcl``, run record clock_trunk).
+
+The macros' clock pins are taken off the clock net before the tree is built. A
+trunk of their own from the root has a tap in each avenue, aimed 80 ps ahead of
+the registers' mean. Afterwards each column of three macros gets one buffer,
+fed from the tree net whose arrival lies nearest 40 ps ahead of the registers,
+so that most of the macros' 50 ps input hold is covered and the read cycle of
 section 6 carries that time. The measured figures are given in the following
-table (run record route_trial, run d, scripts/clock_report.tcl).
+table (run record clock_trunk, run i, scripts/clock_report.tcl).
 
-================================ ============= =============
-Figure                           Slow corner   Fast corner
-================================ ============= =============
-Insertion delay, mean            280 ps        171 ps
-Insertion delay, latest          303 ps        180 ps
-Skew over all registers          32.7 ps       19.2 ps
-Port registers from the mean     14.5 ps       --
-Macro clock ahead of registers   -7 to +39 ps  --
-================================ ============= =============
+================================ ================ ================
+Figure                           Slow corner      Fast corner
+================================ ================ ================
+Insertion delay, mean            280.1 ps         176.6 ps
+Insertion delay, latest          291.8 ps         185.7 ps
+Skew over all registers          24.7 ps          27.2 ps
+Port registers from the mean     +8.9 ps          -9.7 ps
+Macro clock ahead of registers   1.5 to 39.1 ps   -15.2 to 12.7 ps
+================================ ================ ================
 
-The macros far from a suitable tree net take a long wire, so their lead is
-uneven, and hold repair covers their input hold.
+The taps are balanced at the slow corner, so the skew between domains differs
+at the fast corner, and hold repair covers it.
 
 Clock gates (wsr_clock_gate) stop the scan side outside the scan and decision,
 the BIST controllers outside a test and one cycle after it, and the readout's

@@ -220,8 +220,10 @@ flops that take them.
 
 The sign-off command draws 30 mutants of the RTL and 20 more in its control
 logic, and the bench runs must catch at least 85% and 70% of them. The whole
-sign-off of run f caught 27 of 30 and 19 of 20 (run record signoff_pass). The
-survivors and what was done about each are given in the following table.
+sign-off of run f caught 27 of 30 and 19 of 20 (run record signoff_pass), and
+that of run i, with the bench as it stands, 28 of 30 and 19 of 20 from the same
+draw (signoff_final). The survivors of run f and what was done about each are
+given in the following table.
 
 =========================================== ===================================================
 Survivor                                    Finding
@@ -243,5 +245,5 @@ checkerboard of ``g_bist[3]``               addresses, which a stuck bit does no
                                             its fifth test passes and the run fails.
 =========================================== ===================================================
 
-The first two are not caught by any run and stay listed here. The third is
-caught by the run as it stands since the whole sign-off of run f, which drew it.
+The first two are not caught by any run and stay listed here. The third was
+caught in the whole sign-off of run i.

@@ -11,10 +11,14 @@ record. Slack is at the slow corner in func mode and hold at the fast corner
 (at the slow one before run a of route_trial); before the clock tree it is
 taken with ideal clocks and placement parasitics, after routing with
 extracted wires. Area is that of the standard
-cells, taps and repair buffers included. A dash marks a figure that the stage
-does not give. ``signoff.csv`` holds the main figures of the last whole
+cells, taps and repair buffers included. Overflow counts the gcell edges
+short of tracks at the end of global routing; against its adjusted capacity
+the global router still reported 1 or 2 tracks over in runs f to i. A dash
+marks a figure that the stage does not give. ``signoff.csv`` holds the main figures of the last whole
 sign-off, written by ``signoff run --record``; later runs are compared with
-it.
+it. Runs d to g were rebuilt from the clock tree on, on a placement database
+of an earlier state of the scripts (clock_trunk, section 2); runs h and i are
+clean builds.
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
 Record                       Stage        WNS, ps    TNS, ps    Hold, ps  Overflow   DRC       Area, um2
@@ -32,4 +36,8 @@ route_trial, run d           route        +23.0      0          +8.8      0     
 signoff_first (run d)        sign-off     +33.2      0          +8.5      --         0         11,958
 supply_drop, run f           route        +15.7      0          +8.9      0          0         --
 signoff_pass (run f)         sign-off     +28.3      0          +8.7      --         0         11,953
+clock_trunk, run g           route        +13.4      0          +9.4      0          0         --
+clock_trunk, run h           route        +19.0      0          +7.6      0          0         --
+clock_trunk, run i           route        +20.6      0          +8.2      0          0         --
+signoff_final (run i)        sign-off     +27.8      0          +8.1      --         0         12,182
 ============================ ============ ========== ========== ========= ========== ========= ===========

@@ -16,6 +16,11 @@ without the kit's placeholder power, the BIST fault run of four staggered
 faults, and an empty pending list. The run took 29 minutes and wrote
 ``runs/signoff.csv``.
 
+Run f was rebuilt from the clock tree on, on a placement database that an
+earlier state of the scripts had made, and a clean build places the design
+differently (run record clock_trunk, section 2). This sign-off therefore does
+not stand for the committed flow; signoff_final replaces it.
+
 2 Verdict
 =========
 

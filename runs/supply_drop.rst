@@ -61,6 +61,11 @@ between 2 and 3 um from their rails' stacks. Setup, hold and the electrical
 checks of run e passed (``--only slack,clocks,electrical``); run f went to the
 whole sign-off (signoff_pass).
 
+Runs d to f share a placement database that an earlier state of the scripts
+had made (run record clock_trunk, section 2). The changes of this record are
+in the scripts and hold for any placement; the drop of the clean build is
+given in signoff_final.
+
 4 Not Checked
 =============
 
