@@ -9,11 +9,15 @@ set stage_cell  BUFx2_ASAP7_75t_L
 set driver_cell BUFx16f_ASAP7_75t_L
 set split_cell  BUFx16f_ASAP7_75t_L
 set tap_cell    BUFx12f_ASAP7_75t_L
+set tap_limit   450
 
-# Delay buffers, the first the usual one
-set ::clock_delay_cells {BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
-                         BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                         BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Delay buffers, the first the usual one. The low-Vt flavour loses less of
+# its delay at the fast corner, nearer to the trees below the taps, whose
+# wires lose none.
+set ::clock_delay_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+                         BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                         BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+                         BUFx24_ASAP7_75t_SL}
 
 proc microns {dbu} {
   ord::dbu_to_microns $dbu
@@ -196,12 +200,24 @@ dict for {domain content} $domains {
   }
 
   # Taps above the avenues, each half of the trunk split at the middle of
-  # its taps
+  # its taps. A region of more sinks than the limit gets two taps, one for
+  # its north half and one for its south half, since the tree below one tap
+  # of 1,400 registers took 90 ps, and every smaller tap waited for it
+  # behind delay buffers.
   set halves [dict create]
   dict for {region members} $groups {
     lassign [lindex $avenues $region] west east
     set tap_x [expr {($west + $east) / 2.0}]
-    dict lappend halves [expr {$tap_x < $root_x ? "west" : "east"}] [list $region $tap_x $members]
+    set parts [list av$region $members]
+    if {[llength $members] > $tap_limit} {
+      set placed [lmap sink $members {list $sink [lindex [box_center [[$sink getInst] getBBox]] 1]}]
+      set sorted [lmap item [lsort -real -index 1 $placed] {lindex $item 0}]
+      set half [expr {[llength $sorted] / 2}]
+      set parts [list av${region}n [lrange $sorted $half end] av${region}s [lrange $sorted 0 [expr {$half - 1}]]]
+    }
+    foreach {label part} $parts {
+      dict lappend halves [expr {$tap_x < $root_x ? "west" : "east"}] [list $label $tap_x $part]
+    }
   }
   dict for {half taps} $halves {
     set xs [lmap tap $taps {lindex $tap 1}]
@@ -211,8 +227,8 @@ dict for {domain content} $domains {
     lappend trunk_nets $split
 
     foreach tap $taps {
-      lassign $tap region tap_x members
-      set name clock_tap_${domain}_av$region
+      lassign $tap label tap_x members
+      set name clock_tap_${domain}_$label
       set net [clock_net $name]
       lappend trunk_cells [clock_buffer $tap_cell $name $split $net $tap_x $north_y]
       lappend tap_nets $name
@@ -226,23 +242,99 @@ dict for {domain content} $domains {
 }
 
 # Macro taps
-# The macro clock buffers, hung on the tree after it is built, look for an
-# ungated buffer that arrives the lead below ahead of the registers' mean
-# (their lead and their own delay). Each avenue gets such a buffer beside
-# the macro pins that face it, on a trunk of its own from the root, so
-# that their load stays off the taps of the registers.
-set macro_tap_lead 80.0
+# Each avenue gets a macro tap at the middle of its macro rows, on a trunk
+# of its own from the root, so that the macros' load stays off the taps of
+# the registers. Each macro has its own buffer beside its clock pin: three
+# macros of a column on one buffer lay up to 70 um of wire into 75 fF,
+# which spread their clocks over 57 ps. The buffer stands over the nearest
+# ground strap on the avenue side, since it draws about 0.1 mA, and the two
+# columns that face one avenue put theirs on rows of their own.
 set macro_y [expr {($macro_y0 + $macro_y1) / 2.0}]
 set macro_trunk [clock_net clock_trunk_macro]
 lappend trunk_cells [clock_buffer $root_cell clock_trunk_macro $root_net $macro_trunk $root_x $root_y]
 lappend trunk_nets $macro_trunk
-set macro_taps {}
-for {set region 0} {$region < [llength $avenues]} {incr region} {
-  lassign [lindex $avenues $region] west east
-  set name clock_tap_macro_av$region
-  lappend trunk_cells [clock_buffer $tap_cell $name $macro_trunk [clock_net $name] [expr {($west + $east) / 2.0}] $macro_y]
-  lappend macro_taps $name
+
+set ground_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    lappend ground_straps [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
 }
+set ground_straps [lsort -real -unique $ground_straps]
+if {![llength $ground_straps]} {
+  utl::error FLW 45 "no ground straps on M5"
+}
+
+# Nearest strap on the avenue side of a clock pin
+proc avenue_strap {straps pin_x west clearance} {
+  set found ""
+  if {$west} {
+    foreach strap $straps {
+      if {$strap <= $pin_x - $clearance} { set found $strap }
+    }
+  } else {
+    foreach strap [lreverse $straps] {
+      if {$strap >= $pin_x + $clearance} { set found $strap }
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 46 "no ground strap beside the clock pin at $pin_x"
+  }
+  return $found
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [$inst getName] $inst]
+  }
+}
+set macros [lmap item [lsort -index 0 $macros] {lindex $item 1}]
+
+# The macro trunk splits into a west and an east half at the macro rows, as
+# the registers' trunks do, so that no one buffer drives the whole width
+set halves [dict create]
+foreach inst $macros {
+  lassign [box_center [[$inst findITerm clk] getBBox]] pin_x
+  set region [region_of $seams $pin_x]
+  lassign [lindex $avenues $region] west east
+  set tap_x [expr {($west + $east) / 2.0}]
+  dict set halves [expr {$tap_x < $root_x ? "west" : "east"}] $region $tap_x
+}
+set macro_taps [dict create]
+dict for {half taps} $halves {
+  set xs [dict values $taps]
+  set split_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set split [clock_net clock_trunk_macro_$half]
+  lappend trunk_cells [clock_buffer $split_cell clock_trunk_macro_$half $macro_trunk $split $split_x $macro_y]
+  lappend trunk_nets $split
+  dict for {region tap_x} $taps {
+    set name clock_tap_macro_av$region
+    lappend trunk_cells [clock_buffer $tap_cell $name $split [clock_net $name] $tap_x $macro_y]
+    dict set macro_taps $region $name
+  }
+}
+
+set macro_master [[ord::get_db] findMaster $::macro_clock_buffer]
+set macro_half_width [expr {[microns [$macro_master getWidth]] / 2.0}]
+set macro_nets {}
+set index 0
+foreach inst $macros {
+  set pin [$inst findITerm clk]
+  lassign [box_center [$pin getBBox]] pin_x pin_y
+  set tap_net [$block findNet [dict get $macro_taps [region_of $seams $pin_x]]]
+
+  set r0 [expr {[$inst getOrient] eq "R0"}]
+  set strap_x [avenue_strap $ground_straps $pin_x $r0 [expr {$macro_half_width + $::macro_clock_pin_clearance}]]
+  set net [clock_net clock_macro_$index]
+  set buffer [clock_buffer $::macro_clock_buffer clock_macro_$index $tap_net $net $strap_x [expr {$pin_y + ($r0 ? 1.08 : -1.08)}]]
+  $pin connect $net
+  lappend trunk_cells $buffer
+  lappend macro_nets clock_macro_$index
+  incr index
+}
+utl::info FLW 47 "clock trunk: [dict size $macro_taps] macro taps, $index macro clock buffers"
 
 # ----------------------------------------------------------------------------
 # Placement, rules and layers
@@ -267,214 +359,46 @@ set_routing_layers -clock M6-M7
 # Tap balance
 # ----------------------------------------------------------------------------
 
-# Rising arrival at a pin at a corner, midway between early and late
-proc clock_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    utl::error FLW 44 "no clock arrival at $pin"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-# Register clock pins below a net, through the tree's buffers
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[is_register_clock $iterm]} {
-      lappend sinks "[[$iterm getInst] getName]/CLK"
-      continue
-    }
-    set output [[$iterm getInst] findITerm Y]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend sinks {*}[tree_sinks [$output getNet]]
-    }
-  }
-  return $sinks
-}
-
-# Mean arrival at the registers below a tap, from at most 24 of them, or
-# at a macro tap's output
-proc tap_arrival {block name} {
-  set sinks [tree_sinks [$block findNet $name]]
-  if {![llength $sinks]} {
-    return [clock_arrival ${name}_buffer/Y slow]
-  }
-  set stride [expr {max(1, [llength $sinks] / 24)}]
-  set total 0.0
-  set count 0
-  for {set i 0} {$i < [llength $sinks]} {incr i $stride} {
-    set total [expr {$total + [clock_arrival [lindex $sinks $i] slow]}]
-    incr count
-  }
-  expr {$total / $count}
-}
-
-# Mean slow arrival at the registers, from the taps' samples
-proc slow_mean {block taps} {
-  set total 0.0
-  set count 0
-  foreach name $taps {
-    set sinks [llength [tree_sinks [$block findNet $name]]]
-    set total [expr {$total + $sinks * [tap_arrival $block $name]}]
-    incr count $sinks
-  }
-  expr {$total / $count}
-}
-
-# Delay buffer ahead of a tap
-proc delay_tap {block name index} {
-  set tap   [$block findInst ${name}_buffer]
-  set input [$tap findITerm A]
-  set net   [clock_net ${name}_delay_$index]
-  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_delay_cells 0]] ${name}_delay_${index}_buffer]
-  [$inst findITerm A] connect [$input getNet]
-  [$inst findITerm Y] connect $net
-  $input disconnect
-  $input connect $net
-  $inst setLocation {*}[$tap getLocation]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# Size of a delay buffer by its place in the list
-proc size_delay {block name index size} {
-  [$block findInst ${name}_delay_${index}_buffer] swapMaster [[ord::get_db] findMaster [lindex $::clock_delay_cells $size]]
-}
-
-# Last delay ahead of a tap taken out
-proc remove_delay {block name index} {
-  set input [[$block findInst ${name}_buffer] findITerm A]
-  set delay [$block findInst ${name}_delay_${index}_buffer]
-  set feed  [[$delay findITerm A] getNet]
-  $input disconnect
-  $input connect $feed
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy [$block findNet ${name}_delay_$index]
-}
-
-# Delays of every tap, with the sizes found for them
-proc place_delays {block delays sizes} {
-  set cells {}
-  dict for {name count} $delays {
-    lassign [dict get $sizes $name] first size
-    for {set index 1} {$index <= $count} {incr index} {
-      lappend cells [delay_tap $block $name $index]
-      if {$index >= $first} {
-        size_delay $block $name $index $size
-      }
-    }
-  }
-  return $cells
-}
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The tree builder builds each tap's tree on its own, so that a tap of a few
 # registers leads one of a thousand by up to 100 ps. A trial tree is built,
-# and delays go in ahead of the early taps, one at a time, while that brings
-# their registers nearer to those of the latest tap without delay at the
-# slow corner. The trial is taken back, and made again with the delays
-# found, since the tree builder spends skew by the timing that it sees;
-# the second trial's delays stay for the tree builder's own run.
+# and delays go in ahead of the early taps while that brings their
+# registers nearer to those of the latest tap without delay. Wire delay
+# does not change between corners and a buffer's does, so a tap whose
+# delays are buffers comes out early at the fast corner: each tap is aimed
+# at both corners, and its delays take the flavour and size that miss both
+# least. Each macro's clock is aimed the macro lead ahead of the registers'
+# mean at each corner. The trial is taken back, and made again with the
+# delays found, since the tree builder spends skew by the timing that it
+# sees; the second trial's delays stay for the tree builder's own run, and
+# the hook after the tree corrects them on the real tree.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-set delays [dict create]
-set sizes  [dict create]
-set balanced [concat $tap_nets $macro_taps]
-foreach name $balanced {
-  dict set delays $name 0
-  dict set sizes  $name {1 0}
+set ::clock_tap_nets   $tap_nets
+set ::clock_macro_nets $macro_nets
+set ::clock_balanced   [concat $tap_nets $macro_nets]
+set ::clock_delays     [dict create]
+set ::clock_sizes      [dict create]
+foreach name $::clock_balanced {
+  dict set ::clock_delays $name 0
+  dict set ::clock_sizes  $name {1 0}
 }
 foreach pass {1 2} {
   odb::dbDatabase_beginEco $block
-  place_delays $block $delays $sizes
+  place_delays $block $::clock_delays $::clock_sizes
   detailed_placement
   clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $tap_nets
   estimate_parasitics -placement
-
-  set arrivals [dict create]
-  set target 0.0
-  foreach name $balanced {
-    dict set arrivals $name [tap_arrival $block $name]
-    if {[dict get $delays $name] == 0 && $name in $tap_nets} {
-      set target [expr {max($target, [dict get $arrivals $name])}]
-    }
-  }
-  if {$pass == 1} {
-    set macro_aim [expr {[slow_mean $block $tap_nets] - $macro_tap_lead}]
-  }
-  set aims [dict create]
-  foreach name $balanced {
-    dict set aims $name [expr {$name in $tap_nets ? $target : $macro_aim}]
-  }
-
-  # Delays in or out, one at a time. A tap comes out late only by the
-  # second trial, and gives back one delay at most.
-  set steps   [dict create]
-  set pending $balanced
-  while {[llength $pending]} {
-    set next {}
-    foreach name $pending {
-      set count [dict get $delays $name]
-      set miss  [expr {[dict get $arrivals $name] - [dict get $aims $name]}]
-      set step  [expr {[dict exists $steps $name] ? abs([dict get $steps $name]) : 28.0}]
-      if {$miss < -$step / 2.0} {
-        dict incr delays $name
-        delay_tap $block $name [dict get $delays $name]
-      } elseif {$miss > $step / 2.0 && $count > 0 && ![dict exists $steps $name]} {
-        remove_delay $block $name $count
-        dict incr delays $name -1
-      } else {
-        continue
-      }
-      lappend next $name
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    foreach name $next {
-      set arrival [tap_arrival $block $name]
-      dict set steps $name [expr {$arrival - [dict get $arrivals $name]}]
-      dict set arrivals $name $arrival
-    }
-    set pending $next
-  }
-  set macro_aim [expr {[slow_mean $block $tap_nets] - $macro_tap_lead}]
-
-  # The delays of each tap, the last one alone or all together, take the
-  # size that brings its registers nearest to the target
-  set best [dict create]
-  dict for {name count} $delays {
-    if {$count == 0} continue
-    dict set best $name [list [expr {abs([dict get $arrivals $name] - [dict get $aims $name])}] {*}[dict get $sizes $name]]
-  }
-  foreach first {last all} {
-    for {set size 0} {$size < [llength $::clock_delay_cells]} {incr size} {
-      dict for {name count} $delays {
-        for {set index 1} {$index <= $count} {incr index} {
-          size_delay $block $name $index [expr {$index == $count || $first eq "all" ? $size : 0}]
-        }
-      }
-      estimate_parasitics -placement
-      dict for {name count} $delays {
-        if {$count == 0} continue
-        set miss [expr {abs([tap_arrival $block $name] - [dict get $aims $name])}]
-        if {$miss < [lindex [dict get $best $name] 0]} {
-          dict set best $name [list $miss [expr {$first eq "all" ? 1 : $count}] $size]
-        }
-      }
-    }
-  }
-  dict for {name count} $delays {
-    if {$count > 0} {
-      dict set sizes $name [lrange [dict get $best $name] 1 2]
-    }
-  }
+  set target [balance_taps $block]
   odb::dbDatabase_undoEco $block
 }
-lappend trunk_cells {*}[place_delays $block $delays $sizes]
+set ::clock_trunk_cells [concat $trunk_cells [place_delays $block $::clock_delays $::clock_sizes]]
 detailed_placement
-foreach inst $trunk_cells {
+foreach inst $::clock_trunk_cells {
   $inst setDoNotTouch 1
 }
 
-utl::info FLW 43 [format "clock trunk: %d cells, %d taps, %d delays, registers aimed at %.1f ps" \
-  [llength $trunk_cells] [llength $tap_nets] [tcl::mathop::+ 0 {*}[dict values $delays]] $target]
+utl::info FLW 43 [format "clock trunk: %d cells, %d taps, %d delays, registers aimed at %.1f ps slow, %.1f ps fast" \
+  [llength $::clock_trunk_cells] [llength $tap_nets] [tcl::mathop::+ 0 {*}[dict values $::clock_delays]] \
+  [dict get $target slow] [dict get $target fast]]

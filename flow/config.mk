@@ -67,9 +67,6 @@ export TNS_END_PERCENT         = 100
 # The tree's own repair is left out: the hook after the tree reads the port
 # budgets against the built tree first, then repairs.
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts_pre.tcl
-# The planned trunk with avenue taps (flow/clock_trunk.tcl); 0 leaves the
-# whole tree to the tree builder
-export CLOCK_TRUNK            ?= 1
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 # Repair aims past zero: routing took about 8 ps of setup from the global

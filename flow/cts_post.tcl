@@ -1,23 +1,22 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl    macro clocks on the register tree, budgets and repair
+# cts_post.tcl    port budgets against the built tree, and repair
 # ----------------------------------------------------------------------------
 
-# Each macro's clock arrives this much before the registers' mean, which
-# covers most of the macro's 50 ps input hold.
-# Each column of three macros has a buffer of its own, whose delay into
-# the wire and the pins' 75 fF is taken as below at the slow corner. The
-# buffer keeps the clearance below from the macro's halo.
-set ::macro_clock_lead          40.0
-set ::macro_clock_buffer        BUFx16f_ASAP7_75t_L
-set ::macro_clock_buffer_delay  40.0
-set ::macro_clock_wire_rate     0.2
-set ::macro_clock_pin_clearance 1.2
-
-source [file join [file dirname [info script]] macro_clock.tcl]
-
-# ----------------------------------------------------------------------------
-# Port budgets and repair
-# ----------------------------------------------------------------------------
+# Tap balance
+# The tree builder's own run builds other trees than its trials did, by up
+# to 30 ps at a tap, so the taps' delays are corrected on the built tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach inst $::clock_trunk_cells {
+  $inst setDoNotTouch 0
+}
+balance_taps [ord::get_db_block]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clock_.*_buffer$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+detailed_placement
 
 # The port budgets count from the tree's mean arrival, so the constraints
 # are read again now that the tree stands.

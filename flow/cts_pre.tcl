@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 
 # Macro clock pins
 # The tree builder would put the macros on a tree of their own, balanced
-# apart from the registers. They are taken off the clock net here and hung
-# early on the register tree after it is built (cts_post.tcl).
+# apart from the registers. They are taken off the clock net here and
+# given clocks of their own from the trunk.
 set detached 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -19,15 +19,20 @@ foreach inst [$block getInsts] {
 puts "cts_pre: $detached macro clock pins detached"
 
 # Clock wires
-# The tree runs on M5 and above, whose resistance is a third of the
-# platform's estimate for clock wires.
-set_wire_rc -clock -layer M5
+# Clock nets are routed on M6 and M7 (flow/clock_trunk.tcl), whose
+# resistance is a quarter of the platform's estimate for clock wires.
+set_wire_rc -clock -layer M6
+
+# Macro clocks
+# Each macro's clock arrives this much before the registers' mean at each
+# corner, which covers most of the macro's 50 ps input hold. The buffer
+# beside each clock pin keeps the clearance below from the macro's halo.
+set ::macro_clock_lead          {slow 40.0 fast 30.0}
+set ::macro_clock_buffer        BUFx8_ASAP7_75t_L
+set ::macro_clock_pin_clearance 1.2
 
 # Clock trunk
 # The planned trunk with its avenue taps is built, and the tree builder
-# builds below the taps alone (run record clock_trunk). CLOCK_TRUNK = 0
-# leaves the whole tree to the tree builder.
-if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
-  source [file join [file dirname [info script]] clock_trunk.tcl]
-  append ::env(CTS_ARGS) " -clk_nets [list $tap_nets]"
-}
+# builds below the taps alone (run record clock_trunk).
+source [file join [file dirname [info script]] clock_trunk.tcl]
+append ::env(CTS_ARGS) " -clk_nets [list $tap_nets]"

@@ -20,9 +20,15 @@ foreach term [$block getBTerms] {
     }
   }
   if {!$bare} continue
+  # An input's buffer goes after the port, an output's before it
   set label [string map {[ _ ] ""} $name]
-  insert_buffer -buffer_cell $::port_buffer_cell -load_pins [get_ports $name] \
-    -buffer_name port_buffer_$label -net_name port_net_$label
+  if {[$term getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name port_buffer_$label -net_name port_net_$label
+  } else {
+    insert_buffer -buffer_cell $::port_buffer_cell -load_pins [get_ports $name] \
+      -buffer_name port_buffer_$label -net_name port_net_$label
+  }
   incr added
 }
 if {$added} {

@@ -17,20 +17,37 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 
+# Round trip through a group of flops sorted west to east: south down the
+# west half and back north up the east half, so that both ends lie at the
+# north edge
+proc round_trip {group} {
+  set half [expr {[llength $group] / 2}]
+  concat \
+    [lsort -integer -decreasing -index 2 [lrange $group 0 [expr {$half - 1}]]] \
+    [lsort -integer -increasing -index 2 [lrange $group $half end]]
+}
+
 # Chains
 # The flops are cut west to east into 16 bands of equal count, so that the
-# chains differ by at most one flop. Each chain runs south down the west
-# half of its band and back north up the east half, so that both ends lie
-# under its pins on the north edge.
+# chains differ by at most one flop. Within its band a chain takes the
+# flops of one clock gate after another, each group in a round trip, so
+# that both ends lie under its pins on the north edge. Clock paths of
+# different gates share only the root, so a link between them carries the
+# whole tree's variation into its hold check, and such links took most of
+# the hold buffers of the shift paths when the chains ignored the gates.
 set bist_start_net [[$block findBTerm bist_start] getNet]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end  [expr {($chain + 1) * $total / $chain_count}]
   set band [lrange $flops $start [expr {$end - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set order [concat \
-    [lsort -integer -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
-    [lsort -integer -increasing -index 2 [lrange $band $half end]]]
+  set groups [dict create]
+  foreach flop $band {
+    dict lappend groups [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+  }
+  set order {}
+  foreach clock [lsort [dict keys $groups]] {
+    lappend order {*}[round_trip [dict get $groups $clock]]
+  }
   set order [lmap flop $order {lindex $flop 0}]
 
   # A chain must not end on the first stage of the bist_start synchronizer.
