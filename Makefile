@@ -47,7 +47,7 @@ endef
 
 .PHONY: units synth floorplan place cts route gds views macro-view netlist signoff early timing picture layout-picture \
   check-floorplan check-reset check-scan check-equivalence check-vt check-clock check-flow checks \
-  ci ci-signoff ci-route ci-early ci-floorplan ci-flow ci-equivalence cases bench clean
+  ci ci-signoff ci-route ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-gating cases bench clean
 
 synth: $(SYNTH_DIR)/mainmast_wsr.v
 	mkdir -p $(RESULTS)
@@ -198,6 +198,25 @@ check-clock: route
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# The collars on the routed netlist: no test logic between read data and its
+# first functional register, one 2:1 mux on each macro input, and func slack
+# of the macro paths at both corners on extracted wires
+.PHONY: check-collar
+check-collar: netlist route
+	NETLIST=$(CHECK_NETLIST) ODB_FILE=$(RESULTS)/$(NETLIST_STAGE).odb REPORT_DIR=$(BUILD)/check_collar \
+	FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_collar \
+	  > $(BUILD)/check_collar.log 2>&1; \
+	  grep -v '^\[INFO\|^read /\|generated-by' $(BUILD)/check_collar.log; \
+	  grep -q '^COLLAR CHECK PASS' $(BUILD)/check_collar.log
+
+# Edges of every gated clock of the RTL in the windows where the
+# specification stops its gate, on bench runs under a probe top
+.PHONY: check-gating
+GATING_RUNS ?= workload bist
+
+check-gating:
+	tools/gating_sim $(RTL_FILELIST) $(GATING_RUNS)
+
 # The routed design against the pending list: unconstrained endpoints,
 # constraints that match nothing, placement, supplies, unrouted nets, the
 # router's violations and slack in each mode
@@ -217,7 +236,7 @@ check-flow: route
 	  test $$status -eq 0 || exit 1; \
 	done
 
-checks: check-reset check-scan check-equivalence check-vt check-clock
+checks: check-reset check-scan check-equivalence check-vt check-clock check-collar check-gating
 
 signoff: gds macro-view
 	signoff run signoff/mainmast_wsr.toml -j $(THREADS)
@@ -230,7 +249,7 @@ signoff: gds macro-view
 # Every step runs, and the verdict counts them. The layout starts from a
 # clean folder of its own and goes through detailed routing.
 CI_BUILD = build/ci
-CI_STEPS = ci-signoff ci-route ci-early ci-floorplan ci-flow ci-equivalence
+CI_STEPS = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-gating
 
 ci:
 	@passed=0; failed=0; \
@@ -244,13 +263,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The outline goal is measured on the layout that CI has just built
 ci-signoff: macro-view
-	signoff run signoff/mainmast_wsr.toml --only lock,design,bench,mutants,goals
+	signoff run signoff/mainmast_wsr.toml -D build=$(CI_BUILD) --out build/signoff/ci \
+	  --only lock,design,bench,coverage,mutants,placement,goals
 
 ci-route:
 	rm -rf $(CI_BUILD)
 	mkdir -p $(CI_BUILD)
-	$(MAKE) --no-print-directory route BUILD=$(CI_BUILD) > $(CI_BUILD).route.log 2>&1 \
+	$(MAKE) --no-print-directory gds BUILD=$(CI_BUILD) > $(CI_BUILD).route.log 2>&1 \
 	  || (tail -40 $(CI_BUILD).route.log; exit 1)
 
 ci-early:
@@ -264,6 +285,12 @@ ci-flow:
 
 ci-equivalence:
 	$(MAKE) --no-print-directory check-equivalence BUILD=$(CI_BUILD) NETLIST_STAGE=5_route
+
+ci-collar:
+	$(MAKE) --no-print-directory check-collar BUILD=$(CI_BUILD) NETLIST_STAGE=5_route
+
+ci-gating:
+	$(MAKE) --no-print-directory check-gating
 
 cases:
 	python3 tests/gen_cases.py

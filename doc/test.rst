@@ -22,18 +22,21 @@ section 7.2.
 ----------------------------
 
 The macro numbers that ``bist_fail_macro`` and BIST_MAP0 to BIST_MAP2 report
-are those of the specification, section 7.2. The following table gives the
-controller of each group and the instances of its collars. Each macro is the
-instance ``u_sram.u_macro`` inside its collar.
+are those of the specification, section 7.2. Macro n is bit n mod 16 of
+BIST_MAP(n div 16). The following table gives the controller of each group,
+the instances of its collars and the register bits of its macros. Each macro
+is the instance ``u_sram.u_macro`` inside its collar.
 
-===== ========== ========= =============================== ====================================
-Group Macros     Numbers   Controller                      Collars
-===== ========== ========= =============================== ====================================
-0     S0 to S8   0 to 8    g_bist[0].u_bist_controller     g_sample_bank[0] to [8].u_collar
-1     S9 to S17  9 to 17   g_bist[1].u_bist_controller     g_sample_bank[9] to [17].u_collar
-2     C0 to C8   18 to 26  g_bist[2].u_bist_controller     g_retry_bank[0] to [8].u_collar
-3     G0 to G8   27 to 35  g_bist[3].u_bist_controller     g_good_bank[0] to [8].u_collar
-===== ========== ========= =============================== ====================================
+===== ========== ========= ========================== =============================== ====================================
+Group Macros     Numbers   Register bits              Controller                      Collars
+===== ========== ========= ========================== =============================== ====================================
+0     S0 to S8   0 to 8    BIST_MAP0 [8:0]            g_bist[0].u_bist_controller     g_sample_bank[0] to [8].u_collar
+1     S9 to S17  9 to 17   BIST_MAP0 [15:9],          g_bist[1].u_bist_controller     g_sample_bank[9] to [17].u_collar
+                           BIST_MAP1 [1:0]
+2     C0 to C8   18 to 26  BIST_MAP1 [10:2]           g_bist[2].u_bist_controller     g_retry_bank[0] to [8].u_collar
+3     G0 to G8   27 to 35  BIST_MAP1 [15:11],         g_bist[3].u_bist_controller     g_good_bank[0] to [8].u_collar
+                           BIST_MAP2 [3:0]
+===== ========== ========= ========================== =============================== ====================================
 
 1.2 Collar
 ----------
@@ -80,7 +83,44 @@ Checkerboard  even address     0xAAAA_AAAA_AAAA_AAAA   0x5555_5555_5555_5555
 Checkerboard  odd address      0x5555_5555_5555_5555   0xAAAA_AAAA_AAAA_AAAA
 ============= ================ ======================= =======================
 
-1.4 Sequence and test time
+1.4 Procedure at the pins
+-------------------------
+
+A test runs in bist mode, with ``clk`` at 666.7 ps (1.5 GHz). The pins are
+held as the following table gives while it runs.
+
+================= ===================================================================
+Pin               State during a test
+================= ===================================================================
+clk               666.7 ps
+rst_n             high, after a reset of at least 16 cycles
+test_mode         low
+scan_en           low
+bist_start        high from the start of the test until after ``bist_done`` rises
+w_*, e_ready      any; west beats are ignored and ``e_valid`` stays low
+scan_in           any
+================= ===================================================================
+
+The tester runs a test in the following steps.
+
+1. Hold ``bist_start`` low for at least 16 cycles, the minimum low time. A
+   ``bist_start`` held high through a reset starts no test until it has
+   fallen.
+2. Raise ``bist_start`` and keep it high.
+3. Wait for ``bist_done`` to rise, 5,126 cycles after the first clock edge at
+   which ``bist_start`` is sampled high (section 1.5). A tester that does not
+   watch ``bist_done`` strobes it after at least 5,127 rising edges from
+   raising ``bist_start``, and a test without ``bist_done`` after 40,000
+   cycles has failed.
+4. Read ``bist_fail`` and ``bist_fail_macro``, which stay static while
+   ``bist_start`` is high.
+5. Lower ``bist_start`` once ``bist_done`` is high. The functional
+   engine returns to idle, and the results hold until the next rising edge of
+   ``bist_start`` or a reset. BIST_MAP0 to BIST_MAP2 and STATUS can then be
+   read in-band with READ beats (mainmast_wsr Interface, section 4).
+6. Keep ``bist_start`` low for at least 16 cycles before the next test.
+
+1.5 Sequence and test time
 --------------------------
 
 The controllers act on the rising edge of the synchronized ``bist_start``. At
@@ -99,33 +139,58 @@ Cycle   Step
 5,124   Every controller has its done flag high and its fail map final.
 ======= ===========================================================================
 
-Counting the first clock edge at which ``bist_start`` is sampled high as the
-first, ``bist_done`` rises at the 5,127th edge, which includes the two-flop
-synchronizer and the result register. This is 3.4 us at 1.5 GHz and well within
-the specification's 40,000 cycles. The cycle counts were measured in simulation
-of the RTL with the simulation model of section 1.6.
+The testbench counts the cycles of a test from the first clock edge at which
+``bist_start`` is sampled high to the edge after which ``bist_done`` is high.
+It measures 5,126 cycles for every test of the bist, bist_fault and datapath
+runs, passing or failing (figure ``bench_bist_cycles`` of the sign-off of run
+i). Counting that first edge as the first, ``bist_done`` therefore rises at the
+5,127th edge, which includes the two-flop synchronizer and the result register.
+This is 3.4 us at 1.5 GHz and well within the specification's 40,000 cycles.
+The counts come from simulation of the RTL and of the synthesized and final
+netlists with the simulation model of section 1.8.
 
 Reset clears the march state, the done flags, the fail maps and the collars'
 flags, and returns the macros to the functional side. It does not start a test.
 
-1.5 Results and hazards
------------------------
+1.6 Results
+-----------
 
 A failing macro sets its collar's flag, which the controller copies into its
-fail map. ``bist_fail`` is high when any flag is set, and ``bist_fail_macro``
-gives the lowest failing macro number, with BIST_MAP0 to BIST_MAP2 holding all
-36 flags.
+fail map. The results are read as the following table gives.
+
+=================== ================ ===========================================================
+Result              Where            Value
+=================== ================ ===========================================================
+bist_done           pin              1 when all four controllers have finished
+bist_fail           pin              1 when any macro failed
+bist_fail_macro     pins [5:0]       lowest failing macro number, 63 when none failed
+STATUS              0x10, bits 3, 4  BIST_DONE and BIST_FAIL, as the pins
+BIST_MAP0           0x18             fail flags of macros 0 to 15, macro n in bit n
+BIST_MAP1           0x19             fail flags of macros 16 to 31, macro n in bit n - 16
+BIST_MAP2           0x1A             fail flags of macros 32 to 35 in bits 3:0
+=================== ================ ===========================================================
+
+A test at the pins alone names the lowest failing macro. The registers give
+every failing macro, and the number leads to the store, bank and instance
+through the table of section 1.1. For example, with S8 and S17 failing,
+``bist_fail_macro`` reads 8, BIST_MAP0 reads 0x0100 and BIST_MAP1 0x0002. The
+test gives pass or fail for each macro, not the failing address or bit, and
+the macros have no repair.
+
+1.7 Hazards
+-----------
 
 ``bist_start`` must stay high until ``bist_done`` rises. If it falls earlier,
 the BIST clock stops one cycle later and the controllers keep their state. The
-collars then keep the macros on the BIST side, and the macros repeat the last
-operation in every cycle, until the next rising edge of ``bist_start`` or a
-reset. The functional engine has no access to the memories in that state.
+collars return the macros to the functional side, because they take the
+controllers' select only while the synchronized ``bist_start`` is high. The
+results of such a test are not valid. The next rising edge of ``bist_start``
+starts a clean test.
 
 After a test the macros hold the last checkerboard pattern, and after scan
-shift their contents are undefined (section 2.2).
+shift their contents are undefined (section 2.3).
 
-1.6 Simulation model and fault injection
+1.8 Simulation model and fault injection
 ----------------------------------------
 
 RTL and netlist simulation use the project's own model of the macro, in
@@ -185,6 +250,38 @@ selects the same macro in RTL and netlist runs. Netlist simulation in Verilator
 takes the kit's flop models without UDP tables, because with the UDP flops a
 bit passes two flops at one clock edge there.
 
+1.9 Faults injected by the testbench
+------------------------------------
+
+Three runs of the testbench test BIST, and two of them inject faults with the
+plusargs of section 1.8 (``design.json``, tests/cases/bist_fault and
+tests/cases/datapath). The faults and the results are given in the following
+table, as the sign-off of run i saw them on the RTL and on the synthesized and
+final netlists.
+
+========== ===================================================== ====================================
+Run        Faults                                                Tests and results
+========== ===================================================== ====================================
+bist       none                                                  five tests, from idle with west
+                                                                 traffic, two back to back at the
+                                                                 minimum high and low times, one with
+                                                                 ``e_ready`` low after an aborted
+                                                                 start and one after a reset that
+                                                                 stopped a test: all pass, macro 63
+bist_fault bit 5 stuck at 1 in S8, S17, G3 and G8 until cycles   tests 1 to 4 report macros 8, 17,
+           6,000, 12,000, 18,000 and 24,000; bits 4 and 5 of     30 and 35 with their BIST_MAP bits,
+           word 85 of G8 bridged until cycle 30,000              test 5 reports macro 35 (the bridge,
+                                                                 found by the checkerboard), test 6
+                                                                 passes with its flags cleared
+datapath   bit 5 stuck at 1 in all 36 macros until cycle 6,000   test 1 reports macro 0 and every
+                                                                 BIST_MAP bit, test 2 passes
+========== ===================================================== ====================================
+
+The faults are stuck bits and one bridge within a word. No run injects an
+address decoder fault, a fault between words or a fault that only a pause
+would show. A failure of the controllers or collars themselves is not
+injected; their flops are on the scan chains with the rest of the logic.
+
 2 Scan
 ======
 
@@ -195,25 +292,123 @@ Every flop of the block is on one of 16 scan chains, the BIST controllers and
 the collars' select registers and fail flags included. The flops are replaced
 by SDFH scan flops after the floorplan, and the chains are stitched in
 placement order after global placement, with lengths within 5% of each other
-as the specification requires. The lengths of the chains are fixed by the
-stitching of each placed design and are listed with it.
+as the specification requires. The flops are cut from west to east into 16
+bands of equal count, and each chain runs south down the west half of its band
+and north up the east half, so that both its ends lie near its pins on the
+north edge.
 
 An SDFH cell has only an inverting output, and each cell's QN drives the scan
-input of the next. A bit therefore changes polarity at every flop, and it
-leaves a chain of odd length inverted at ``scan_out``. Tester patterns and the
-scan shift simulation allow for this.
+input of the next. A bit therefore changes polarity at every flop, and also at
+any inverter that the layout places between two flops. In run i repair left
+37 to 555 buffers and 0 to 204 inverters on the links of a chain, with an even
+number of inverters on every link, so a chain inverts exactly when its length
+is odd. The chains of run i are given in the following table, from the scan
+shift simulation of its final netlist (``tools/scan_flush``, 11,308 flops in
+all) and the pin positions of its routed DEF.
 
-2.2 Shift and capture
+====== ============ ============ ======== ================
+Chain  scan_in x,   scan_out x,  Flops    At scan_out
+       um           um
+====== ============ ============ ======== ================
+0      9.084        11.100       706      not inverted
+1      27.084       29.100       707      inverted
+2      45.084       47.100       707      inverted
+3      63.084       65.100       707      inverted
+4      81.084       83.100       706      not inverted
+5      99.084       101.100      707      inverted
+6      117.084      119.100      707      inverted
+7      135.084      137.100      707      inverted
+8      153.084      155.100      706      not inverted
+9      171.084      173.100      707      inverted
+10     189.084      191.100      707      inverted
+11     207.084      209.100      707      inverted
+12     225.132      227.100      706      not inverted
+13     243.132      245.100      707      inverted
+14     261.132      263.100      707      inverted
+15     279.132      281.100      707      inverted
+====== ============ ============ ======== ================
+
+The lengths and the order of the flops are fixed by the stitching of each
+placed design, so they change with every layout and are taken from the chain
+description of section 2.2, never from this table.
+
+2.2 Chain description
 ---------------------
 
-In scan shift ``test_mode`` and ``scan_en`` are high and ``clk`` runs at the
-shift period of the specification, section 7.3. ``test_mode`` opens every clock
-gate, the BIST gates included, so every chain shifts on every clock edge. The
-collars' select registers shift with the rest, and the macros see changing
-inputs from both sides of the collar multiplexers, so memory contents are lost
-in scan shift. The macros themselves are tested only by BIST. In a capture
-cycle their read data are unknown to the pattern generator, which masks the
-flops that take them.
+The chain description is a hand-off view that ``make views`` writes from the
+final netlist, in two files. ``mainmast_wsr_scan_chains.txt`` gives each
+chain in a line, with its ``scan_in`` and ``scan_out`` pins, its length, the
+buffers and inverters between its flops and whether it inverts at
+``scan_out``. ``mainmast_wsr_scan_chains.csv`` gives each flop in a line, in
+shift order from ``scan_in``, with its chain, its position, its instance and
+cell, and the number of inversions from ``scan_in`` to the value that it holds
+and from that value to ``scan_out``. The instance names are those of the final
+netlist, in which the pattern generator finds each flop's data input and
+output.
+
+2.3 Shift
+---------
+
+In scan shift ``test_mode`` and ``scan_en`` are high and ``clk`` runs at
+5.0 ns (200 MHz), the shift period of the specification, section 7.3.
+``test_mode`` opens every clock gate, the BIST gates included, so every chain
+shifts on every clock edge. ``rst_n`` is held high and ``bist_start`` low, and
+the west inputs and ``e_ready`` are held at any constant value.
+
+``scan_in`` and ``scan_out`` have 2.5 ns of the shift period each, counted
+from the mean clock arrival at the block's registers (about 0.28 ns after the
+``clk`` pin at the slow corner). The scan shift simulation changes ``scan_in``
+and strobes ``scan_out`` at the falling edge of ``clk``, half a period from
+the rising edge at which the chains shift. The sign-off of run i gave
++2,229 ps of setup slack in shift at the slow corner.
+
+A load takes as many shift edges as the longest chain, 707 in run i, and a
+chain of 706 flops takes one leading filler bit. Counting the flops of a chain
+of length L from 1 at ``scan_in``, the following rules give the place and
+polarity of each bit.
+
+- After a load of L edges, flop m holds the bit applied before edge
+  L - m + 1, so the first bit applied ends in the flop nearest ``scan_out``.
+  The bit is inverted when the chain description's inversions from
+  ``scan_in`` are odd, which in run i is when m is even.
+- The value held in flop m reaches ``scan_out`` after L - m edges, inverted
+  when the inversions to ``scan_out`` are odd, which in run i is when L - m
+  is even. Before the first edge ``scan_out`` shows flop L, inverted.
+- A bit applied at ``scan_in`` reaches ``scan_out`` after L edges, inverted
+  when the chain inverts.
+
+Unload overlaps the next load. The collars' select registers shift with the
+rest, and the macros see changing inputs from both sides of the collar
+multiplexers, so memory contents are lost in scan shift. The macros
+themselves are tested only by BIST.
+
+2.4 Capture
+-----------
+
+A capture cycle has ``scan_en`` low and ``test_mode`` high, so that every
+clock gate stays open. This combination is not one of the sign-off's modes,
+which are func, bist and shift (mainmast_wsr Specification and Plan, section
+7.3). The paths that a capture uses are the functional ones, which the
+sign-off times at 1.5 GHz in func with the clock gates under their enables,
+and at the shift period they have seven and a half times that time. Their
+hold was timed in func and bist, with the clock gates under their enables,
+and not with every gate open. In a capture cycle the read data of the macros
+are unknown to the pattern generator, which masks the flops that take them,
+the first functional registers after each macro and the collars' fail flags.
+
+2.5 Not delivered
+-----------------
+
+ATPG patterns and a fault-coverage figure are not delivered, because no
+installed tool produces them at this size. OpenROAD has scan commands and no
+ATPG, the open fault tool is not installed, and ABC's ``&fftest`` gave 49
+patterns in 200 s at 14,000 cells, against 83,266 cells here (``signoff help
+closing``, section Scan). The same notes report that a 64-pattern fault
+simulator of one's own, with a SAT solver on the faults left over, settled all
+stuck-at faults of 65,000 cells in 11 s. The project has written no such tool,
+so the patterns and their coverage are left to the SoC test team's ATPG, which
+works from the final netlist, the chain description of section 2.2 and the
+shift and capture rules above.
 
 3 Mutants
 =========
@@ -222,28 +417,130 @@ The sign-off command draws 30 mutants of the RTL and 20 more in its control
 logic, and the bench runs must catch at least 85% and 70% of them. The whole
 sign-off of run f caught 27 of 30 and 19 of 20 (run record signoff_pass), and
 that of run i, with the bench as it stands, 28 of 30 and 19 of 20 from the same
-draw (signoff_final). The survivors of run f and what was done about each are
-given in the following table.
+draw (signoff_final). The survivors of both runs and what was found about each
+are given in the following table, with the sign-off's mutant numbers.
 
 =========================================== ===================================================
 Survivor                                    Finding
 =========================================== ===================================================
-``engine_reset | scan_start`` stuck at 1    The scan-side clock gate stays open. The gated
-in ``scan_clock_enable`` (two draws)        registers either hold by their own enables or
-                                            carry data that valid flags qualify, so the
-                                            clock power changes and no run saw a difference
-                                            at the ports.
-``sorted_last`` loaded with the inverse of  The flag is read only together with
-``group_last`` during reset (wsr_peak)      ``sorted_valid``, which is 0 during reset and
-                                            loads normally in the first cycle after it; no
-                                            output can differ.
+``engine_reset | scan_start`` stuck at 1    The scan-side clock gates stay open. The
+in ``scan_clock_enable`` (mutant 11), and   specification stops these clocks outside the scan
+``engine_reset`` stuck at 1 there           and the decision (mainmast_wsr Specification and
+(mutant 111)                                Plan, section 11.1), which saves clock power only.
+                                            The gated registers either hold by their own
+                                            enables or carry data that valid flags qualify,
+                                            so no port and no register of the map differs.
+                                            The clock gate check of section 3.1 fails on both.
+``sorted_last`` takes the inverse of        The flag is inverted outside reset, so
+``group_last`` outside reset (wsr_peak,     ``peak_done`` rises after every block of a scan
+mutant 24)                                  but the last. The decision also waits for
+                                            ``energy_done``, which only the last block raises.
+                                            Both pipelines take eight cycles from the window
+                                            register, so ``energy_done`` comes at the edge of
+                                            the correct ``peak_done``, when the candidate list
+                                            is final. The list loads on ``sorted_valid``
+                                            alone and ``peak_done`` has no other reader, so
+                                            every decision starts in the same cycle with the
+                                            same list, and no output can differ.
 ``address[0]`` stuck at 0 in the            The even bits took the solid background at odd
-checkerboard of ``g_bist[3]``               addresses, which a stuck bit does not show. The
+checkerboard of ``g_bist[3]`` (run f)       addresses, which a stuck bit does not show. The
                                             ``bist_fault`` run now bridges bits 4 and 5 of
-                                            word 85 of G8 (section 1.6), which only the
+                                            word 85 of G8 (section 1.8), which only the
                                             checkerboard finds; with the mutant applied by hand
                                             its fifth test passes and the run fails.
 =========================================== ===================================================
 
-The first two are not caught by any run and stay listed here. The third was
-caught in the whole sign-off of run i.
+Mutants 11, 111 and 24 are not caught by any bench run and stay in the
+sign-off's count of survivors. Only the gated clocks and ``peak_done`` show
+them, and the bench cannot reach either, because the sign-off's design check
+holds it to the ports and the mutant runs simulate a flattened netlist that
+lacks the RTL's internal names. Mutants 11 and 111 are caught by the clock gate
+check of section 3.1, which looks inside the design from a probe top outside
+the bench and is not part of the sign-off. Mutant 24 was seen in RTL
+simulation of a copy with the mutant applied and a probe on ``peak_done``,
+which rose 1,535 times in each scan, while every decision of the
+``workload``, ``resets`` and ``datapath`` runs came in the same cycle with the
+same record as without the mutant. The ``address[0]`` mutant was caught in the
+whole sign-off of run i.
+
+3.1 Clock gate check
+--------------------
+
+``make check-gating`` simulates the RTL under the probe top
+tests/gating/gating_probe.sv in the four-state simulator
+(``tools/gating_sim``). The probe instantiates the testbench
+``mainmast_wsr_tb`` unchanged, with the plusargs of its run in
+tests/run_bench.sh, and counts the rising edges at the output of each of the
+ten clock gates through hierarchical names inside ``dut``. It tells the phase
+of every clock edge from the ports alone, by the sector rules of mainmast_wsr
+Specification and Plan, section 3, as the following table gives.
+
+=========== ==========================================================================
+Phase       Clock edges
+=========== ==========================================================================
+before      before the 16th edge of the first reset, not judged
+reset       with ``rst_n`` sampled low, and the two edges after it (reset pipeline)
+test        with ``bist_start`` sampled high two edges earlier (synchronizer output)
+tail        the edge after the last edge of a test
+idle        engine not busy: after reset or a test, in captures and LGR loads, and
+            after a readout
+scan        the first 36,864 / W edges from the last beat of a RETRY capture
+decision    from the end of the scan phase until the first beat of the readout is
+            offered
+readout     from the first beat offered to the transfer of the last beat
+=========== ==========================================================================
+
+Section 11.1 of the specification stops each gate in the phases of the
+following table. An edge of a gate in one of them fails the run with
+``$error``, and the first five such edges of each gate are printed with their
+cycle.
+
+====================================== ============================= ===================================
+Gates                                  Stopped in                    Rule
+====================================== ============================= ===================================
+u_scan_read_clock_gate,                tail, idle, readout           scan side runs only in the scan and
+u_correlator_clock_gate,                                             the decision
+u_peak_clock_gate,
+u_energy_clock_gate,
+u_decision_clock_gate
+u_readout_clock_gate                   tail, idle, scan              address and select stages run only
+                                                                     in a readout
+g_bist[0] to [3].u_bist_clock_gate     idle, scan, decision, readout BIST clocks run only in a test and
+                                                                     one cycle after it
+====================================== ============================= ===================================
+
+A run also fails when a gate has no edge outside its stop phases or no edge of
+``clk`` in them, when the bench does not end with BENCH PASS, or when the
+simulator stops with an error. By default the check takes the ``workload`` and
+``bist`` runs, which hold scans, decisions, readouts, idle time after reset
+and memory tests, in under 2 s. ``GATING_RUNS`` names other runs of
+tests/run_bench.sh, and a run with two seeds is taken with its first.
+
+The edges of the scan-side gates in their stop phases are given in the
+following table for ten runs (``stalls`` and ``resets`` with seed 1), on the
+RTL and on copies with mutant 11 or 111 applied by hand. The judged edges are
+those of ``clk`` in the stop phases of the scan side. Both mutants hold the enable at 1 and gave the same counts on
+all five scan-side gates, which therefore rose at every judged edge, and the
+bench passed every run with either mutant.
+
+============ ============== ======== ================== ====================
+Run          Judged edges   RTL      Mutant 11 or 111   Of which in readouts
+============ ============== ======== ================== ====================
+workload     77,608         0        77,608             3,456
+stalls       42,948         0        42,948             8,174
+config       20,865         0        20,865             5,760
+resets       50,689         0        50,689             5,578
+limits       70,897         0        70,897             7,295
+splice       41,524         0        41,524             6,912
+bist         8,552          0        8,552              2,028
+bist_fault   7,765          0        7,765              1,152
+modes        50,288         0        50,288             5,198
+datapath     280,169        0        280,169            133,632
+============ ============== ======== ================== ====================
+
+On the RTL the readout gate and the BIST gates had no edge in their stop
+phases in any of these runs. Copies that held the readout gate's enable or the
+BIST gates' enable at 1 failed the check in both default runs. The check judges
+only the stop phases and never requires a gate to be open. A copy whose BIST
+gates stop one cycle early at the end of a test passed both the check and the
+bench in the two default runs.

@@ -94,3 +94,13 @@ max    = 1152
 figure = "bench_lanes"
 min    = 8
 max    = 24
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: die 290.20 x 151.47 um (Specification and Plan,
+# section 10.2)
+[[goal]]
+figure = "die_area_um2"
+max    = 43957
