@@ -93,25 +93,105 @@ macro-view: $(MACRO_VIEW)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's timing view is written in a session of its own, from the
-# constraints without their driving cells, so that the clock port's driver
-# is not counted into every arc.
-VIEWS = $(BUILD)/views
+# The views of the final database. views-only writes them from the results
+# as they stand, so that a signed-off build is not made again. Each corner's
+# timing model is written in a session of its own, from the constraints
+# without their driving cells, which would be counted into every arc, and
+# without case analysis, so that the scan and BIST pins keep their arcs. The
+# kit has one set of extraction rules, so one SPEF serves both corners.
+VIEWS       = $(BUILD)/views
+VIEWS_WORK  = $(VIEWS)/work
+VIEWS_ENV   = ODB_FILE=$(RESULTS)/6_final.odb VIEWS=$(abspath $(VIEWS)) \
+  MODEL_CONSTRAINTS=$(abspath $(VIEWS_WORK))/constraints FLOW_HOME=$(FLOW_HOME)
 
-views: gds
+define write_views
+	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/constraints
+	mkdir -p $(VIEWS_WORK)/constraints
 	for file in constraints/*.sdc; do \
-	  sed '/set_driving_cell/d' $$file > $(VIEWS)/constraints/$$(basename $$file); \
+	  sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $$file > $(VIEWS_WORK)/constraints/$$(basename $$file); \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mainmast_wsr.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/mainmast_wsr.v
-	for corner in slow fast; do \
-	  ODB_FILE=$(RESULTS)/6_final.odb CORNER=$$corner VIEWS=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) \
-	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
-	    || (tail -20 $(VIEWS)/$$corner.log; exit 1); \
+	for step in slow fast func bist shift; do \
+	  case $$step in slow|fast) session="CORNER=$$step" ;; *) session="CORNER=slow MODE=$$step" ;; esac; \
+	  env $(VIEWS_ENV) $$session $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/views.tcl \
+	    > $(VIEWS_WORK)/$$step.log 2>&1 || { tail -20 $(VIEWS_WORK)/$$step.log; exit 1; }; \
 	done
+	scripts/scan_chains $(VIEWS)/mainmast_wsr.v $(VIEWS)/mainmast_wsr_scan_chains
 	ls -l $(VIEWS)
+endef
+
+.PHONY: views-only check-views view-record
+
+views: gds
+	$(write_views)
+
+views-only:
+	$(write_views)
+
+# The LEF against the DEF, each timing model against the routed block's own
+# arcs at one operating point, and the scan chain description against the
+# netlist, and against the shift simulation's chains where SCAN_FLUSH_LOG
+# names its output. The tolerance is under half of the 8 ps hold
+# uncertainty, so that a model error takes little of the top's hold margin.
+LIBERTY_POINT     = CLOCK_SLEW=40 INPUT_SLEW=20 LOAD=4
+LIBERTY_TOLERANCE = 3
+SCAN_FLUSH_LOG   ?=
+
+check-views:
+	@mkdir -p $(VIEWS_WORK); status=0; \
+	scripts/check_lef $(VIEWS)/mainmast_wsr.lef $(RESULTS)/6_final.def || status=1; \
+	for corner in slow fast; do \
+	  arcs="$(VIEWS_ENV) $(LIBERTY_POINT) CORNER=$$corner TOP_VERILOG=$(abspath $(VIEWS_WORK))/top_$$corner.v"; \
+	  env $$arcs ARCS_FILE=$(abspath $(VIEWS_WORK))/arcs_routed_$$corner.csv \
+	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/liberty_arcs.tcl \
+	    > $(VIEWS_WORK)/arcs_routed_$$corner.log 2>&1 || { tail -5 $(VIEWS_WORK)/arcs_routed_$$corner.log; status=1; continue; }; \
+	  env $$arcs ARCS_FILE=$(abspath $(VIEWS_WORK))/arcs_model_$$corner.csv MODEL=$(abspath $(VIEWS))/mainmast_wsr_$$corner.lib \
+	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/liberty_arcs.tcl \
+	    > $(VIEWS_WORK)/arcs_model_$$corner.log 2>&1 || { tail -5 $(VIEWS_WORK)/arcs_model_$$corner.log; status=1; continue; }; \
+	  scripts/check_liberty $(VIEWS_WORK)/arcs_routed_$$corner.csv $(VIEWS_WORK)/arcs_model_$$corner.csv \
+	    $(LIBERTY_TOLERANCE) $(VIEWS_WORK)/liberty_$$corner.csv || status=1; \
+	done; \
+	scripts/check_scan_chains $(VIEWS)/mainmast_wsr.v $(VIEWS)/mainmast_wsr_scan_chains $(SCAN_FLUSH_LOG) || status=1; \
+	if [ $$status -eq 0 ]; then echo "VIEWS CHECK PASS ($(VIEWS))"; else echo "VIEWS CHECK FAIL ($(VIEWS))"; fi; \
+	exit $$status
+
+# Release record of the views, with each file's size and checksum. RECORD
+# names the .rst, which goes to runs/ at a release.
+VIEWS_RUN ?= $(notdir $(BUILD))
+RECORD    ?= $(VIEWS)/views_record.rst
+
+view-record:
+	scripts/view_record $(VIEWS) $(VIEWS_RUN) $(RESULTS)/6_final.odb $(RECORD)
+
+# ----------------------------------------------------------------------------
+# Integration figures
+# ----------------------------------------------------------------------------
+
+# Both read the final layout as it stands, so that they report on a build
+# that has been signed off without rebuilding it.
+.PHONY: pin-table power-modes
+
+# Pins by group and edge, as doc/integration.rst gives them
+pin-table:
+	scripts/pin_table $(RESULTS)/6_final.def
+
+# Power in each mode at each corner, an estimate from stated activity and
+# macro figures. The first run extracts the wires for all of them.
+POWER_DIR ?= $(BUILD)/power_modes
+
+power-modes: $(MACRO_VIEW)
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	for corner in slow typical fast; do \
+	  for mode in func bist shift; do \
+	    ODB_FILE=$(RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner MACRO_VIEW=$(abspath $(MACRO_VIEW)) \
+	    SPEF_FILE=$(abspath $(POWER_DIR))/mainmast_wsr.spef REPORT_DIR=$(abspath $(POWER_DIR)) FLOW_HOME=$(FLOW_HOME) \
+	      $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/power_modes.tcl > $(POWER_DIR)/$$mode.$$corner.log 2>&1 \
+	      || { tail -20 $(POWER_DIR)/$$mode.$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(POWER_DIR)/summary.txt
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -160,6 +240,15 @@ picture: place
 layout-picture: gds
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(BUILD)/layout.png IMAGE_WIDTH=560 \
 	  FLOW_HOME=$(FLOW_HOME) $(PICTURE_EXE) -exit -no_init flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1
+
+# Floorplan picture of the routed layout: macros by store, cells by unit,
+# avenues, strips and the clock trunk
+.PHONY: floorplan-picture
+PYTHON_EXE ?= python3
+
+floorplan-picture: gds
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/floorplan_picture.py $(RESULTS)/6_final.def $(BUILD)/floorplan.png \
+	  > $(BUILD)/floorplan_picture.log 2>&1 || (tail -20 $(BUILD)/floorplan_picture.log; exit 1)
 
 # Netlist of a stage for the checks: the final one, or the routed one in CI
 NETLIST_STAGE ?= 6_final

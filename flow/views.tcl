@@ -2,13 +2,17 @@
 # views.tcl    hand-off views of the final layout at one corner
 # ----------------------------------------------------------------------------
 
-# Environment: ODB_FILE, CORNER (slow or fast), VIEWS (the output folder,
-# holding the constraints without driving cells), FLOW_HOME. Only the
-# corner's libraries are loaded, so that each view keeps its own delays.
+# Environment: ODB_FILE, CORNER (slow or fast), VIEWS (the output folder),
+# MODEL_CONSTRAINTS (the folder of the timing models' constraints) and
+# FLOW_HOME. The slow session extracts the wires and writes the SPEF,
+# netlist and LEF, and later sessions read that SPEF. With MODE (func, bist
+# or shift) a session writes that mode's constraints alone. Only the
+# corner's libraries are loaded, so that each model keeps its own delays.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs     $platform/lib/NLDM
 set corner   $::env(CORNER)
 set views    $::env(VIEWS)
+set spef     $views/mainmast_wsr.spef
 
 foreach flavour {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -19,22 +23,48 @@ read_liberty $libs/fakeram_256x64.lib
 read_db $::env(ODB_FILE)
 source $platform/setRC.tcl
 
-# Functional constraints against the built tree
-set ::clock_tree_built 1
-read_sdc $views/constraints/func.sdc
-set_propagated_clock [all_clocks]
-
+# ----------------------------------------------------------------------------
 # Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/mainmast_wsr_$corner.spef
-read_spef $views/mainmast_wsr_$corner.spef
+# ----------------------------------------------------------------------------
 
-# Timing view
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+if {$corner eq "slow" && ![info exists ::env(MODE)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+
+# The mode's own file, driving cells included, with the port budgets tied to
+# the built tree's mean arrival as sign-off ties them
+set ::clock_tree_built 1
+if {[info exists ::env(MODE)]} {
+  read_sdc constraints/$::env(MODE).sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/mainmast_wsr_$::env(MODE).sdc
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+# The model constraints keep no case analysis, so that the scan and BIST
+# pins have arcs too, and no driving cell, which would be counted into every
+# arc.
+read_sdc $::env(MODEL_CONSTRAINTS)/func.sdc
+set_propagated_clock [all_clocks]
 write_timing_model -library_name mainmast_wsr_$corner $views/mainmast_wsr_$corner.lib
 
+# ----------------------------------------------------------------------------
 # Views that do not depend on the corner
+# ----------------------------------------------------------------------------
+
 if {$corner eq "slow"} {
-  write_sdc -no_timestamp $views/mainmast_wsr.sdc
+  write_verilog $views/mainmast_wsr.v
   write_abstract_lef -bloat_occupied_layers $views/mainmast_wsr.lef
 }

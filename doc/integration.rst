@@ -1,0 +1,437 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst    mainmast_wsr integration notes for the SoC
+.. ----------------------------------------------------------------------------
+
+==================================
+mainmast_wsr Integration Notes
+==================================
+
+1 Block
+=======
+
+mainmast_wsr is a flat hard block in ASAP7 on one clock, ``clk``, at 1.5 GHz.
+The SoC carries two instances, one for each actuator's read channel. Each
+instance takes its channel's detector stream at its west edge and sends soft
+values to that channel's LDPC decoder from its east edge. The clock, reset,
+scan and BIST pins lie on the north edge. Its function, ports and registers
+are given in mainmast_wsr Specification and Plan and in mainmast_wsr
+Interface, and its test in mainmast_wsr Memory BIST and Scan.
+
+``make views`` writes the hand-off views from the final layout: the GDS, the
+LEF abstract, Liberty timing views at the slow and fast corners, the SPEF,
+the netlist, the SDC and the scan chain description. There is no
+typical-corner timing view.
+
+The figures in this document come from run i (commit ``5dd109d``), a clean
+build of the whole flow whose whole sign-off gave SIGNOFF PASS (run record
+signoff_final). Each table names the source of its figures, and every figure
+that rests on the macro's typical-only timing view or on the assumed macro
+power is marked as an estimate.
+
+2 Outline and Placement
+=======================
+
+2.1 Size
+--------
+
+The outline is fixed at RTL freeze (mainmast_wsr Specification and Plan,
+section 10.2). Its figures, read from ``flow/floorplan.tcl`` and the routed
+DEF of run i, are given in the following table. Coordinates in this document
+are in um from the lower left corner of the die in orientation R0.
+
+================= ========================= ============ =====================
+Figure            Value                     Area, um2    Source
+================= ========================= ============ =====================
+Die               290.196 x 151.470         43,956       DEF DIEAREA, run i
+Core              288.036 x 149.310         43,007       flow/floorplan.tcl
+Core origin       (1.080, 1.080)            --           flow/floorplan.tcl
+Margin            1.080 on every side       --           flow/floorplan.tcl
+Rows              553 rows of 0.270, sites  --           DEF ROW, run i
+                  of 0.054 (5,334 to a
+                  full row)
+================= ========================= ============ =====================
+
+The outline is a rectangle. Cells lie only inside the core. The supply straps
+and the pins reach into the margin, as sections 3.1 and 5.1 give.
+
+2.2 Orientation
+---------------
+
+The M8 and M9 straps of the block are the SoC's grid over its area, and they
+repeat every 21.6 um for each supply, VSS and VDD half a pitch (10.8 um)
+apart. An instance joins the grid when its VSS strap centres fall on the SoC's
+VSS straps. The VDD straps then fall on the SoC's VDD straps in every
+orientation, because the two supplies lie exactly half a pitch apart.
+
+A mirror moves the straps against the instance's edges, because the die is no
+whole number of pitches (290.196 um is 13 pitches and 9.396 um, 151.470 um is
+7 pitches and 0.270 um). Mirrored in x, the first VSS strap at 5.080 um from
+the west edge lands at 290.196 - 5.080 = 285.116 um, which is 4.316 um modulo
+21.6 um. Mirrored in y, the first VSS strap at 5.080 um from the south edge
+lands at 151.470 - 5.080 = 146.390 um, which is 16.790 um modulo 21.6 um. The
+orientations are given in the following table, with the place of the VSS
+strap centres, modulo 21.6 um, from the west and south edges of the placed
+instance.
+
+=========== ================ =============== ================ ==============================
+Orientation West port on     M9 VSS, from    M8 VSS, from     Use
+                             the west edge   the south edge
+=========== ================ =============== ================ ==============================
+R0          west edge        5.080           5.080            recommended for both instances
+MY          east edge        4.316           5.080            allowed, west edge 0.764 um east
+                                                              of an R0 position
+MX          west edge        5.080           16.790           allowed, south edge 9.890 um
+                                                              north of an R0 position
+R180        east edge        4.316           16.790           allowed, both offsets
+Rotated     --               --              --               R90, R270, MXR90 and MYR90 not
+                                                              allowed, M8 and M9 straps would
+                                                              run across the SoC's
+=========== ================ =============== ================ ==============================
+
+An R0 position is one at which an R0 instance joins the grid, and the offsets
+hold modulo 21.6 um. MY and R180 swap the west and east edges. MX and R180 put
+the north pins on the south edge.
+
+In R0 the pins lie on the block's own M4 and M5 tracks, at a pitch of
+0.048 um and 0.012 um from the die origin, and each VSS strap centre lies
+0.028 um beyond a track, modulo 0.048 um. A mirror keeps the pitch and changes
+that distance to 0.020 um, for the M5 tracks of the north pins in x and for
+the M4 tracks of the west and east pins in y. For a SoC whose M4 and M5 tracks
+keep the block's relation to its M8 and M9 straps, only R0 puts both the
+straps and the pins on the SoC's grids, and the pins of a mirrored instance
+lie 8 nm off the SoC's tracks. Both instances are therefore best placed in R0,
+each with its west edge towards its detector.
+
+2.3 Halo, keep-outs and layers
+------------------------------
+
+The block needs no halo of its own. Its cells lie at least 1.08 um inside the
+die edge, and its pins and M9 straps end on or inside the outline. The SoC
+keeps a routing channel in front of the west, east and north edges for the
+wires to the pins, the widest one in front of the east port (165 pins over
+126 um, section 3.1).
+
+The layers inside the outline are given in the following table. The LEF
+abstract obstructs M1 to M9 over the whole outline, apart from the pins.
+
+=========== ================================================= ================================
+Layers      Inside the outline                                SoC
+=========== ================================================= ================================
+M1 to M7    block signals, rails, straps on M5 to M7, macro   no routing over the block
+            obstructions on M1 to M4
+M8          the block's horizontal straps of the SoC grid,    the SoC's M8 straps stop at the
+            joined to M9 inside the block                     outline
+M9          the block's vertical straps, which are its        the SoC's M9 straps and bumps
+            supply pins                                       land on them, no signals
+=========== ================================================= ================================
+
+3 Pins and Timing
+=================
+
+3.1 Pins
+--------
+
+Every signal pin is a shape on the die edge, 0.084 um deep and 0.024 um wide,
+on M4 at the west and east edges and on M5 at the north edge. A bus runs with
+bit 0 at its north end on the west and east edges and at its west end on the
+north edge. The pins of run i are given in the following table, by group, with
+the centres of their shapes along the edge (y on the west and east edges, x on
+the north edge and for the straps). A list with one row a pin comes from the
+LEF abstract or from ``scripts/pin_table -full``.
+
+.. The table below is generated by scripts/pin_table (make pin-table) from
+.. 6_final.def of run i. Regenerate it rather than editing it.
+
+The following table was written by ``scripts/pin_table`` (``make pin-table``)
+from the routed DEF of run i.
+
+==================== ====== ===== ====== ===== ================== ================
+Pins                 Edge   Layer Dir.   Count Centres, um        Pitch, um
+==================== ====== ===== ====== ===== ================== ================
+w_soft1[3:0]         west   M4    input  4     49.068 to 54.828   1.920
+w_soft0[3:0]         west   M4    input  4     56.748 to 62.508   1.920
+w_sample1[7:0]       west   M4    input  8     64.428 to 77.868   1.920
+w_sample0[7:0]       west   M4    input  8     79.788 to 93.228   1.920
+w_tag[1:0]           west   M4    input  2     95.148 to 97.068   1.920
+w_eos                west   M4    input  1     98.988             --
+w_sos                west   M4    input  1     100.908            --
+w_valid              west   M4    input  1     102.828            --
+e_decision[31:0]     east   M4    output 32    12.972 to 36.780   0.768
+e_data[127:0]        east   M4    output 128   37.548 to 135.084  0.768
+e_resp               east   M4    output 1     135.852            --
+e_eop                east   M4    output 1     136.620            --
+e_sop                east   M4    output 1     137.388            --
+e_valid              east   M4    output 1     138.156            --
+e_ready              east   M4    input  1     138.924            --
+scan_in[15:0]        north  M5    input  16    9.084 to 279.132   18.000 to 18.048
+scan_out[15:0]       north  M5    output 16    11.100 to 281.100  18.000
+bist_start           north  M5    input  1     138.876            --
+bist_done            north  M5    output 1     139.836            --
+bist_fail            north  M5    output 1     140.796            --
+bist_fail_macro[5:0] north  M5    output 6     141.756 to 146.556 0.960
+clk                  north  M5    input  1     147.516            --
+rst_n                north  M5    input  1     148.476            --
+test_mode            north  M5    input  1     149.436            --
+scan_en              north  M5    input  1     150.396            --
+VSS                  straps M9    inout  14    5.080 to 285.880   21.600
+VDD                  straps M9    inout  13    15.880 to 275.080  21.600
+==================== ====== ===== ====== ===== ================== ================
+
+Each scan chain's pins stand together, ``scan_in[k]`` about 2 um west of
+``scan_out[k]``, each pair in the middle of one sixteenth of the core's
+width.
+
+3.2 Clock
+---------
+
+``clk`` enters at the north edge (x = 147.516 um, M5) and drives one tree,
+rooted under the pin (mainmast_wsr Specification and Plan, section 11.1). The
+SoC's tree must treat the pin as a sink with the insertion delay of the
+following table and balance its own registers at the west and east ports
+against the mean, since the port budgets of section 3.3 count from the mean
+arrival at the block's registers. The figures come from
+``scripts/clock_report.tcl`` on the extracted routed database of run i
+(``make check-clock``), over the 11,308 registers, macros and clock gates left
+out.
+
+================================= ============= ============= ===================================
+Figure                            Slow corner   Fast corner   Source
+================================= ============= ============= ===================================
+Insertion delay, mean             280.1 ps      176.6 ps      clock_report, run i
+Insertion delay, latest           291.8 ps      185.7 ps      clock_report, run i
+Insertion delay, earliest         267.1 ps      158.5 ps      latest less spread
+Spread over all registers         24.7 ps       27.2 ps       clock_report, run i
+Port registers from the mean      +8.9 ps       -9.7 ps       clock_report, run i (limit 30 ps)
+Mean arrival, sign-off            285.1 ps      180.9 ps      signoff, run i (typical 218.0 ps)
+================================= ============= ============= ===================================
+
+The sign-off's mean arrival is taken on the final layout with its own
+extraction, and it also gives a spread of 30.7 ps and port registers within
+21.3 ps of the mean over all corners. The taps of the tree are balanced at the
+slow corner only, so the spread between clock domains differs at the fast
+corner (run record clock_trunk, section 4).
+
+3.3 Port budgets
+----------------
+
+The constraints give every port a share of the cycle outside the block,
+counted from the mean clock arrival at the block's registers. An input delay
+is the time after that edge that the SoC's driver and wire take, and an output
+delay is the time before the next edge that the SoC's receiver takes. The SoC
+must meet the budgets of the following table (``constraints/ports.sdc`` and
+the mode files). Every minimum delay is 0.
+
+================================================== ============ ============ ============
+Ports                                              Modes        Input delay  Output delay
+================================================== ============ ============ ============
+w_* (west stream)                                  func, bist   270 ps       --
+w_* (west stream)                                  shift        330 ps       --
+e_ready                                            all          330 ps       --
+e_valid, e_sop, e_eop, e_resp, e_data, e_decision  all          --           330 ps
+rst_n                                              all          330 ps       --
+bist_start, scan_in                                func, bist   330 ps       --
+bist_done, bist_fail, bist_fail_macro, scan_out    func, bist   --           330 ps
+bist_start, scan_in                                shift        2.5 ns       --
+bist_done, bist_fail, bist_fail_macro, scan_out    shift        --           2.5 ns
+================================================== ============ ============ ============
+
+``test_mode`` and ``scan_en`` are held constant by each mode (section 4), and
+``bist_start`` is held high through a test in bist mode and low in func mode.
+The budgets assume that every input, ``clk`` included, is driven by a
+BUFx2_ASAP7_75t_L and that every output drives 4.0 fF. The hand-off Liberty
+views are written from constraints without the driving cell, so that the SoC's
+own drivers count. Timing of paths through the macros rests on the macro's
+typical-only view with a 10% derate, so the macro-path slack and the Liberty
+views are estimates. The sign-off of run i gave setup slack of +27.8 ps and
+hold slack of +8.1 ps over all modes and corners (run record signoff_final).
+
+4 Reset and Test Pins
+=====================
+
+``rst_n`` is active low and synchronous to ``clk``, and it must stay low for
+at least 16 cycles (mainmast_wsr Specification and Plan, section 7.1). From
+the first edge at which it is sampled low, ``e_valid`` is low and no beat
+transfers, and a west beat in the first cycle with ``rst_n`` high again is
+taken. The behaviour of every port during and after reset is given in
+mainmast_wsr Interface, section 5.1.
+
+``bist_start`` must stay high until ``bist_done`` rises and for at least
+8 cycles, and low for at least 16 cycles between tests (mainmast_wsr
+Specification and Plan, section 7.2). The order of a test at the pins is given
+in mainmast_wsr Interface, section 5.2. ``bist_start`` passes a two-flop
+synchronizer, so the SoC may drive it from any source that is static during a
+test.
+
+``test_mode`` and ``scan_en`` are low in func and bist, and both are high in
+scan shift with ``clk`` at 5.0 ns (mainmast_wsr Specification and Plan,
+section 7.3, and mainmast_wsr Interface, section 5.3). The SoC must tie or
+drive both low in functional operation, since ``test_mode`` opens every clock
+gate.
+
+5 Power
+=======
+
+5.1 Grid
+--------
+
+The block has M1 and M2 rails on every row, its own straps on M5 to M7 and
+the SoC's straps on M8 and M9, with its supply pins on M9 (mainmast_wsr
+Specification and Plan, section 10.5). The straps of ``flow/pdn.tcl`` are
+given in the following table. Offsets count from the core origin.
+
+====== ============ ========== ============ ========== ========= ==========================================
+Layer  Direction    Width, um  Spacing, um  Pitch, um  Offset    Strap centres in run i, um
+====== ============ ========== ============ ========== ========= ==========================================
+M5     vertical     0.120      0.072        5.40       0.300     --
+M6     horizontal   0.288      0.096        5.40       0.513     --
+M7     vertical     0.544      0.416        10.80      2.000     --
+M8     horizontal   1.600      9.200        21.60      4.000     VSS y = 5.080 to 134.680 (7),
+                                                                 VDD y = 15.880 to 145.480 (7)
+M9     vertical     1.600      9.200        21.60      4.000     VSS x = 5.080 to 285.880 (14),
+                                                                 VDD x = 15.880 to 275.080 (13)
+====== ============ ========== ============ ========== ========= ==========================================
+
+The M9 straps run from y = 1.071 to 150.399 um, and the M8 straps from
+x = 2.808 to 286.680 um (VSS) and 3.768 to 285.112 um (VDD).
+
+5.2 Supply sources
+------------------
+
+The static drop of section 5.4 rests on the supply sources of
+``signoff/mainmast_wsr.toml`` ([power] sources): one bump on every M9 strap of
+each supply in each of two rows, 27 straps and 54 bumps. Each bump is modelled
+as five points along its strap, 4 um apart, for a pad that covers about 16 um
+of the strap. The rows are given in the following table.
+
+=========== ===================== ================================
+Row         Points, y in um       Straps
+=========== ===================== ================================
+South       28.72 to 44.72        every VSS and every VDD strap
+North       102.16 to 118.16      every VSS and every VDD strap
+=========== ===================== ================================
+
+The SoC must feed every M9 strap at these rows, or repeat the analysis with
+its own bumps, because fewer or farther sources raise the drop.
+
+5.3 Power by mode and corner
+----------------------------
+
+The macro's Liberty view in the kit carries placeholder power of its own,
+1.345 pJ on each clock edge and 128.9 uW of leakage, about 4.2 mW a macro at
+1.5 GHz. ``scripts/macro_power_view`` writes a copy of the view without its
+internal power groups and with its leakage at zero, timing unchanged, and
+the specification's 3.5 mW for an accessed macro is added to each of the 36
+instances once. The sign-off adds it from the limits, and
+``scripts/power_modes.tcl`` adds it in its own report. All macro power is the
+specification's assumption, so every power figure below is an estimate.
+
+The whole sign-off gives one mode and corner, func at the typical corner
+with the activity of the testbench's sustained workload. Its figures are
+given in the following table (run record signoff_final).
+
+=================================== ============ =====================
+Part                                Power, mW    Source
+=================================== ============ =====================
+Logic, clock tree                   4.7          signoff, run i
+Logic, registers                    5.8          signoff, run i
+Logic, combinational                3.8          signoff, run i
+Logic, of that leakage              0.4          signoff, run i
+Macros, 36 x 3.5 mW                 126.0        signoff, run i
+Total                               140.4        signoff, run i
+=================================== ============ =====================
+
+``make power-modes`` runs ``scripts/power_modes.tcl`` on the final layout
+with its own extraction, once for each mode at the slow, typical and fast
+corners, with the macro view without power. Its activity is stated, not
+simulated. Every net that the mode does not hold toggles 0.1 times a cycle in
+func and bist and 0.5 times a cycle in shift (random fill passes every flop),
+with a duty of 0.5, ``rst_n`` and ``e_ready`` stay high, and the timer takes
+every clock net at the full clock, as if every clock gate were open. Every
+macro is taken as accessed in every cycle: 3.5 mW in func and bist, and in
+shift the 0.2 mW of an idle macro plus the 3.3 mW above it scaled to 200 MHz
+(0.64 mW). The results for run i are given in the following table. All are
+estimates.
+
+====== ======== ========= ========= ========== ========== ==========
+Mode   Corner   Clock     Activity  Logic, mW  Macros,    Total, mW
+                                               mW
+====== ======== ========= ========= ========== ========== ==========
+func   slow     666.7 ps  0.1       52.1       126.0      178.1
+func   typical  666.7 ps  0.1       59.8       126.0      185.8
+func   fast     666.7 ps  0.1       78.3       126.0      204.3
+bist   slow     666.7 ps  0.1       52.1       126.0      178.1
+bist   typical  666.7 ps  0.1       59.8       126.0      185.8
+bist   fast     666.7 ps  0.1       78.3       126.0      204.3
+shift  slow     5.0 ns    0.5       18.2       23.0       41.3
+shift  typical  5.0 ns    0.5       19.5       23.0       42.6
+shift  fast     5.0 ns    0.5       25.4       23.0       48.4
+====== ======== ========= ========= ========== ========== ==========
+
+Leakage is 1.79 mW at the slow corner (0.63 V, 100 C), 0.26 mW at the typical
+and 0.16 mW at the fast one. The stated activity gives func and bist the same
+logic figure, although BIST holds the functional engine in reset, and at the
+typical corner it gives about four times the logic power of the sign-off's
+workload, because every clock gate is taken as open. The figures are bounds
+for planning, and the sign-off's 140.4 mW stands for func. In func only a few
+macros are accessed in a cycle (the capture writes, the scan reads and the
+readout's four words), so 126 mW is the macros' bound, and it is their figure
+in bist.
+
+5.4 Static drop
+---------------
+
+The block's own share of the static drop is 3% per rail, from the M9 source
+points of section 5.2 to its cells. The drop in the SoC's grid from its
+supply to the bumps comes on top, and the two must stay within the SoC's own
+limit. The results of the sign-off of run i, at 140.4 mW and the typical
+corner (0.70 V), are given in the following table. They are estimates, since
+they rest on the assumed macro power.
+
+====== ============ ============ ========= ===========================================
+Rail   Worst drop   Share        Limit     Worst point
+====== ============ ============ ========= ===========================================
+VDD    11 mV        1.57%        3%        clock buffer in AV6 at (284.4, 75.9)
+VSS    15 mV        2.15%        3%        configuration register at (192.1, 97.7)
+====== ============ ============ ========= ===========================================
+
+The drop was computed at the sign-off's one power figure. A static drop grows
+with the current, so a mode or corner whose power is higher than 140.4 mW
+gives a larger drop, which has not been analysed.
+
+6 Estimates and Open Points
+===========================
+
+The figures that rest on assumptions, and what the sign-off of run i did not
+cover, are given in the following table (run record signoff_final, section 5).
+
+================================== =============================================================
+Item                               Status
+================================== =============================================================
+Macro timing                       The kit's view is typical only, so every macro path carries a
+                                   10% derate and its slack is an estimate, as are the Liberty
+                                   views of the block.
+Macro power                        The specification's 3.5 mW an accessed macro and 0.2 mW idle,
+                                   an assumption, so power and static drop are estimates.
+Power in other modes and corners   Stated activity, not simulation (section 5.3).
+Glitch power                       Left out, since the workload's activity comes from a
+                                   simulation without cell delays.
+Static drop                        Analysed only at 140.4 mW, with ideal supplies at the 130 VDD
+                                   and 140 VSS points of section 5.2. No dynamic drop and no
+                                   electromigration analysis.
+DRC                                The deck ran on 96 of the die's 480 windows. Four more draws
+                                   of 96 windows on run f passed, but windows may repeat, so the
+                                   whole die is not known to be clean. 66,521 markers in 14
+                                   rules that stock blocks also break are not judged.
+LVS                                The kit has no LVS deck. The GDS's metal and vias were traced
+                                   to the cells' pins, with no device extracted.
+Macros in DRC and LVS              Black boxes, taken as their LEF pins.
+Antennas                           Not checked, since the kit has no antenna rules.
+Clock at the fast corner           The taps are balanced at the slow corner only, and hold
+                                   repair covers the difference at the fast corner.
+Scan capture                       Capture with ``test_mode`` high and ``scan_en`` low is not a
+                                   sign-off mode (mainmast_wsr Memory BIST and Scan,
+                                   section 2.4).
+Timing in the SoC                  Only the block's own views were timed. Flat timing with the
+                                   SoC is the SoC's to run, and the block's hold slack of
+                                   +8.1 ps is its margin there.
+================================== =============================================================
