@@ -327,8 +327,12 @@ check-flow: route
 
 checks: check-reset check-scan check-equivalence check-vt check-clock check-collar check-gating
 
+# SIGNOFF_FLAGS takes --record after a change that moves the main figures,
+# and --release for a release
+SIGNOFF_FLAGS ?=
+
 signoff: gds macro-view
-	signoff run signoff/mainmast_wsr.toml -j $(THREADS)
+	signoff run signoff/mainmast_wsr.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks check-flow
 
 # ----------------------------------------------------------------------------
