@@ -394,6 +394,7 @@ foreach pass {1 2} {
   odb::dbDatabase_undoEco $block
 }
 set ::clock_trunk_cells [concat $trunk_cells [place_delays $block $::clock_delays $::clock_sizes]]
+global_connect
 detailed_placement
 foreach inst $::clock_trunk_cells {
   $inst setDoNotTouch 1

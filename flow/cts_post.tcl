@@ -16,6 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 1
   }
 }
+global_connect
 detailed_placement
 
 # The port budgets count from the tree's mean arrival, so the constraints
