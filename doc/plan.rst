@@ -777,34 +777,38 @@ port registers at the west and east edges must lie within 30 ps of the mean
 arrival. A root buffer stands under the pin, with the ten clock gates beside
 it. The ungated clock and each gate drive a trunk of their own west and east
 along the north strip, split in the middle of each half, with a tap above each
-avenue that holds registers of that domain (44 taps). A tap feeds its avenue
-and the strips and macro gaps up to the middle of the column pairs beside it,
-and the tree builder builds the branches below the taps alone, with clock
-wires estimated on M5. The trunk runs on M6 and M7 with double spacing. Since
-each tap's branch is built on its own, delay buffers ahead of the early taps,
-found on a trial tree, balance the taps at the slow corner
-(``flow/clock_trunk.tcl``, run record clock_trunk).
+avenue that holds registers of that domain. A tap feeds its avenue and the
+strips and macro gaps up to the middle of the column pairs beside it, and a
+region with more than 450 registers of one domain gets two taps, one for its
+north half and one for its south half (53 taps). The tree builder builds the
+branches below the taps alone. The trunk runs on M6 and M7 with double
+spacing, and clock wires are estimated on M6. Since each tap's branch is
+built on its own, delay buffers ahead of the early taps balance them at both
+corners, found on a trial tree and corrected on the built one
+(``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``).
 
-The macros' clock pins are taken off the clock net before the tree is built. A
-trunk of their own from the root has a tap in each avenue, aimed 80 ps ahead of
-the registers' mean. Afterwards each column of three macros gets one buffer,
-fed from the tree net whose arrival lies nearest 40 ps ahead of the registers,
-so that most of the macros' 50 ps input hold is covered and the read cycle of
-section 6 carries that time. The measured figures are given in the following
-table (run record clock_trunk, run i, scripts/clock_report.tcl).
+The macros' clock pins are taken off the clock net before the tree is built.
+A trunk of their own from the root splits west and east at the macro rows,
+with a tap in each avenue, and each macro has a buffer of its own beside its
+clock pin. Each macro clock is aimed 40 ps ahead of the registers' mean at
+the slow corner and 30 ps at the fast one, so that most of the macros' 50 ps
+input hold is covered and the read cycle of section 6 carries that time. The
+measured figures are given in the following table (run record hold_repair,
+run o, scripts/clock_report.tcl).
 
 ================================ ================ ================
 Figure                           Slow corner      Fast corner
 ================================ ================ ================
-Insertion delay, mean            280.1 ps         176.6 ps
-Insertion delay, latest          291.8 ps         185.7 ps
-Skew over all registers          24.7 ps          27.2 ps
-Port registers from the mean     +8.9 ps          -9.7 ps
-Macro clock ahead of registers   1.5 to 39.1 ps   -15.2 to 12.7 ps
+Insertion delay, mean            269.7 ps         171.3 ps
+Insertion delay, latest          283.0 ps         178.8 ps
+Skew over all registers          23.4 ps          14.8 ps
+Port registers from the mean     +6.7 ps          +5.3 ps
+Macro clock ahead of registers   30.1 to 46.4 ps  16.5 to 30.6 ps
 ================================ ================ ================
 
-The taps are balanced at the slow corner, so the skew between domains differs
-at the fast corner, and hold repair covers it.
+Paths between registers of different clock gates, and between registers and
+macros, share only the root buffer, so they carry the OCV of the whole tree
+below it, and most of the remaining hold buffers lie on them.
 
 Clock gates (wsr_clock_gate) stop the scan side outside the scan and decision,
 the BIST controllers outside a test and one cycle after it, and the readout's
@@ -841,7 +845,10 @@ and the words are aligned in the next stage.
 
 Every flop, the BIST controllers' and collars' included, is on one of 16 scan
 chains. Flops are replaced by SDFH cells after the floorplan, and the chains are
-stitched by placement after global placement, 706 or 707 flops each. SDFH cells
+stitched by placement after global placement, 706 or 707 flops each. Each chain
+takes a band of the die, and within it the flops of one clock gate after
+another, each group in a round trip from the north edge, so that few links
+join two clock domains. SDFH cells
 have only an inverted output, so each chain inverts, which the scan shift
 simulation allows for. ``scan_en`` reaches the flops through a buffer tree.
 

@@ -293,9 +293,10 @@ the collars' select registers and fail flags included. The flops are replaced
 by SDFH scan flops after the floorplan, and the chains are stitched in
 placement order after global placement, with lengths within 5% of each other
 as the specification requires. The flops are cut from west to east into 16
-bands of equal count, and each chain runs south down the west half of its band
-and north up the east half, so that both its ends lie near its pins on the
-north edge.
+bands of equal count. Within its band a chain takes the flops of one clock
+gate after another, and runs south down the west half of each group and north
+up its east half, so that both its ends lie near its pins on the north edge
+and few links join two clock domains.
 
 An SDFH cell has only an inverting output, and each cell's QN drives the scan
 input of the next. A bit therefore changes polarity at every flop, and also at

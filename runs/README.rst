@@ -18,7 +18,9 @@ marks a figure that the stage does not give. ``signoff.csv`` holds the main figu
 sign-off, written by ``signoff run --record``; later runs are compared with
 it. Runs d to g were rebuilt from the clock tree on, on a placement database
 of an earlier state of the scripts (clock_trunk, section 2); runs h and i are
-clean builds.
+clean builds. Runs j to p were rebuilt from the clock tree on, on the
+placement of one clean build of run j's scripts; the clean build of run o's
+scripts gives the same routed DEF byte for byte.
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
 Record                       Stage        WNS, ps    TNS, ps    Hold, ps  Overflow   DRC       Area, um2
@@ -40,4 +42,12 @@ clock_trunk, run g           route        +13.4      0          +9.4      0     
 clock_trunk, run h           route        +19.0      0          +7.6      0          0         --
 clock_trunk, run i           route        +20.6      0          +8.2      0          0         --
 signoff_final (run i)        sign-off     +27.8      0          +8.1      --         0         12,182
+hold_repair, run j0          route        +6.7       0          +2.9      0          0         --
+hold_repair, run j           route        +18.5      0          +2.9      0          0         --
+hold_repair, slack of run j  sign-off     +28.5      0          +8.1      --         --        --
+hold_repair, run k           route        +14.4      0          +9.4      0          0         --
+hold_repair, run m           route        +12.6      0          +9.3      0          0         --
+hold_repair, run n           route        +20.2      0          +7.9      0          0         --
+hold_repair, run o           route        +21.9      0          +9.1      0          0         --
+hold_repair, run p           route        +3.6       0          +9.1      0          0         --
 ============================ ============ ========== ========== ========= ========== ========= ===========

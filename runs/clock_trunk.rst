@@ -9,6 +9,11 @@ Clock Trunk
 1 Structure
 ===========
 
+This record describes the trunk as run i built it. The changes after it
+(a buffer for each macro, taps split by size, delays aimed at both corners
+and corrected on the built tree, ``flow/macro_clock.tcl`` and
+``CLOCK_TRUNK`` removed) are given in the run record hold_repair.
+
 ``flow/clock_trunk.tcl`` runs in the hook before the tree and builds the
 clock structure of the specification, section 11.1. Every object is found by
 query: the ``clk`` pin, the macro columns and the avenues between them, the
