@@ -660,8 +660,8 @@ so a column is 130.3 um tall. The avenues and strips of section 10.3 bring the
 core to 288.04 x 149.31 um (43,007 um2), close to 2:1, and the core lies
 1.08 um inside the die. The synthesized cells after scan fill 59.2% of the
 17,726 um2 beside the macros, and the routed design, with the clock tree,
-repair and port buffers, 68.7% (12,182 um2 of cells without taps, run record
-signoff_final, run i). Row height is 0.27 um, and the strips and macro rows fall on 2.16 um
+repair and port buffers, 65.8% (11,660 um2 of cells without taps, run record
+signoff_clean, run q). Row height is 0.27 um, and the strips and macro rows fall on 2.16 um
 steps, so that the macros' M4 pins meet the routing tracks.
 
 The outline is fixed at RTL freeze (section 12) as given in the following
@@ -793,8 +793,8 @@ with a tap in each avenue, and each macro has a buffer of its own beside its
 clock pin. Each macro clock is aimed 40 ps ahead of the registers' mean at
 the slow corner and 30 ps at the fast one, so that most of the macros' 50 ps
 input hold is covered and the read cycle of section 6 carries that time. The
-measured figures are given in the following table (run record hold_repair,
-run o, scripts/clock_report.tcl).
+measured figures are given in the following table (run record signoff_clean,
+run q, scripts/clock_report.tcl).
 
 ================================ ================ ================
 Figure                           Slow corner      Fast corner

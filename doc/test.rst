@@ -143,7 +143,7 @@ The testbench counts the cycles of a test from the first clock edge at which
 ``bist_start`` is sampled high to the edge after which ``bist_done`` is high.
 It measures 5,126 cycles for every test of the bist, bist_fault and datapath
 runs, passing or failing (figure ``bench_bist_cycles`` of the sign-off of run
-i). Counting that first edge as the first, ``bist_done`` therefore rises at the
+q). Counting that first edge as the first, ``bist_done`` therefore rises at the
 5,127th edge, which includes the two-flop synchronizer and the result register.
 This is 3.4 us at 1.5 GHz and well within the specification's 40,000 cycles.
 The counts come from simulation of the RTL and of the synthesized and final
@@ -256,7 +256,7 @@ bit passes two flops at one clock edge there.
 Three runs of the testbench test BIST, and two of them inject faults with the
 plusargs of section 1.8 (``design.json``, tests/cases/bist_fault and
 tests/cases/datapath). The faults and the results are given in the following
-table, as the sign-off of run i saw them on the RTL and on the synthesized and
+table, as the sign-off of run q saw them on the RTL and on the synthesized and
 final netlists.
 
 ========== ===================================================== ====================================
@@ -300,10 +300,10 @@ and few links join two clock domains.
 
 An SDFH cell has only an inverting output, and each cell's QN drives the scan
 input of the next. A bit therefore changes polarity at every flop, and also at
-any inverter that the layout places between two flops. In run i repair left
-37 to 555 buffers and 0 to 204 inverters on the links of a chain, with an even
+any inverter that the layout places between two flops. In run q repair left
+10 to 162 buffers and 0 to 138 inverters on the links of a chain, with an even
 number of inverters on every link, so a chain inverts exactly when its length
-is odd. The chains of run i are given in the following table, from the scan
+is odd. The chains of run q are given in the following table, from the scan
 shift simulation of its final netlist (``tools/scan_flush``, 11,308 flops in
 all) and the pin positions of its routed DEF.
 
@@ -357,13 +357,13 @@ shifts on every clock edge. ``rst_n`` is held high and ``bist_start`` low, and
 the west inputs and ``e_ready`` are held at any constant value.
 
 ``scan_in`` and ``scan_out`` have 2.5 ns of the shift period each, counted
-from the mean clock arrival at the block's registers (about 0.28 ns after the
+from the mean clock arrival at the block's registers (about 0.27 ns after the
 ``clk`` pin at the slow corner). The scan shift simulation changes ``scan_in``
 and strobes ``scan_out`` at the falling edge of ``clk``, half a period from
-the rising edge at which the chains shift. The sign-off of run i gave
-+2,229 ps of setup slack in shift at the slow corner.
+the rising edge at which the chains shift. The sign-off of run q gave
++2,248 ps of setup slack in shift at the slow corner.
 
-A load takes as many shift edges as the longest chain, 707 in run i, and a
+A load takes as many shift edges as the longest chain, 707 in run q, and a
 chain of 706 flops takes one leading filler bit. Counting the flops of a chain
 of length L from 1 at ``scan_in``, the following rules give the place and
 polarity of each bit.
@@ -371,9 +371,9 @@ polarity of each bit.
 - After a load of L edges, flop m holds the bit applied before edge
   L - m + 1, so the first bit applied ends in the flop nearest ``scan_out``.
   The bit is inverted when the chain description's inversions from
-  ``scan_in`` are odd, which in run i is when m is even.
+  ``scan_in`` are odd, which in run q is when m is even.
 - The value held in flop m reaches ``scan_out`` after L - m edges, inverted
-  when the inversions to ``scan_out`` are odd, which in run i is when L - m
+  when the inversions to ``scan_out`` are odd, which in run q is when L - m
   is even. Before the first edge ``scan_out`` shows flop L, inverted.
 - A bit applied at ``scan_in`` reaches ``scan_out`` after L edges, inverted
   when the chain inverts.
@@ -403,7 +403,7 @@ the first functional registers after each macro and the collars' fail flags.
 ATPG patterns and a fault-coverage figure are not delivered, because no
 installed tool produces them at this size. OpenROAD has scan commands and no
 ATPG, the open fault tool is not installed, and ABC's ``&fftest`` gave 49
-patterns in 200 s at 14,000 cells, against 83,266 cells here (``signoff help
+patterns in 200 s at 14,000 cells, against 76,325 cells here (``signoff help
 closing``, section Scan). The same notes report that a 64-pattern fault
 simulator of one's own, with a SAT solver on the faults left over, settled all
 stuck-at faults of 65,000 cells in 11 s. The project has written no such tool,
@@ -417,8 +417,8 @@ shift and capture rules above.
 The sign-off command draws 30 mutants of the RTL and 20 more in its control
 logic, and the bench runs must catch at least 85% and 70% of them. The whole
 sign-off of run f caught 27 of 30 and 19 of 20 (run record signoff_pass), and
-that of run i, with the bench as it stands, 28 of 30 and 19 of 20 from the same
-draw (signoff_final). The survivors of both runs and what was found about each
+those of run i and run q, with the bench as it stands, 28 of 30 and 19 of 20
+from the same draw (signoff_final, signoff_clean). The survivors of both runs and what was found about each
 are given in the following table, with the sign-off's mutant numbers.
 
 =========================================== ===================================================

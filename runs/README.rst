@@ -19,8 +19,10 @@ sign-off, written by ``signoff run --record``; later runs are compared with
 it. Runs d to g were rebuilt from the clock tree on, on a placement database
 of an earlier state of the scripts (clock_trunk, section 2); runs h and i are
 clean builds. Runs j to p were rebuilt from the clock tree on, on the
-placement of one clean build of run j's scripts; the clean build of run o's
-scripts gives the same routed DEF byte for byte.
+placement of one clean build of run j's scripts, and runs s and t on run
+o's, with the sign-off's slack, clock, power and drop checks alone. Run q,
+the clean build of run o's scripts in a fresh clone, gives the same routed
+DEF byte for byte.
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
 Record                       Stage        WNS, ps    TNS, ps    Hold, ps  Overflow   DRC       Area, um2
@@ -50,4 +52,8 @@ hold_repair, run m           route        +12.6      0          +9.3      0     
 hold_repair, run n           route        +20.2      0          +7.9      0          0         --
 hold_repair, run o           route        +21.9      0          +9.1      0          0         --
 hold_repair, run p           route        +3.6       0          +9.1      0          0         --
+hold_repair, run s           sign-off     +24.1      0          +8.6      --         --        --
+hold_repair, run t           sign-off     +29.5      0          +8.5      --         --        --
+signoff_clean, run q         route        +21.9      0          +9.1      0          0         --
+signoff_clean (run q)        sign-off     +29.6      0          +8.6      --         0         11,660
 ============================ ============ ========== ========== ========= ========== ========= ===========
