@@ -56,4 +56,5 @@ hold_repair, run s           sign-off     +24.1      0          +8.6      --    
 hold_repair, run t           sign-off     +29.5      0          +8.5      --         --        --
 signoff_clean, run q         route        +21.9      0          +9.1      0          0         --
 signoff_clean (run q)        sign-off     +29.6      0          +8.6      --         0         11,660
+release (run r, v1.0)        sign-off     +29.6      0          +8.6      --         0         11,660
 ============================ ============ ========== ========== ========= ========== ========= ===========

@@ -26,11 +26,16 @@ and M7: the root under the `clk` pin, a trunk for each clock domain along the
 north strip with its taps above the avenues, and the macro trunk across the
 middle row.
 
-The whole sign-off of run q, a clean build of commit `c023099` from a fresh
-clone by `make signoff`, gives **SIGNOFF PASS**: 27 checks pass and seven
-have nothing to judge (runs/signoff_clean.rst), and the project's own checks
-pass on the same layout. The RTL is frozen (doc/plan.rst, section 12). The
-figures below come from run q unless the table names another source.
+**Release 1.0** is commit `32508aa`, tagged `v1.0`. `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of it (run r) gives **SIGNOFF
+PASS** with the release bars: 29 checks pass and five have nothing to judge,
+every own check passes, and the hand-off views were built from that run's
+database and pass their checks (runs/release.rst, runs/release_views.rst).
+Its routed layout equals that of run q, the clean build of commit `c023099`
+whose sign-off wrote runs/signoff.csv (runs/signoff_clean.rst), and its
+figures equal run q's. The RTL is frozen (doc/plan.rst, section 12). The
+figures below come from run q, and so from release 1.0, unless the table
+names another source.
 
 ## Targets and results
 
