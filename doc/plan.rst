@@ -761,9 +761,10 @@ without it (``scripts/macro_power_view``) and counts the 3.5 mW once.
 
 The avenue rails reach M5 only where an M5 strap of their net crosses them,
 every 5.4 um, through one via stack of single cuts. A cell that draws a tenth of
-a milliampere, such as a column's macro clock buffer, therefore stands over a
-ground strap, and no two such buffers share a rail pair (run record
-supply_drop). The SoC's bumps land on the M9 straps in two rows, a quarter of the
+a milliampere, such as a macro's clock buffer, therefore stands over a ground
+strap, and no two such buffers share a rail pair (run record supply_drop). The
+worst drop of run q, VSS 2.48%, lies at the macro trunk's east split buffer
+between two macro columns, whose rows are short (run record hold_repair). The SoC's bumps land on the M9 straps in two rows, a quarter of the
 height in from the north and south edges, one on every strap of each supply.
 
 11 Clocking and Scan
