@@ -53,6 +53,13 @@ set parameters {}
 if {$lanes ne "default"} {
   set parameters [list -parameter LANES=$lanes]
 }
+
+# Defines of a revision, such as WSR_METAL_REVISION=1 for a metal-only one
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend parameters -define $define
+  }
+}
 read_rtl -top mainmast_wsr {*}$parameters {*}$sources
 
 # Registers stay as written, so that the register-level checks pair them
