@@ -250,7 +250,7 @@ given in the following table.
 ======= ================== ====== ======== ====================================================
 Address Name               Access Reset    Fields
 ======= ================== ====== ======== ====================================================
-0x00    CAPABILITY         RO     --       [7:0] LANES, [11:8] version 1
+0x00    CAPABILITY         RO     --       [7:0] LANES, [11:8] VERSION, [15:12] METAL_REVISION
 0x01    CONTROL            RW     0x0000   [0] SUBSTITUTE
 0x02    PEAK_THRESHOLD     RW     0x0D40   [13:0] candidate threshold on scores
 0x03    ENERGY_THRESHOLD   RW     0x1100   [15:0] step threshold in units of 32
@@ -271,6 +271,11 @@ to 0x0F
 0x19    BIST_MAP1          RO     0x0000   fail flags of macros 16 to 31
 0x1A    BIST_MAP2          RO     0x0000   [3:0] fail flags of macros 32 to 35
 ======= ================== ====== ======== ====================================================
+
+CAPABILITY is read-only and fixed by the layout. VERSION counts base-layer
+releases and reads 2 in release 1.1 (1 in release 1.0). METAL_REVISION reads 0
+in the base layers of each release and is set by a metal-only revision
+(section 10.7).
 
 A coefficient field written as +3, -3 or -4 is stored as +2, -2 or -2, and bit
 4i + 3 of a template register reads as 0. The reset values of the thresholds are

@@ -272,7 +272,7 @@ def engine_limit_cases():
     stream += [cases.register_read(a) for a in (ADDRESS_DROP_COUNT, ADDRESS_CUT_COUNT, ADDRESS_STATUS)]
     sector_beats, responses = engine.run(stream)
     values = [r.data & 0xFFFF for r in responses]
-    assert values[:3] == [0x7226, 0x118, 1], [hex(v) for v in values[:3]]
+    assert values[:3] == [0x7226, 0x218, 1], [hex(v) for v in values[:3]]
     assert values[3:] == [2, 3, 1], values
 
     first, second = sector_beats[0].decision, sector_beats[READOUT_BEATS].decision

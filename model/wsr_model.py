@@ -22,7 +22,10 @@ CANDIDATE_SLOTS = 4
 AGREEMENT_SPAN  = 64
 ENERGY_UNIT     = 32
 LAST_POSITION   = SECTOR_SAMPLES - 1
-VERSION         = 1
+
+# CAPABILITY fields of release 1.1 in the base layers
+VERSION         = 2
+METAL_REVISION  = 0
 
 # Scan bound and readout margin of the minimum sector spacing
 DECISION_MARGIN = 64
@@ -417,7 +420,7 @@ class Engine:
 
     def _register(self, cycle, address):
         if address == ADDRESS_CAPABILITY:
-            return (VERSION << 8) | self.lanes
+            return (METAL_REVISION << 12) | (VERSION << 8) | self.lanes
         if address in WRITE_MASKS:
             return self.registers[address]
         if ADDRESS_TEMPLATE <= address < ADDRESS_TEMPLATE + TEMPLATE_TAPS // 4:

@@ -2,6 +2,12 @@
 // wsr_config.sv    register file, active copies and response queue
 // ----------------------------------------------------------------------------
 
+// The metal revision that the layout wires into CAPABILITY[15:12]: 0 in the
+// base layers, set higher by the design file of a metal-only revision
+`ifndef WSR_METAL_REVISION
+`define WSR_METAL_REVISION 0
+`endif
+
 module wsr_config #(
   parameter int LANES = 16
 ) (
@@ -66,7 +72,33 @@ module wsr_config #(
   localparam logic [7:0] ADDRESS_BIST_MAP1        = 8'h19;
   localparam logic [7:0] ADDRESS_BIST_MAP2        = 8'h1A;
 
-  localparam logic [15:0] CAPABILITY = {4'd0, 4'd1, 8'(LANES)};
+  // --------------------------------------------------------------------------
+  // Capability and revision
+  // --------------------------------------------------------------------------
+
+  // VERSION counts base-layer releases: 1 for release 1.0, 2 for 1.1. Each
+  // METAL_REVISION bit is read from one cell of a tie-high and tie-low pair
+  // that stand side by side in the layout, both kept, so that a change of
+  // metal and vias alone moves the bit's net from one cell to the other.
+  localparam logic [3:0] VERSION        = 4'd2;
+  localparam logic [3:0] METAL_REVISION = 4'(`WSR_METAL_REVISION);
+
+  logic [3:0]         revision_high;
+  logic [3:0]         revision_low;
+  logic [3:0]         metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_revision
+    (* dont_touch = "true" *) TIEHIx1_ASAP7_75t_L u_high (.H(revision_high[bit_index]));
+    (* dont_touch = "true" *) TIELOx1_ASAP7_75t_L u_low  (.L(revision_low[bit_index]));
+    if (METAL_REVISION[bit_index]) begin : g_one
+      assign metal_revision[bit_index] = revision_high[bit_index];
+    end else begin : g_zero
+      assign metal_revision[bit_index] = revision_low[bit_index];
+    end
+  end
+
+  logic [15:0]        capability;
+  assign capability = {metal_revision, VERSION, 8'(LANES)};
 
   // --------------------------------------------------------------------------
   // Reset values
@@ -226,7 +258,7 @@ module wsr_config #(
   always_comb begin
     read_value = '0;
     case (config_address)
-      ADDRESS_CAPABILITY:       read_value = CAPABILITY;
+      ADDRESS_CAPABILITY:       read_value = capability;
       ADDRESS_CONTROL:          read_value = {15'd0, control_substitute};
       ADDRESS_PEAK_THRESHOLD:   read_value = {2'd0, peak_threshold};
       ADDRESS_ENERGY_THRESHOLD: read_value = energy_threshold;

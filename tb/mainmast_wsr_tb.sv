@@ -2,6 +2,12 @@
 // mainmast_wsr_tb.sv    self-checking top-level testbench of mainmast_wsr
 // ----------------------------------------------------------------------------
 
+// The metal revision that the design under test reads back in
+// CAPABILITY[15:12], set by the design file of a metal-only revision
+`ifndef WSR_METAL_REVISION
+`define WSR_METAL_REVISION 0
+`endif
+
 module mainmast_wsr_tb;
 
   timeunit 1ns;
@@ -23,6 +29,11 @@ module mainmast_wsr_tb;
   localparam int BIST_LIMIT        = 40000;
   localparam int DRAIN_LIMIT       = 16000;
   localparam int NO_MACRO          = 63;
+
+  // CAPABILITY fields
+  localparam logic [7:0] ADDRESS_CAPABILITY = 8'h00;
+  localparam logic [3:0] VERSION            = 4'd2;
+  localparam logic [3:0] METAL_REVISION     = 4'(`WSR_METAL_REVISION);
 
   // e_ready modes of control.hex
   localparam logic [1:0] READY_HIGH   = 2'd0;
@@ -289,6 +300,33 @@ module mainmast_wsr_tb;
     end
   end
 
+  // The vectors carry METAL_REVISION 0, so bits 15:12 of a CAPABILITY
+  // response are compared with the bench's WSR_METAL_REVISION instead.
+  task automatic check_response(input logic [162:0] beat, input logic [162:0] expected);
+    bit field_failed;
+
+    field_failed = 0;
+    if (beat[23:16] === ADDRESS_CAPABILITY && expected[23:16] == ADDRESS_CAPABILITY) begin
+      expected[15:12] = METAL_REVISION;
+      if (beat[15:12] !== METAL_REVISION) begin
+        fail($sformatf("CAPABILITY METAL_REVISION is %0d, expected %0d (WSR_METAL_REVISION)",
+                       beat[15:12], METAL_REVISION));
+        field_failed = 1;
+      end
+      if (beat[11:8] !== VERSION) begin
+        fail($sformatf("CAPABILITY VERSION is %0d, expected %0d", beat[11:8], VERSION));
+        field_failed = 1;
+      end
+      if (beat[7:0] !== 8'(lanes)) begin
+        fail($sformatf("CAPABILITY LANES is %0d, expected %0d", beat[7:0], lanes));
+        field_failed = 1;
+      end
+    end
+    if (!field_failed && beat !== expected)
+      fail($sformatf("response %0d is %s, expected %s", response_index, beat_text(beat),
+                     beat_text(expected)));
+  endtask
+
   task automatic check_edge();
     logic [162:0] beat;
     bit           bist_window;
@@ -351,10 +389,9 @@ module mainmast_wsr_tb;
     if (transfer && e_resp) begin
       if (response_index >= response_end)
         fail($sformatf("unexpected response: %s", beat_text(beat)));
-      else if (beat != response_lines[response_index][162:0])
-        fail($sformatf("response %0d is %s, expected %s", response_index, beat_text(beat),
-                       beat_text(response_lines[response_index][162:0])));
-      if (e_data[23:16] == 8'h00)
+      else
+        check_response(beat, response_lines[response_index][162:0]);
+      if (e_data[23:16] == ADDRESS_CAPABILITY)
         capability_lanes = int'(e_data[7:0]);
       response_index++;
       responses_done++;

@@ -139,7 +139,7 @@ and the steps each one runs.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, file list rtl/files.f |
-| sim/ | simulation models of the SRAM macro and the clock gate cell |
+| sim/ | simulation models of the SRAM macro, the clock gate cell and the tie cells |
 | tb/ | the self-checking testbench and its run list (tb/README.rst) |
 | tests/ | case generator, generated cases and the clock gate probe |
 | model/ | bit-exact reference model and channel model |
