@@ -16,6 +16,14 @@ THREADS       = 8
 
 FLOW_HOME    ?= /opt/orfs/flow
 
+# The metal revision rehearsed on the routed base: its flow variant, value
+# and netlist
+ECO_VARIANT   = metal1
+ECO_REVISION  = 1
+ECO_DEFINES   = WSR_METAL_REVISION=$(ECO_REVISION)
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/mainmast_wsr/$(ECO_VARIANT)
+ECO_SYNTH_DIR = $(BUILD)/synth_$(ECO_VARIANT)
+
 include tools/tools.mk
 
 # ----------------------------------------------------------------------------
@@ -47,7 +55,7 @@ endef
 
 .PHONY: units synth floorplan place cts route gds views macro-view netlist signoff early timing picture layout-picture \
   check-floorplan check-reset check-scan check-equivalence check-vt check-clock check-flow checks \
-  ci ci-signoff ci-route ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-gating cases bench clean
+  ci ci-signoff ci-route ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-spares ci-gating cases bench clean
 
 synth: $(SYNTH_DIR)/mainmast_wsr.v
 	mkdir -p $(RESULTS)
@@ -74,6 +82,56 @@ route: cts
 gds: route
 	$(FLOW) finish
 	$(call write_def,6_final)
+
+# ----------------------------------------------------------------------------
+# Metal revision
+# ----------------------------------------------------------------------------
+
+# On the routed base, the revision bits are wired to the value asked for by
+# metal and vias alone, and the changed nets routed again. The result is
+# the fill stage of a flow variant of its own, which the flow then reports
+# and streams to GDS. eco-only starts from the base as it stands.
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/mainmast_wsr/$(ECO_VARIANT)
+
+define metal_revision
+	test -f $(RESULTS)/6_final.odb
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/mainmast_wsr/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/mainmast_wsr/$(ECO_VARIANT)
+	BASE_ODB=$(RESULTS)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb METAL_REVISION=$(ECO_REVISION) \
+	  REPORT_DIR=$(FLOW_WORK)/reports/asap7/mainmast_wsr/$(ECO_VARIANT) \
+	  /usr/bin/time -f '%e s %M kB' -o $(ECO_LOGS)/6_0_eco.time \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/eco_revision.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	grep 'FLW-007' $(ECO_LOGS)/6_0_eco.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_RESULTS)/6_final.def \
+	  $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(ECO_RESULTS)/6_final.def.log
+endef
+
+.PHONY: eco eco-only eco-synth eco-signoff
+
+eco: gds eco-synth
+	$(metal_revision)
+
+eco-only:
+	$(metal_revision)
+
+eco-synth: $(ECO_SYNTH_DIR)/mainmast_wsr.v
+
+# Sign-off of the revision against the routed base, as a configuration of
+# its own, and the revision cells of its layout against its value
+eco-signoff: eco macro-view
+	signoff run signoff/mainmast_wsr_$(ECO_VARIANT).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-eco-spares
+
+.PHONY: check-eco-spares
+check-eco-spares:
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb REPORT_DIR=$(BUILD)/check_spares_$(ECO_VARIANT) EXPECTED_REVISION=$(ECO_REVISION) \
+	FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_spares \
+	  > $(BUILD)/check_spares_$(ECO_VARIANT).log 2>&1; \
+	  grep -v '^\[INFO\|^read /\|generated-by' $(BUILD)/check_spares_$(ECO_VARIANT).log; \
+	  grep -q '^SPARES CHECK PASS' $(BUILD)/check_spares_$(ECO_VARIANT).log
 
 # ----------------------------------------------------------------------------
 # Macro view for sign-off
@@ -298,6 +356,40 @@ check-collar: netlist route
 	  grep -v '^\[INFO\|^read /\|generated-by' $(BUILD)/check_collar.log; \
 	  grep -q '^COLLAR CHECK PASS' $(BUILD)/check_collar.log
 
+# Spare clusters and revision cells of the final layout against the plan,
+# with the METAL_REVISION value that the layout must wire
+.PHONY: check-spares check-spares-faults
+EXPECTED_REVISION ?= 0
+SPARES_FAULTS      = $(BUILD)/check_spares_faults
+
+check-spares: $(netlist_after_$(NETLIST_STAGE))
+	ODB_FILE=$(RESULTS)/$(NETLIST_STAGE).odb REPORT_DIR=$(BUILD)/check_spares EXPECTED_REVISION=$(EXPECTED_REVISION) \
+	FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_spares \
+	  > $(BUILD)/check_spares.log 2>&1; \
+	  grep -v '^\[INFO\|^read /\|generated-by' $(BUILD)/check_spares.log; \
+	  grep -q '^SPARES CHECK PASS' $(BUILD)/check_spares.log
+
+# The check on damaged copies of the database, each of which must fail
+# with its fault: a spare input left floating, and a revision bit moved
+# onto a spare inverter
+define spares_fault
+	ODB_FILE=$(RESULTS)/$(NETLIST_STAGE).odb BROKEN_ODB_FILE=$(SPARES_FAULTS)/$(1).odb \
+	  $(LAYOUT_EXE) -exit -no_init tests/spares/break_$(1).tcl > $(SPARES_FAULTS)/break_$(1).log 2>&1 \
+	  || { tail -5 $(SPARES_FAULTS)/break_$(1).log; exit 1; }
+	ODB_FILE=$(SPARES_FAULTS)/$(1).odb REPORT_DIR=$(SPARES_FAULTS)/$(1) EXPECTED_REVISION=$(EXPECTED_REVISION) \
+	FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_spares \
+	  > $(SPARES_FAULTS)/$(1).log 2>&1; \
+	  status=$$?; grep '^FAIL\|^SPARES CHECK' $(SPARES_FAULTS)/$(1).log; \
+	  if [ $$status -ne 0 ] && grep -q '$(2)' $(SPARES_FAULTS)/$(1).log; then \
+	    echo "SPARES FAULT $(1) SEEN"; else echo "SPARES FAULT $(1) MISSED"; exit 1; fi
+endef
+
+check-spares-faults: $(netlist_after_$(NETLIST_STAGE))
+	rm -rf $(SPARES_FAULTS)
+	mkdir -p $(SPARES_FAULTS)
+	$(call spares_fault,input,^FAIL  ties: spare_[a-z0-9_]*/[A-Z0-9]* is unconnected$$)
+	$(call spares_fault,revision,^FAIL  revision: bit 1: neither )
+
 # Edges of every gated clock of the RTL in the windows where the
 # specification stops its gate, on bench runs under a probe top
 .PHONY: check-gating
@@ -325,7 +417,7 @@ check-flow: route
 	  test $$status -eq 0 || exit 1; \
 	done
 
-checks: check-reset check-scan check-equivalence check-vt check-clock check-collar check-gating
+checks: check-reset check-scan check-equivalence check-vt check-clock check-collar check-spares check-gating
 
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures,
 # and --release for a release
@@ -342,7 +434,7 @@ signoff: gds macro-view
 # Every step runs, and the verdict counts them. The layout starts from a
 # clean folder of its own and goes through detailed routing.
 CI_BUILD = build/ci
-CI_STEPS = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-gating
+CI_STEPS = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-spares ci-gating
 
 ci:
 	@passed=0; failed=0; \
@@ -381,6 +473,9 @@ ci-equivalence:
 
 ci-collar:
 	$(MAKE) --no-print-directory check-collar BUILD=$(CI_BUILD) NETLIST_STAGE=5_route
+
+ci-spares:
+	$(MAKE) --no-print-directory check-spares BUILD=$(CI_BUILD) NETLIST_STAGE=6_final
 
 ci-gating:
 	$(MAKE) --no-print-directory check-gating

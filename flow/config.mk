@@ -56,7 +56,7 @@ export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY           = 0.65
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
-export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/repair_place.tcl
 export TNS_END_PERCENT         = 100
 

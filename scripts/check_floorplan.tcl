@@ -327,15 +327,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend lengths $length
   incr on_chains $length
 }
+# Spare flops stay off the chains until an ECO takes one
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
-puts "chains      16 of $shortest to $longest flops, $on_chains of $scan_flops scan flops"
+puts "chains      16 of $shortest to $longest flops, $on_chains of $scan_flops scan flops, $spare_flops spare flops apart"
 if {$on_chains != $scan_flops} {
   fault "[expr {$scan_flops - $on_chains}] scan flops are on no chain"
 }
