@@ -180,6 +180,8 @@ for name, (master, *_) in instances.items():
         continue
     if CLOCK_NAME.match(plain):
         unit[name] = "clock tree"
+    elif plain.startswith("spare_"):
+        unit[name] = "spare cells"
     elif master in master_block or "CLK" in master_pins[master]:
         unit[name] = next((label for pattern, label in UNIT_OF_PREFIX if re.match(pattern, plain)), "other")
     else:
@@ -211,7 +213,7 @@ def fan_out(name):
         yield from loads[net]
 
 # Logic takes the unit of the registers that it feeds, the nearest first
-spread([name for name in unit if unit[name] != "clock tree" and instances[name][0] not in master_block],
+spread([name for name in unit if unit[name] not in ("clock tree", "spare cells") and instances[name][0] not in master_block],
        fan_in)
 
 # Collar muxes and their buffers, between the units and the macro pins
@@ -289,6 +291,7 @@ UNIT_COLORS = [
     ("collars",        "#c8955f"),
     ("BIST",           "#d4e86a"),
     ("clock tree",     "#9c9c9c"),
+    ("spare cells",    "#ff3df2"),
     ("other",          "#5e5e5e"),
 ]
 BACKGROUND = "#1c1c1c"
