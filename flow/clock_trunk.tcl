@@ -344,8 +344,12 @@ detailed_placement
 
 # The trunk's wires keep double spacing. The router draws clock wires at
 # the layer's own width on this kit, so a wider rule would only make the
-# estimates below faster than the routed trunk.
-create_ndr -name clock_trunk -spacing *2
+# estimates below faster than the routed trunk. M6 keeps its own spacing:
+# a dozen trunks cross the north strip on M6, where the correlator's wires
+# fill the layer, and at double spacing the global router sent some of them
+# south over the macro columns, which made their taps up to 15 ps later than
+# the balance below had aimed.
+create_ndr -name clock_trunk -spacing {M2:M5 *2 M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
