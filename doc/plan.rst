@@ -665,8 +665,8 @@ so a column is 130.3 um tall. The avenues and strips of section 10.3 bring the
 core to 288.04 x 149.31 um (43,007 um2), close to 2:1, and the core lies
 1.08 um inside the die. The synthesized cells after scan fill 59.2% of the
 17,726 um2 beside the macros, and the routed design, with the clock tree,
-repair and port buffers, 65.8% (11,660 um2 of cells without taps, run record
-signoff_clean, run q). Row height is 0.27 um, and the strips and macro rows fall on 2.16 um
+repair and port buffers, 66.5% (11,795 um2 of cells without taps, spare cells
+included, run record release_1_1, run w). Row height is 0.27 um, and the strips and macro rows fall on 2.16 um
 steps, so that the macros' M4 pins meet the routing tracks.
 
 The outline is fixed at RTL freeze (section 12) as given in the following
@@ -768,9 +768,115 @@ The avenue rails reach M5 only where an M5 strap of their net crosses them,
 every 5.4 um, through one via stack of single cuts. A cell that draws a tenth of
 a milliampere, such as a macro's clock buffer, therefore stands over a ground
 strap, and no two such buffers share a rail pair (run record supply_drop). The
-worst drop of run q, VSS 2.48%, lies at the macro trunk's east split buffer
-between two macro columns, whose rows are short (run record hold_repair). The SoC's bumps land on the M9 straps in two rows, a quarter of the
+worst drop of run w, VSS 2.57% (VDD 2.08%), lies at the macro trunk's east
+split buffer between two macro columns, whose rows are short (run records
+hold_repair and release_1_1). The SoC's bumps land on the M9 straps in two rows, a quarter of the
 height in from the north and south edges, one on every strap of each supply.
+
+10.6 Spare cells
+----------------
+
+Spare cells let a logic fix after tape-out be made in metal alone. They stand
+in 75 clusters of 15 cells, 1,125 cells or about 1.5% of the placed cells, and
+every register lies within 30 um of a cluster's centre. The mix of a cluster is
+given in the following table.
+
+========== ====================== ===== ============================================
+Function   Cell                   Count Inputs tied to
+========== ====================== ===== ============================================
+Inverter   INVx2_ASAP7_75t_L      2     tie-high
+Buffer     BUFx4f_ASAP7_75t_L     2     tie-high
+NAND2      NAND2x1_ASAP7_75t_L    2     tie-high
+NOR2       NOR2x1_ASAP7_75t_L     2     tie-low
+AOI21      AOI21x1_ASAP7_75t_L    1     tie-high
+OAI21      OAI21x1_ASAP7_75t_L    1     tie-low
+XOR2       XOR2x1_ASAP7_75t_L     1     tie-low
+2:1 mux    AO22x1_ASAP7_75t_L     1     tie-low
+Flop       SDFHx1_ASAP7_75t_L     1     D, SE and SI tie-low, CLK on the clock tree
+Tie-high   TIEHIx1_ASAP7_75t_L    1     --
+Tie-low    TIELOx1_ASAP7_75t_L    1     --
+========== ====================== ===== ============================================
+
+The kit has no 2:1 mux cell, so the AO22 serves as one, with one of the
+cluster's inverters on its select. The gates are LVT at the drives above. At the
+slow corner, with a 30 ps input slew and a load of 30 um of wire and two gate
+inputs (6.4 fF), they take 28 ps (inverter) to 61 ps (AO22) from the kit's
+Liberty, so a fix of two gates between registers 30 um apart needs about 250 ps
+of the 667 ps cycle, clock to output, wire and setup uncertainty included. A
+fix placed in a path of little slack has to be judged on that path. The tie
+cells of a cluster can also serve an ECO as constants.
+
+The clusters stand at equal steps along the middle line of each region, seven
+along each avenue over the macro rows (eight in AV3, which holds the energy
+scanner, the peak tracker and the decision), 12 along the south strip and 13
+along the north strip, where the BIST controllers lie. AV0 and AV6 hold the
+clusters beside the west and east port registers, and AV4 to AV6 those of the
+readout. The regions are given in the following table, with their placed
+utilization, spares included (run record release_1_1, run w).
+
+========== ============== ======== =============
+Region     Size, um       Clusters Utilization
+========== ============== ======== =============
+AV0        9.7 x 130.3    7        62.2%
+AV1        14.0 x 130.3   7        68.6%
+AV2        14.0 x 130.3   7        69.2%
+AV3        17.3 x 130.3   8        71.1%
+AV4        11.9 x 130.3   7        66.2%
+AV5        10.8 x 130.3   7        64.5%
+AV6        9.7 x 130.3    7        52.1%
+South      288.0 x 9.7    12       73.5%
+North      288.0 x 9.3    13       72.4%
+========== ============== ======== =============
+
+The spares take 126.8 um2, and every region stays within the floorplan check's
+78% (72% for the whole placed design, 64.8% in run w). The clusters are placed
+after global placement and after the scan chains are stitched, and the detailed placer legalizes them about their sites
+(``flow/spare_plan.tcl``, ``flow/spare_cells.tcl``). The gates, the tie cells and
+the tie nets are dont_touch, so that repair neither sizes nor removes them. The
+flops are left free, because the tree builder stops on a dont_touch sink. Their
+clock pins are on the clock net before the tree is built, so the tree takes each
+spare flop as a sink of the ungated tap of its region and balances it with the
+registers there. An ECO flop therefore needs no change of the clock tree and
+costs no skew. A flop that must follow a gated domain takes its enable through
+the cluster's AO22 as a hold mux, and its paths to and from the gated registers
+are hold paths between two trees, which the ECO's timing must check, as for any
+path between clock gates (section 11.1). The spare flops are on no scan chain
+(section 11.3).
+
+10.7 Metal revisions
+--------------------
+
+A metal revision changes only wires and vias. It keeps every cell in its place,
+the pins, their order and the outline, so an SoC takes it with the same LEF and
+floorplan. CAPABILITY.METAL_REVISION tells software which revision it runs on.
+
+Each of its four bits is read from one cell of a pair, a tie-high and a tie-low
+cell placed side by side in one row. The RTL instantiates both cells of each
+pair (``rtl/wsr_config.sv``) and takes the bit from the one that the define
+WSR_METAL_REVISION selects, 0 in the base layers. Both cells are dont_touch
+from the floorplan on and are fixed next to the gates that read the bit, so
+that synthesis and repair keep the pair and the bit stays a net of its own. The
+base of each release wires every bit to its tie-low cell.
+
+A revision is made on the routed database of its base in the following steps
+(``flow/eco_revision.tcl``, ``make eco``).
+
+1. The change is made in the RTL, and for a revision number, in the define of
+   the revision's own design file (``design_metal1.json``), so that the base
+   RTL stays as it is. The revision's netlist is synthesized from it.
+2. Incremental global routing is started on the base's final database.
+3. Each changed connection is moved: for the revision bits, the bit's net and
+   the other cell's unread net trade cells. A logic fix connects spare gates
+   in the same way, never adding or moving a cell.
+4. The wires of every changed net are removed, incremental global routing is
+   ended and the detailed router routes those nets.
+5. The result is the fill stage of a flow variant of its own (``metal1``),
+   which the flow reports and streams to GDS.
+6. Sign-off runs on the variant with its own configuration
+   (``signoff/mainmast_wsr_metal1.toml``): the frozen check against the base's
+   routed layout keeps the base layers, pins, pin order and outline, and the
+   equivalence checks compare the variant with the revision's RTL and netlist.
+   ``scripts/check_spares`` checks the revision cells against the new value.
 
 11 Clocking and Scan
 ====================
@@ -787,11 +893,15 @@ avenue that holds registers of that domain. A tap feeds its avenue and the
 strips and macro gaps up to the middle of the column pairs beside it, and a
 region with more than 450 registers of one domain gets two taps, one for its
 north half and one for its south half (53 taps). The tree builder builds the
-branches below the taps alone. The trunk runs on M6 and M7 with double
-spacing, and clock wires are estimated on M6. Since each tap's branch is
+branches below the taps alone. The trunk runs on M6 and M7, and clock
+wires are estimated on M6. Since each tap's branch is
 built on its own, delay buffers ahead of the early taps balance them at both
 corners, found on a trial tree and corrected on the built one
-(``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``).
+(``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``). The trunk keeps double
+spacing on every layer but M6, which the correlator's wires fill in the north
+strip: at double spacing there, the global router sent some trunks south over
+the macro columns, and their taps came out up to 15 ps later than the balance
+had aimed (run record release_1_1).
 
 The macros' clock pins are taken off the clock net before the tree is built.
 A trunk of their own from the root splits west and east at the macro rows,
@@ -799,17 +909,17 @@ with a tap in each avenue, and each macro has a buffer of its own beside its
 clock pin. Each macro clock is aimed 40 ps ahead of the registers' mean at
 the slow corner and 30 ps at the fast one, so that most of the macros' 50 ps
 input hold is covered and the read cycle of section 6 carries that time. The
-measured figures are given in the following table (run record signoff_clean,
-run q, scripts/clock_report.tcl).
+measured figures are given in the following table (run record release_1_1,
+run w, scripts/clock_report.tcl).
 
 ================================ ================ ================
 Figure                           Slow corner      Fast corner
 ================================ ================ ================
-Insertion delay, mean            269.7 ps         171.3 ps
-Insertion delay, latest          283.0 ps         178.8 ps
-Skew over all registers          23.4 ps          14.8 ps
-Port registers from the mean     +6.7 ps          +5.3 ps
-Macro clock ahead of registers   30.1 to 46.4 ps  16.5 to 30.6 ps
+Insertion delay, mean            273.1 ps         173.6 ps
+Insertion delay, latest          286.5 ps         183.4 ps
+Skew over all registers          24.8 ps          17.5 ps
+Port registers from the mean     +11.5 ps         +8.4 ps
+Macro clock ahead of registers   36.7 to 52.4 ps  20.1 to 33.0 ps
 ================================ ================ ================
 
 Paths between registers of different clock gates, and between registers and
@@ -849,14 +959,17 @@ and the words are aligned in the next stage.
 11.3 Scan
 ---------
 
-Every flop, the BIST controllers' and collars' included, is on one of 16 scan
-chains. Flops are replaced by SDFH cells after the floorplan, and the chains are
+Every flop of the RTL, the BIST controllers' and collars' included, is on one
+of 16 scan chains. Flops are replaced by SDFH cells after the floorplan, and the chains are
 stitched by placement after global placement, 706 or 707 flops each. Each chain
 takes a band of the die, and within it the flops of one clock gate after
 another, each group in a round trip from the north edge, so that few links
-join two clock domains. SDFH cells
-have only an inverted output, so each chain inverts, which the scan shift
-simulation allows for. ``scan_en`` reaches the flops through a buffer tree.
+join two clock domains. SDFH cells have only an inverted output, so each chain
+inverts, which the scan shift simulation allows for. ``scan_en`` reaches the
+flops through a buffer tree. The 75 spare flops of section 10.6 are placed after
+the chains are stitched and are on no chain. They hold a tied 0 and drive
+nothing, so they need no test until an ECO uses one, and an ECO that does can
+link it into the chain beside it in metal as well.
 
 12 RTL Freeze
 =============
@@ -879,4 +992,14 @@ Skid buffer head by constant index  synthesis warned that reads could pass the b
 =================================== ==============================================================
 
 A later change of the RTL needs a reason from a report, a review finding or a
-failing test.
+failing test. The freeze was lifted once, for release 1.1, and only for the
+CAPABILITY field of section 5.1, as given in the following table.
+
+=================================== ==============================================================
+Change                              Reason
+=================================== ==============================================================
+CAPABILITY VERSION 2, and           release 1.1 is a new base for two SoC instances, which must
+METAL_REVISION read from revision   take a fix after tape-out in metal alone: the constant field
+cells (section 10.7)                was folded into the read select, so software could not tell a
+                                    metal revision from its base
+=================================== ==============================================================

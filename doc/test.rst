@@ -289,14 +289,16 @@ injected; their flops are on the scan chains with the rest of the logic.
 ----------
 
 Every flop of the block is on one of 16 scan chains, the BIST controllers and
-the collars' select registers and fail flags included. The flops are replaced
-by SDFH scan flops after the floorplan, and the chains are stitched in
-placement order after global placement, with lengths within 5% of each other
-as the specification requires. The flops are cut from west to east into 16
-bands of equal count. Within its band a chain takes the flops of one clock
-gate after another, and runs south down the west half of each group and north
-up its east half, so that both its ends lie near its pins on the north edge
-and few links join two clock domains.
+the collars' select registers and fail flags included, except the spare flops
+of section 2.5. The flops are replaced by SDFH scan flops after the floorplan,
+and the chains are stitched in placement order after global placement, with
+lengths within 5% of each other as the specification requires. The spare cells
+are added after the stitching and leave the chains as they were, so the chains
+still meet that requirement with the spares in place. The flops are cut from
+west to east into 16 bands of equal count. Within its band a chain takes the
+flops of one clock gate after another, and runs south down the west half of
+each group and north up its east half, so that both its ends lie near its pins
+on the north edge and few links join two clock domains.
 
 An SDFH cell has only an inverting output, and each cell's QN drives the scan
 input of the next. A bit therefore changes polarity at every flop, and also at
@@ -337,15 +339,17 @@ description of section 2.2, never from this table.
 ---------------------
 
 The chain description is a hand-off view that ``make views`` writes from the
-final netlist, in two files. ``mainmast_wsr_scan_chains.txt`` gives each
+final netlist, in three files. ``mainmast_wsr_scan_chains.txt`` gives each
 chain in a line, with its ``scan_in`` and ``scan_out`` pins, its length, the
 buffers and inverters between its flops and whether it inverts at
 ``scan_out``. ``mainmast_wsr_scan_chains.csv`` gives each flop in a line, in
 shift order from ``scan_in``, with its chain, its position, its instance and
 cell, and the number of inversions from ``scan_in`` to the value that it holds
-and from that value to ``scan_out``. The instance names are those of the final
-netlist, in which the pattern generator finds each flop's data input and
-output.
+and from that value to ``scan_out``.
+``mainmast_wsr_scan_chains_spare_flops.csv`` gives each spare flop in a line,
+with its instance and cluster, and no place, because the netlist has none. The
+instance names are those of the final netlist, in which the pattern generator
+finds each flop's data input and output.
 
 2.3 Shift
 ---------
@@ -397,7 +401,30 @@ and not with every gate open. In a capture cycle the read data of the macros
 are unknown to the pattern generator, which masks the flops that take them,
 the first functional registers after each macro and the collars' fail flags.
 
-2.5 Not delivered
+2.5 Spare flops
+---------------
+
+The layout holds 75 clusters of spare cells, placed along the avenues and the
+north and south strips after the chains are stitched (mainmast_wsr
+Specification and Plan, section 10.6). Each cluster contains one spare flop,
+an SDFHx1 named ``spare_<region>_<index>_flop_0``. Its D, SE and SI inputs
+are tied low by the cluster's tie-low cell, and its clock comes from the
+clock tree at the ungated tap of its avenue. Its output drives no net.
+
+The spare flops are on no chain. The chain description lists them apart
+(section 2.2), and the scan shift simulation and the check of the description
+against the netlist count them apart and fail when one is found on a chain.
+Both tell a spare flop by its name, an SDFH instance whose name starts with
+``spare_``.
+
+An ECO that uses a spare flop may also link it into a chain by a change of
+metal, with SI on the link between two flops of the chain and SE on the
+``scan_en`` tree. That chain grows by one flop and stays within 5% of the others.
+The flop must then be renamed without the ``spare_`` prefix, so that the
+checks count it as a scan flop, and the chain description is written again
+from the ECO's netlist.
+
+2.6 Not delivered
 -----------------
 
 ATPG patterns and a fault-coverage figure are not delivered, because no

@@ -22,7 +22,21 @@ clean builds. Runs j to p were rebuilt from the clock tree on, on the
 placement of one clean build of run j's scripts, and runs s and t on run
 o's, with the sign-off's slack, clock, power and drop checks alone. Run q,
 the clean build of run o's scripts in a fresh clone, gives the same routed
-DEF byte for byte.
+DEF byte for byte. Runs v0 to v2 are clean builds of release 1.1's first
+scripts (v0 without the spares, clock skew 38.7 ps by the own report), the
+fix on v2 rebuilt v2 from the tree with the trunk's new spacing rule, and
+runs w and w1 are release 1.1's record run and its metal revision.
+
+The releases are given in the following table.
+
+======= ============ ========================== ============ ============================
+Release Commit       Verdict                    Runs         Record
+======= ============ ========================== ============ ============================
+1.0     32508aa      SIGNOFF PASS, release      q (record),  release, release_views
+                                                r (release)
+1.1     this commit  SIGNOFF PASS (run w);      w (record),  release_1_1, metal_revision
+                     release run x to follow    x (release)
+======= ============ ========================== ============ ============================
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
 Record                       Stage        WNS, ps    TNS, ps    Hold, ps  Overflow   DRC       Area, um2
@@ -56,5 +70,11 @@ hold_repair, run s           sign-off     +24.1      0          +8.6      --    
 hold_repair, run t           sign-off     +29.5      0          +8.5      --         --        --
 signoff_clean, run q         route        +21.9      0          +9.1      0          0         --
 signoff_clean (run q)        sign-off     +29.6      0          +8.6      --         0         11,660
-release (run r, v1.0)        sign-off     +29.6      0          +8.6      --         0         11,660
+release (run r, 1.0)         sign-off     +29.6      0          +8.6      --         0         11,660
+release_1_1, run v0          sign-off     --         --         --        --         --        --
+release_1_1, run v1          sign-off     +19.8      0          +8.3      --         --        --
+release_1_1, run v2          sign-off     +24.1      0          +8.9      --         --        --
+release_1_1, fix on v2       sign-off     +26.8      0          +6.4      --         --        --
+release_1_1 (run w)          sign-off     +26.8      0          +6.4      --         0         11,795
+metal_revision (run w1)      sign-off     +26.8      0          +6.4      --         0         11,795
 ============================ ============ ========== ========== ========= ========== ========= ===========

@@ -15,44 +15,68 @@ channel (doc/integration.rst).
 
 ![Floorplan of the routed layout](runs/floorplan.png)
 
-The picture shows the routed layout of run q (`make floorplan-picture`). The
+The picture shows the routed layout of run w (`make floorplan-picture`). The
 36 macros stand in six back-to-back column pairs, the sample store S0 to S17
 in blue, the retry's soft values C0 to C8 in red and the last good read's
 G0 to G8 in green, with the avenues AV0 to AV6 between the pairs and the north
 and south strips above and below the macro rows. Registers are coloured by the
 unit in their instance name and every other cell by the unit of the registers
-that it feeds, as the legend gives. The white lines are the clock trunk on M6
-and M7: the root under the `clk` pin, a trunk for each clock domain along the
-north strip with its taps above the avenues, and the macro trunk across the
-middle row.
+that it feeds, as the legend gives. The 75 clusters of spare cells are the
+pink marks along the avenues and strips. The white lines are the clock trunk
+on M6 and M7: the root under the `clk` pin, a trunk for each clock domain
+along the north strip with its taps above the avenues, and the macro trunk
+across the middle row.
 
-**Release 1.0** is commit `32508aa`, tagged `v1.0`. `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of it (run r) gives **SIGNOFF
-PASS** with the release bars: 29 checks pass and five have nothing to judge,
-every own check passes, and the hand-off views were built from that run's
-database and pass their checks (runs/release.rst, runs/release_views.rst).
-Its routed layout equals that of run q, the clean build of commit `c023099`
-whose sign-off wrote runs/signoff.csv (runs/signoff_clean.rst), and its
-figures equal run q's. The RTL is frozen (doc/plan.rst, section 12). The
-figures below come from run q, and so from release 1.0, unless the table
-names another source.
+## Releases
+
+A release is named by its commit. The releases are given in the following
+table.
+
+| Release | Commit | CAPABILITY | Verdict | Runs | What changed |
+|---|---|---|---|---|---|
+| 1.0 | `32508aa` | VERSION 1 | SIGNOFF PASS with `--release` | q (record), r (release) | first release (runs/release.rst) |
+| 1.1 | the commit that adds this row | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS (run w, `--record`); the release run x follows on this commit | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst) |
+
+Release 1.1 is the current base. A release is built from a fresh clone at its
+commit, with an empty build folder, by the command that made its release run:
+
+    git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
+    git checkout 32508aa          # release 1.0; for release 1.1, its commit
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make views-only check-views view-record
+
+The metal revision rehearsed on release 1.1 (`make eco-signoff`, variant
+`metal1`, CAPABILITY.METAL_REVISION 1) is not a release. It shows that a fix
+after tape-out changes metal and vias alone (runs/metal_revision.rst).
+
+Release 1.1 is this commit. Run w, `make signoff SIGNOFF_FLAGS=--record` on a
+fresh clone of its design (commit `27d6608`, the same files but for documents
+and records), gave **SIGNOFF PASS** with an empty pending list: 28 checks pass
+and six have nothing to judge, and every own check passes
+(runs/release_1_1.rst). Its metal revision, run w1, gave SIGNOFF PASS against
+the routed base (runs/metal_revision.rst). The figures below come from run w
+unless the table names another source.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made it.
+Run w is the clean build of release 1.1's design, whose sign-off wrote
+runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func and bist | 666.7 ps, slack >= 0, SS with OCV | +29.6 ps over all modes and corners (flow: func +21.9 ps, bist +11.0 ps) | signoff, run q |
-| Hold | slack >= 0, FF | +8.6 ps | signoff, run q |
-| Shift | 5.0 ns | +2,249 ps | scripts/check_flow.tcl, run q |
-| Port registers from the mean clock | 30 ps (sign-off: 5% of the period) | 9.2 ps over all corners (own script 6.7 ps) | signoff, run q |
-| Clock skew, insertion delay | own report | 23.4 ps (14.8 ps fast), 269.7 ps mean (SS) | scripts/clock_report.tcl, run q |
-| Clock structure | trunk from the north edge, branch down each avenue | root at the clk pin, 53 avenue taps, a buffer at each macro (runs/hold_repair.rst) | run q |
-| Hold buffers | repair at the cause | 2,238 (8,854 in run i) | scripts/hold_classes.tcl, run q |
-| Routing | no overflow, no DRC | 0 edges short of tracks, 0 router violations, drc and lvs pass | signoff, run q |
-| Static IR drop | 3% per rail | VDD 1.86%, VSS 2.48% at 140.6 mW | signoff, run q |
-| SLVT share | at most 35% of cells | 26.7% | scripts/check_vt, run q |
+| Setup, func and bist | 666.7 ps, slack >= 0, SS with OCV | +26.8 ps over all modes and corners (flow: func +22.8 ps, bist +12.3 ps) | signoff, run w |
+| Hold | slack >= 0, FF | +6.4 ps | signoff, run w |
+| Shift | 5.0 ns | +2,240 ps | scripts/check_flow.tcl, run w |
+| Port registers from the mean clock | 30 ps (sign-off: 5% of the period) | 12.2 ps over all corners (own script 11.5 ps) | signoff, run w |
+| Clock skew, insertion delay | own report | 24.8 ps (17.5 ps fast), 273.1 ps mean (SS) | scripts/clock_report.tcl, run w |
+| Clock structure | trunk from the north edge, branch down each avenue | root at the clk pin, 53 avenue taps, a buffer at each macro | run w |
+| Hold buffers | repair at the cause | 2,352 | flow logs, run w |
+| Routing | no overflow, no DRC | 0 edges short of tracks, 0 router violations, drc and lvs pass | signoff, run w |
+| Static IR drop | 3% per rail | VDD 2.08%, VSS 2.57% at 141.0 mW | signoff, run w |
+| SLVT share | at most 35% of cells | 28.0% | scripts/check_vt, run w |
+| Spare cells | about 1.5% of placed cells, clusters of 10 to 15, every register within about 30 um | 1,125 cells (1.45%) in 75 clusters of 15, worst register 13.1 um from a cluster | scripts/check_spares, run w |
+| Metal revision | METAL_REVISION set by metal alone | revision 1 signed off against the 1.1 base with the frozen check: 0 cells added or moved, 1 net rerouted | signoff, run w1 |
 | Correlator lanes | 8 to 24 | 24 | bench workload, `FIGURE lanes` |
 | Scan, end mark to first beat | (cycles - 64) x W <= 36,864 | 1,565 cycles, 36,024 | bench workload |
 | Readout of one sector | 1,152 cycles | 1,152 | bench workload |
@@ -60,48 +84,84 @@ The targets are the specification's. Each figure names the run that made it.
 | Splice tolerance | +/-8 samples at nominal SNR | 99.98% of 5,000 sectors at 12 dB | runs/model_tolerance.rst |
 | BIST time | 36 macros within 40,000 cycles | 5,126 cycles, all pass | bench bist, goal |
 | BIST identifies a failing macro | by number | macros 8, 17, 30, 35 in turn, bridged word found | bench bist_fault |
-| Collars (test requirement 2) | no test logic on read data, one 2:1 mux on each input, macro slack >= 0 | 36 macros pass; macro path slack +61.8 ps setup, +16.1 ps hold at worst (estimates) | scripts/check_collar, run q |
-| Cells | about 80,000 planned | 65,814 synthesized, 76,325 placed | signoff, run q |
-| Utilization | 62% at the start | 59.2% synthesized, 65.8% routed | doc/plan.rst 10.2, run q |
-| Outline | about 2:1, fixed at RTL freeze, die area at most 43,957 um2 | die 290.20 x 151.47 um (43,956 um2) | signoff placement and goals, run q |
-| Scan chains | 16, lengths within 5% | 16 of 706 to 707 flops, flushed | tools/scan_flush, run q |
-| Equivalence | netlist equal to RTL | equivalent (signoff equiv and rtl, own job) | signoff, run q |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the two scan-gate survivors are seen by `make check-gating` | signoff, run q |
-| Coverage | 90% of lines and branches | 100% of 1,048 lines, 100% of 359 branches | signoff, run q |
-| Power | estimate | 140.6 mW, 126.0 mW of it the macros | signoff, run q |
+| Collars (test requirement 2) | no test logic on read data, one 2:1 mux on each input, macro slack >= 0 | 36 macros pass; macro path slack +82.2 ps setup, +16.2 ps hold at worst (estimates) | scripts/check_collar, run w |
+| Cells | about 80,000 planned | 65,768 synthesized, 77,757 placed | signoff, run w |
+| Utilization | 62% at the start | 64.8% placed, 66.5% routed | scripts/check_floorplan.tcl and signoff, run w |
+| Outline | about 2:1, fixed at RTL freeze, die area at most 43,957 um2 | die 290.20 x 151.47 um (43,956 um2) | signoff placement and goals, run w |
+| Scan chains | 16, ordered by placement, lengths within 5% | 16 of 706 to 707 flops, flushed; 75 spare flops apart | tools/scan_flush, run w |
+| Equivalence | netlist equal to RTL | equivalent (signoff equiv and rtl, own job) | signoff, run w |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the two scan-gate survivors are seen by `make check-gating` | signoff, run w |
+| Coverage | 90% of lines and branches | 100% of 1,048 lines, 100% of 359 branches | signoff, run w |
+| Power | estimate | 141.0 mW, 126.0 mW of it the macros | signoff, run w |
 
 The macro's timing view is typical only, and its power is the specification's
 assumed 3.5 mW a macro. Sign-off reads a copy of the kit's macro view without
 its placeholder power (scripts/macro_power_view), so that the 3.5 mW is
 counted once; figures on macro paths, power and IR drop are estimates.
 
+## What moved from release 1.0
+
+The following table compares run q (release 1.0) with run w (release 1.1).
+
+| Figure | Release 1.0 (run q) | Release 1.1 (run w) |
+|---|---|---|
+| Synthesized cells | 65,814 | 65,768 |
+| Placed cells | 76,325 | 77,757, of them 1,125 spares |
+| Cell area | 11,660 um2 | 11,795 um2, of it 126.8 um2 spares |
+| Utilization, placed, whole | 64.7% | 64.8% |
+| Utilization, placed, AV0 to AV6 | 63.1, 68.6, 69.5, 71.0, 66.2, 64.0, 51.2% | 62.2, 68.6, 69.2, 71.1, 66.2, 64.5, 52.1% |
+| Utilization, placed, south and north | 73.3%, 72.0% | 73.5%, 72.4% |
+| Hold buffers | 2,238 | 2,352 |
+| Setup slack | +29.6 ps | +26.8 ps |
+| Hold slack | +8.6 ps | +6.4 ps |
+| Clock skew (sign-off) | 23.1 ps | 26.2 ps |
+| Port registers from the mean | 9.2 ps | 12.2 ps |
+| Power | 140.6 mW (clock tree 5.1) | 141.0 mW (clock tree 5.3) |
+| Static drop VDD, VSS | 1.86%, 2.48% | 2.08%, 2.57% |
+| SLVT share | 26.7% | 28.0% |
+| Wire length | 772,314 um | 776,333 um |
+
+The spares' own share of power is 0.14 mW, nearly all of it in the clock pins of
+the 75 spare flops. The new CAPABILITY field changed synthesis and so the
+placement, and with it which clock trunks the global router sent south over
+the macro columns to avoid the crowded M6 of the north strip; a build without
+the spares had a skew of 38.7 ps. The trunk's spacing rule now leaves M6 at
+its own spacing, which brought the skew from 40.3 ps back to 26.2 ps
+(runs/release_1_1.rst). Hold slack is 2.2 ps lower, at a scan input into a
+BIST collar flop.
+
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), interface (doc/interface.rst),
 review table (doc/design_review.rst), integration notes (doc/integration.rst)
 and BIST and scan description (doc/test.rst); the reference model with its
-tolerance run; the RTL of every unit at full size, frozen; the self-checking
-testbench with twelve runs, all passing; constraints for the three modes; the
-flow from synthesis to GDS with the designed floorplan, power grid, scan swap
-and stitching, port fences and the planned clock trunk with a buffer at each
-macro, timing closed in every mode at both corners; hold repair traced to its
-causes and cut from 8,854 to 2,238 buffers (runs/hold_repair.rst); the static
-drop within 3%; the collar rule measured (runs/collar_check.rst); the hand-off
-views with their checks (runs/views.rst); the project's own checks
-(floorplan, clock, collars, clock gate activity, Vt mix, four-state reset,
-scan flush, equivalence); the sign-off record (runs/signoff.csv, from run
-q).
+tolerance run; the RTL of every unit at full size, frozen but for the
+CAPABILITY field of release 1.1 (doc/plan.rst, section 12); the
+self-checking testbench with twelve runs, all passing; constraints for the
+three modes; the flow from synthesis to GDS with the designed floorplan,
+power grid, scan swap and stitching, port fences, spare cell clusters and
+revision cells, and the planned clock trunk with a buffer at each macro,
+timing closed in every mode at both corners; the static drop within 3%; the
+collar rule measured (runs/collar_check.rst); a metal revision made by
+script on the routed base and signed off against it
+(runs/metal_revision.rst); the hand-off views with their checks; the
+project's own checks (floorplan, clock, collars, spares and revision cells,
+clock gate activity, Vt mix, four-state reset, scan flush, equivalence); the
+sign-off record (runs/signoff.csv, rows of run w and run w1).
 
 Open and listed: two mutants of the scan-side clock gate survive the
 sign-off's count, since its bench may read only the ports; `make
 check-gating` sees both, and the flag mutant of the peak tracker changes no
 output (doc/test.rst, section 3). Paths between clock gates share only the
-root, and 1,136 of the hold buffers lie on them (runs/hold_repair.rst,
-section 6). The static drop on VSS rose from 2.15% to 2.48% at the macro
-trunk's east split buffer; three other placements of it were tried and made
-the clocks worse. The drc deck runs on 96 of the die's 480 windows, as the
-command samples them. No ATPG patterns or fault-coverage figure are
-delivered (doc/test.rst, section 2).
+root, and most hold buffers lie on them (runs/hold_repair.rst, section 6).
+The static drop on VSS is 2.57% at the macro trunk's east split buffer. The
+clock trunks are balanced on placement estimates, and the global router may
+still lengthen one (clock_trunk_bist_0 runs 183 um for a 150 um span in run
+w). The testbench's METAL_REVISION define cannot differ from the RTL's in
+one sign-off build, so a mismatch is caught only where the testbench runs on
+a netlist (gatesim of the revision). The drc deck runs on 96 of the die's
+480 windows, as the command samples them. No ATPG patterns or
+fault-coverage figure are delivered (doc/test.rst, section 2).
 
 ## Use
 
@@ -114,14 +174,19 @@ It builds the layout at full size from a clean folder to GDS and runs
 on it, then `signoff run --early` on the placed DEF, the floorplan and scan
 check (scripts/check_floorplan.tcl), the routed design against signoff/pending
 (scripts/check_flow.tcl), the equivalence of the routed netlist with the RTL,
-the collar check (scripts/check_collar) and the clock gate probe
-(tests/gating). It took 15 to 17 minutes on this machine. `make signoff`
+the collar check (scripts/check_collar), the spare and revision cell check
+(scripts/check_spares) on the final database and the clock gate probe
+(tests/gating). It took 12 to 17 minutes on this machine. `make signoff`
 rebuilds everything to GDS from a clean checkout and runs the whole sign-off
 and the own checks (`make checks check-flow`); `SIGNOFF_FLAGS=--release` or
 `--record` go to the sign-off command. `make views` writes the hand-off views
 (GDS, LEF, Liberty at the slow and fast corners, one SPEF, netlist, SDC of each
 mode, scan chain description), `make check-views` checks them and
-`make view-record` lists them with their checksums. Other targets:
+`make view-record` lists them with their checksums. `make eco-signoff`
+makes metal revision 1 on the routed base (`make eco`), signs it off with
+signoff/mainmast_wsr_metal1.toml and checks its revision cells;
+`make check-spares-faults` shows the spare check failing on two damaged
+databases. Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make checks`,
 `make floorplan-picture`, `make pin-table`, `make power-modes`, `make bench`
 (tests/run_bench.sh) and `make cases` (regenerates tests/cases from the
@@ -141,12 +206,12 @@ and the steps each one runs.
 | rtl/ | SystemVerilog RTL, one module per file, file list rtl/files.f |
 | sim/ | simulation models of the SRAM macro, the clock gate cell and the tie cells |
 | tb/ | the self-checking testbench and its run list (tb/README.rst) |
-| tests/ | case generator, generated cases and the clock gate probe |
+| tests/ | case generator, generated cases, the clock gate probe and the spare check's fault scripts |
 | model/ | bit-exact reference model and channel model |
 | constraints/ | SDC by mode |
 | flow/ | layout flow configuration and hooks |
 | tools/ | tool-specific scripts and their README |
 | scripts/ | the project's own checks and view scripts |
-| signoff/ | sign-off configuration, locked limits and pending list |
+| signoff/ | sign-off configurations of the base and of metal revision 1, shared settings, locked limits and pending list |
 | doc/ | specification, interface, review table, integration notes, BIST and scan description |
 | runs/ | table of runs and run records |
