@@ -34,8 +34,8 @@ Release Commit       Verdict                    Runs         Record
 ======= ============ ========================== ============ ============================
 1.0     32508aa      SIGNOFF PASS, release      q (record),  release, release_views
                                                 r (release)
-1.1     this commit  SIGNOFF PASS (run w);      w (record),  release_1_1, metal_revision
-                     release run x to follow    x (release)
+1.1     c220982      SIGNOFF PASS, release      w (record),  release_1_1, release_1_1_views,
+                                                x (release)  metal_revision
 ======= ============ ========================== ============ ============================
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
@@ -77,4 +77,5 @@ release_1_1, run v2          sign-off     +24.1      0          +8.9      --    
 release_1_1, fix on v2       sign-off     +26.8      0          +6.4      --         --        --
 release_1_1 (run w)          sign-off     +26.8      0          +6.4      --         0         11,795
 metal_revision (run w1)      sign-off     +26.8      0          +6.4      --         0         11,795
+release_1_1 (run x, 1.1)     sign-off     +26.8      0          +6.4      --         0         11,795
 ============================ ============ ========== ========== ========= ========== ========= ===========

@@ -137,7 +137,31 @@ a spare inverter, each with its fault line:
   FAIL  revision: bit 1: neither u_config.g_revision[1].u_high nor u_config.g_revision[1].u_low drives a load
   SPARES FAULT revision SEEN
 
-5 Not Covered
+5 Release Run
+=============
+
+Release 1.1 is commit ``c220982``. Run x is
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a fresh clone of that
+commit beside the lock, with an empty build folder, in 35 minutes with CI
+running beside it for 17. Its final database and routed DEF equal run w's byte
+for byte. The verdict was SIGNOFF PASS with the release bars, the lock and the
+record compared. The last lines of the report read:
+
+::
+
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS mainmast_wsr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check of section 4 passed again with the same figures. ``make
+views-only``, ``make check-views`` and ``make view-record`` then wrote and
+checked the hand-off views from run x's database (VIEWS CHECK PASS: LEF 241 pins, Liberty 952 arcs at each corner within 3 ps, scan view of 16 chains and 75 spare flops against the netlist and the flush), listed in
+the generated record release_1_1_views. CI (``.ci/run`` with an empty HOME)
+passed 9 of 9 steps on a fresh clone of the same commit in 16.7 minutes.
+
+6 Not Covered
 =============
 
 The drc deck ran on 96 of the die's 480 windows, as the command samples them.

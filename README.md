@@ -35,13 +35,13 @@ table.
 | Release | Commit | CAPABILITY | Verdict | Runs | What changed |
 |---|---|---|---|---|---|
 | 1.0 | `32508aa` | VERSION 1 | SIGNOFF PASS with `--release` | q (record), r (release) | first release (runs/release.rst) |
-| 1.1 | the commit that adds this row | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS (run w, `--record`); the release run x follows on this commit | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst) |
+| 1.1 | `c220982` | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS with `--release` | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst, runs/release_1_1_views.rst) |
 
 Release 1.1 is the current base. A release is built from a fresh clone at its
 commit, with an empty build folder, by the command that made its release run:
 
     git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
-    git checkout 32508aa          # release 1.0; for release 1.1, its commit
+    git checkout c220982          # release 1.1, or 32508aa for release 1.0
     make signoff SIGNOFF_FLAGS=--release THREADS=8
     make views-only check-views view-record
 
@@ -49,13 +49,16 @@ The metal revision rehearsed on release 1.1 (`make eco-signoff`, variant
 `metal1`, CAPABILITY.METAL_REVISION 1) is not a release. It shows that a fix
 after tape-out changes metal and vias alone (runs/metal_revision.rst).
 
-Release 1.1 is this commit. Run w, `make signoff SIGNOFF_FLAGS=--record` on a
-fresh clone of its design (commit `27d6608`, the same files but for documents
-and records), gave **SIGNOFF PASS** with an empty pending list: 28 checks pass
-and six have nothing to judge, and every own check passes
-(runs/release_1_1.rst). Its metal revision, run w1, gave SIGNOFF PASS against
-the routed base (runs/metal_revision.rst). The figures below come from run w
-unless the table names another source.
+**Release 1.1** is commit `c220982`. `make signoff SIGNOFF_FLAGS=--release`
+on a fresh clone of it (run x) gives **SIGNOFF PASS** with the release bars:
+29 checks pass, the lock and the record among them, and five have nothing to
+judge; every own check passes, and the hand-off views were built from that
+run's database and pass their checks (runs/release_1_1.rst,
+runs/release_1_1_views.rst). Its routed layout equals that of run w, the clean
+build of its design (commit `27d6608`) whose sign-off wrote runs/signoff.csv.
+Its metal revision, run w1, gave SIGNOFF PASS against the routed base
+(runs/metal_revision.rst). The figures below come from run w, and so from
+release 1.1, unless the table names another source.
 
 ## Targets and results
 
