@@ -413,7 +413,18 @@ Release VERSION METAL_REVISION Base layers
 ======= ======= ============== ============================================================
 1.0     1       0              no spare cells, CAPABILITY a constant
 1.1     2       0              75 spare cell clusters, revision cells for METAL_REVISION
+1.2     2       1              those of release 1.1, with DISAGREE in decision record bit 23
+                               made in metal and vias
 ======= ======= ============== ============================================================
+
+Release 1.2 is metal revision 1 of release 1.1. It sets bit 23 of the decision
+record, DISAGREE, when BASIS is 1 and the candidate list is not empty, both on
+``e_decision`` with the sector's beats and in LAST_DECISION_HI bit 7
+(Specification and Plan, section 4.6). Release 1.1 reads the bit as 0, so
+software that decides its next retry on the bit reads CAPABILITY first and
+takes METAL_REVISION 0 as "not known". Response beats carry 0 on
+``e_decision`` in both releases, and every other field, register and port is
+the same.
 
 A metal revision of release 1.1 keeps the outline, every cell in its place, the
 pins and their order (Specification and Plan, section 10.7), so its LEF

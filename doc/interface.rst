@@ -116,8 +116,10 @@ No gap            While ``e_ready`` stays high, a readout offers a new beat in e
                   sector takes one cycle a beat from ``e_sop`` to ``e_eop``.
 Sector length     A complete sector has the beat count of section 6.1, with ``e_sop`` on its first
                   beat and ``e_eop`` on its last.
-Record            ``e_decision`` carries the sector's record on every beat of the sector, and
-                  LAST_DECISION_LO and LAST_DECISION_HI hold the same record.
+Record            ``e_decision`` carries the sector's record on every beat of the sector and is 0
+                  on every response beat. LAST_DECISION_LO and LAST_DECISION_HI hold the same
+                  record. Bit 23 (DISAGREE) is 0 at METAL_REVISION 0 and follows section 4.6 of
+                  the specification from METAL_REVISION 1 on.
 Responses         No response beat lies between a sector's ``e_sop`` and its ``e_eop``. Responses
                   leave in the order of their READ beats.
 Cut-off sector    A sector that ends without ``e_eop`` was cut off by reset or BIST. The decoder

@@ -220,7 +220,7 @@ the whole readout. Bounds are clipped to 0 and L.
 
 The 32-bit record goes out on ``e_decision`` with every beat of the sector's
 readout, and is also held in LAST_DECISION. Its fields are given in the following
-table.
+table, for the base layers (METAL_REVISION 0) and for metal revision 1 and later.
 
 ======= ================= ======================================================
 Bits    Field             Meaning
@@ -232,9 +232,19 @@ Bits    Field             Meaning
 20      ID_MATCH          LGR_ID equalled the retry identifier at the last beat
 21      SHORT             the capture ended on its end mark before 18,432 beats
 22      LONG              the 18,432nd beat had no end mark
-23      reserved          0
+23      DISAGREE          METAL_REVISION 0: 0. From METAL_REVISION 1: BASIS is 1
+                          and the candidate list is not empty
 31:24   SECTOR_ID         the retry identifier
 ======= ================= ======================================================
+
+DISAGREE marks a sector in which the energy step was found and at least one
+candidate existed, but no candidate's splice point Q lay within 64 of E, so that
+rule 2 of section 4.4 gave the position. Note that the test is on Q, not on the
+lag: a candidate whose lag lies within 64 of E while its Q does not still sets
+DISAGREE. With BASIS 1 and DISAGREE 0 the correlator found nothing, and with
+DISAGREE 1 it found a splice elsewhere, which calls for another template or
+threshold on the next retry. The bit is taken when the record is fixed at the
+decision, from BASIS and the valid flag of the first candidate in the list.
 
 5 Configuration
 ===============
@@ -265,7 +275,8 @@ to 0x0F
 0x12    DROP_COUNT         RO     0x0000   [15:0] sectors dropped while busy, saturating
 0x13    CUT_COUNT          RO     0x0000   [15:0] captures cut off, saturating
 0x14    LAST_DECISION_LO   RO     0x0000   record bits [15:0] of the last decision
-0x15    LAST_DECISION_HI   RO     0x0000   record bits [31:16] of the last decision
+0x15    LAST_DECISION_HI   RO     0x0000   record bits [31:16] of the last decision,
+                                           [7] DISAGREE from METAL_REVISION 1
 0x16    LGR_ID             RO     0x0000   [7:0] identifier of the stored last good read
 0x18    BIST_MAP0          RO     0x0000   fail flags of macros 0 to 15
 0x19    BIST_MAP1          RO     0x0000   fail flags of macros 16 to 31
@@ -275,7 +286,8 @@ to 0x0F
 CAPABILITY is read-only and fixed by the layout. VERSION counts base-layer
 releases and reads 2 in release 1.1 (1 in release 1.0). METAL_REVISION reads 0
 in the base layers of each release and is set by a metal-only revision
-(section 10.7).
+(section 10.7). Release 1.2 is metal revision 1 on the base layers of release
+1.1, and reads VERSION 2 and METAL_REVISION 1.
 
 A coefficient field written as +3, -3 or -4 is stored as +2, -2 or -2, and bit
 4i + 3 of a template register reads as 0. The reset values of the thresholds are
@@ -858,25 +870,103 @@ from the floorplan on and are fixed next to the gates that read the bit, so
 that synthesis and repair keep the pair and the bit stays a net of its own. The
 base of each release wires every bit to its tie-low cell.
 
-A revision is made on the routed database of its base in the following steps
-(``flow/eco_revision.tcl``, ``make eco``).
+The revisions are given in the following table.
 
-1. The change is made in the RTL, and for a revision number, in the define of
-   the revision's own design file (``design_metal1.json``), so that the base
-   RTL stays as it is. The revision's netlist is synthesized from it.
-2. Incremental global routing is started on the base's final database.
-3. Each changed connection is moved: for the revision bits, the bit's net and
-   the other cell's unread net trade cells. A logic fix connects spare gates
-   in the same way, never adding or moving a cell.
+======== ======= ===========================================================
+Revision Release Change
+======== ======= ===========================================================
+0        1.1     base layers, every bit on its tie-low cell
+1        1.2     DISAGREE in decision record bit 23 (section 4.6)
+======== ======= ===========================================================
+
+A revision is made on the routed database of its base in the following steps
+(``make eco``).
+
+1. The change is written as a patch in ``eco/`` against the base's RTL, model,
+   bench and case generator (``eco/disagree.patch`` for revision 1). make
+   applies it to a copy (``build/eco/metal1``), writes the copy's cases from its
+   model at the revision, and synthesizes the copy with the revision's define.
+   The base's own files stay as they are, so that make rebuilds the base.
+2. The base is rebuilt from the same commit and compared with the released
+   one, the database and DEF byte for byte and the GDS with the write dates of
+   its headers set to zero (``scripts/base_identity`` against
+   ``eco/base_1_1.txt``). The stage refuses to start on any difference.
+3. Incremental global routing is started on the base's final database, and
+   each changed connection is moved (``flow/eco_revision.tcl``). For the
+   revision bits, the bit's net and the other cell's unread net trade cells. A
+   change of function connects spare gates by a script of its own
+   (``flow/eco_disagree.tcl``). No cell is added, removed, moved or resized.
 4. The wires of every changed net are removed, incremental global routing is
-   ended and the detailed router routes those nets.
+   ended and the detailed router routes those nets on M2 to M7.
 5. The result is the fill stage of a flow variant of its own (``metal1``),
    which the flow reports and streams to GDS.
 6. Sign-off runs on the variant with its own configuration
-   (``signoff/mainmast_wsr_metal1.toml``): the frozen check against the base's
-   routed layout keeps the base layers, pins, pin order and outline, and the
-   equivalence checks compare the variant with the revision's RTL and netlist.
-   ``scripts/check_spares`` checks the revision cells against the new value.
+   (``signoff/mainmast_wsr_metal1.toml``). The frozen check against the base's
+   routed layout keeps the base layers, pins, pin order, outline and the M8 and
+   M9 straps with their vias, and its goals allow no cell to be added, removed,
+   resized or moved. Equivalence and the RTL check compare the variant with the
+   revision's netlist and patched RTL, and the revision's bench runs on both.
+   The project's own checks add the spare ledger (``scripts/check_spares``),
+   the equivalence proof, the scan flush and the slack of every changed path
+   (``make eco-paths``).
+
+Revision 1 changes the D logic of one register. Because synthesis keeps every
+register as written, the base netlist already holds the three registers of
+bit 23, the record's (``u_decision.decision_record[23]``), LAST_DECISION's
+(``u_config.last_decision[23]``) and the east port's
+(``u_readout.e_decision[23]``), and the read path of DECISION_HI bit 7. All of
+them load the record bit, which the base holds at 0. The change therefore
+builds the record bit's D input alone, and every register keeps its own clock.
+No spare flop is used, so the scan chains and their descriptions stay as they
+are. The record bit's D input becomes
+
+.. code-block:: text
+
+   D = hold | (basis[0] & ~basis[1] & candidate_valid[0] & load)
+
+where hold is the base's D net, which keeps the bit between loads and clears
+it on reset, and load is the record's load enable. The taps that the change
+reads are given in the following table, with the reason why each equals the
+RTL's signal. The scan flops have only a QN output, and synthesis keeps each
+register's own polarity, so QN is the complement of the RTL's register.
+
+=================== ========================================= ===============================
+Base net            Driver                                    RTL signal
+=================== ========================================= ===============================
+``_000123_``        QN of ``u_decision.basis[0]``             ~basis[0]
+``_011107_``        QN of ``u_peak.list_valid[0]``            ~candidate_valid[0] (the list's
+                                                              valid flag 0)
+``_026030_``        inverter on QN of ``u_decision.basis[1]`` basis[1]
+``net15329``        inverter on the D net of                  ~(stage_valid[4] & ~rst), the
+                    ``u_decision.decision_done``              record's load enable
+``_068135_``        D net of the record bit in the base       record[23] & ~stage_valid[4] &
+                                                              ~rst
+=================== ========================================= ===============================
+
+The script finds each tap by its register and pin, prints the net names, and
+the equivalence proof of the revision checks the function. The gates are
+given in the following table.
+
+========================= ======== ================================ ========================
+Spare                     Cell     Inputs                           Output
+========================= ======== ================================ ========================
+spare_av5_5_nor2_0        NOR2x1   ~basis[0], ~candidate_valid[0]   basis[0] & valid[0]
+spare_av5_5_nor2_1        NOR2x1   basis[1], ~load                  ~basis[1] & load
+spare_av5_5_nand2_0       NAND2x1  the two above                    ~disagree
+spare_av5_5_inverter_0    INVx2    ~disagree                        disagree
+spare_av5_0_mux2_0        AO22x1   hold and tie-high, disagree and  D of the record bit
+                                   tie-high
+========================= ======== ================================ ========================
+
+The placer set the record bit's register about 100 um south of the decision
+unit, beside the readout, because in the base it only loaded a constant for
+the east port and LAST_DECISION. The four gates that read the unit therefore
+come from the cluster nearest their taps (spare_av5_5, 2.4 um from their
+centre), and the AO22 from the cluster beside the register (spare_av5_0,
+1.2 um away), with the INVx2 driving the wire between them. The tie-high cell
+of spare_av5_0 holds the AO22's A2 and B2 inputs, as section 10.6 allows. The
+script chooses both clusters by distance and marks each used spare with the
+change's name and the pins that it ties, which the spare check reads.
 
 11 Clocking and Scan
 ====================
@@ -1003,3 +1093,9 @@ METAL_REVISION read from revision   take a fix after tape-out in metal alone: th
 cells (section 10.7)                was folded into the read select, so software could not tell a
                                     metal revision from its base
 =================================== ==============================================================
+
+Release 1.1's RTL stays frozen for release 1.2. Its change, DISAGREE in
+decision record bit 23 at METAL_REVISION 1, is the patch ``eco/disagree.patch``
+on a copy of the RTL (section 10.7), because BASIS 1 could not tell a
+correlator that found nothing from one that found a splice elsewhere, which
+decides the next retry.
