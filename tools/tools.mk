@@ -20,12 +20,13 @@ $(SYNTH_DIR)/mainmast_wsr.v: tools/synth.tcl $(RTL_FILELIST) $(RTL_SOURCES) $(wi
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-044|FLOW-046" $(SYNTH_DIR)/synth.log || true
 
-# The netlist of a metal revision, from the RTL with that revision's
-# defines, which the equivalence of the revised layout is proved against
-$(ECO_SYNTH_DIR)/mainmast_wsr.v: tools/synth.tcl $(RTL_FILELIST) $(RTL_SOURCES) $(wildcard constraints/*.sdc)
+# The netlist of a metal revision, from the revision's patched copy of the
+# RTL with its defines, which the equivalence of the revised layout is
+# proved against
+$(ECO_SYNTH_DIR)/mainmast_wsr.v: tools/synth.tcl $(ECO_SOURCES)/.patched $(wildcard constraints/*.sdc)
 	mkdir -p $(ECO_SYNTH_DIR)
 	SYNTH_DEFINES="$(ECO_DEFINES)" gatesyn tools/synth.tcl \
-	  $(ECO_SYNTH_DIR) $(RTL_FILELIST) $(LANES) constraints/flow.sdc \
+	  $(ECO_SYNTH_DIR) $(ECO_FILELIST) $(LANES) constraints/flow.sdc \
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 
 # Cell count by unit, from a synthesis that keeps the modules' borders
