@@ -16,11 +16,17 @@ THREADS       = 8
 
 FLOW_HOME    ?= /opt/orfs/flow
 
-# The metal revision rehearsed on the routed base: its flow variant, value
-# and netlist
+# Metal revision 1 on the routed base of release 1.1: its flow variant,
+# value, change and netlist. Its RTL, model, bench and cases are release
+# 1.1's with the change's patch, in a copy that design_metal1.json names.
 ECO_VARIANT   = metal1
 ECO_REVISION  = 1
 ECO_DEFINES   = WSR_METAL_REVISION=$(ECO_REVISION)
+ECO_PATCH     = eco/disagree.patch
+ECO_CHANGE    = flow/eco_disagree.tcl
+ECO_BASE      = eco/base_1_1.txt
+ECO_SOURCES   = build/eco/$(ECO_VARIANT)
+ECO_FILELIST  = $(ECO_SOURCES)/files.f
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/mainmast_wsr/$(ECO_VARIANT)
 ECO_SYNTH_DIR = $(BUILD)/synth_$(ECO_VARIANT)
 
@@ -87,22 +93,63 @@ gds: route
 # Metal revision
 # ----------------------------------------------------------------------------
 
-# On the routed base, the revision bits are wired to the value asked for by
-# metal and vias alone, and the changed nets routed again. The result is
-# the fill stage of a flow variant of its own, which the flow then reports
-# and streams to GDS. eco-only starts from the base as it stands.
+# The revision's sources: a copy of release 1.1's RTL, bench, model and
+# scripts with the change's patch, and cases that its model writes at the
+# revision. The file list names the copy from the repository's root.
+ECO_ORIGINALS = $(wildcard rtl/* tb/* model/*.py sim/* tests/*.py tests/*.sh)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/.patched
+
+$(ECO_SOURCES)/.patched: $(ECO_PATCH) $(ECO_ORIGINALS)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)/tests
+	cp -r rtl tb model sim $(ECO_SOURCES)/
+	cp tests/*.py tests/*.sh $(ECO_SOURCES)/tests/
+	patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
+	cd $(ECO_SOURCES) && python3 tests/gen_cases.py --revision $(ECO_REVISION) > cases.log 2>&1 \
+	  || { tail -20 $(ECO_SOURCES)/cases.log; exit 1; }
+	sed 's|^rtl/|$(ECO_SOURCES)/rtl/|' $(ECO_SOURCES)/rtl/files.f > $(ECO_FILELIST)
+	touch $@
+
+# The routed base must be release 1.1's, byte for byte in the database and
+# DEF and apart from the write dates in the GDS, before the change starts.
+.PHONY: check-base
+check-base:
+	scripts/base_identity $(ECO_BASE) $(RESULTS)
+
+# The identity check on copies of the base: new GDS dates must pass, and a
+# moved GDS coordinate or DEF coordinate must fail
+BASE_FAULTS = $(BUILD)/base_faults
+
+.PHONY: check-base-faults
+check-base-faults:
+	rm -rf $(BASE_FAULTS)
+	python3 tests/eco/break_base.py $(RESULTS) $(BASE_FAULTS)
+	scripts/base_identity $(ECO_BASE) $(BASE_FAULTS)/dates
+	for fault in geometry def; do \
+	  if scripts/base_identity $(ECO_BASE) $(BASE_FAULTS)/$$fault; then \
+	    echo "BASE FAULT $$fault MISSED"; exit 1; else echo "BASE FAULT $$fault SEEN"; fi; \
+	done
+
+# On the routed base, the revision bits are wired to the value asked for
+# and the change's script rewires spare gates, by metal and vias alone, and
+# the changed nets are routed again. The result is the fill stage of a flow
+# variant of its own, which the flow then reports and streams to GDS.
+# eco-only starts from the base as it stands.
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/mainmast_wsr/$(ECO_VARIANT)
 
 define metal_revision
 	test -f $(RESULTS)/6_final.odb
+	scripts/base_identity $(ECO_BASE) $(RESULTS)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/mainmast_wsr/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(FLOW_WORK)/reports/asap7/mainmast_wsr/$(ECO_VARIANT)
 	BASE_ODB=$(RESULTS)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb METAL_REVISION=$(ECO_REVISION) \
-	  REPORT_DIR=$(FLOW_WORK)/reports/asap7/mainmast_wsr/$(ECO_VARIANT) \
+	  ECO_CHANGE=$(ECO_CHANGE) REPORT_DIR=$(FLOW_WORK)/reports/asap7/mainmast_wsr/$(ECO_VARIANT) \
 	  /usr/bin/time -f '%e s %M kB' -o $(ECO_LOGS)/6_0_eco.time \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/eco_revision.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	grep 'FLW-007' $(ECO_LOGS)/6_0_eco.log
+	grep 'FLW-00[78]' $(ECO_LOGS)/6_0_eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_RESULTS)/6_final.def \
@@ -120,12 +167,42 @@ eco-only:
 eco-synth: $(ECO_SYNTH_DIR)/mainmast_wsr.v
 
 # Sign-off of the revision against the routed base, as a configuration of
-# its own, and the revision cells of its layout against its value
+# its own, and the spare cells of its layout with the change
 eco-signoff: eco macro-view
 	signoff run signoff/mainmast_wsr_$(ECO_VARIANT).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-eco-spares
 
-.PHONY: check-eco-spares
+# The changed paths of the revision, setup at the slow corner and hold at
+# the fast one in each mode, on the parasitics of the revision's sign-off
+ECO_SIGNOFF_SPEF = build/signoff/mainmast_wsr_$(ECO_VARIANT)/parasitics
+ECO_PATHS        = $(BUILD)/eco_paths
+
+.PHONY: eco-paths check-eco-equivalence check-eco-scan
+eco-paths:
+	rm -rf $(ECO_PATHS)
+	for mode in func bist shift; do \
+	  for corner in slow fast; do \
+	    spef=$(ECO_SIGNOFF_SPEF)/$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/').spef; \
+	    test -f $$spef || { echo "ECO PATHS FAIL: no sign-off parasitics $$spef"; exit 1; }; \
+	    ODB_FILE=$(ECO_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner SPEF_FILE=$$spef REPORT_DIR=$(ECO_PATHS) \
+	    FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/eco_paths.tcl \
+	      > $(ECO_PATHS).$$mode.$$corner.log 2>&1 || { tail -5 $(ECO_PATHS).$$mode.$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(ECO_PATHS)/paths.*.csv | awk -F, 'NR == 1 || $$1 != "mode"' > $(ECO_PATHS)/paths.csv
+	awk -F, 'NR > 1 {n++; if ($$7 < 0) bad++} END {printf "%d changed paths, %d with negative slack\n", n, bad; \
+	  if (n == 0 || bad) {print "ECO PATHS FAIL"; exit 1} print "ECO PATHS PASS"}' $(ECO_PATHS)/paths.csv
+
+# The revision's chains, flushed through its final netlist
+check-eco-scan:
+	tools/scan_flush $(ECO_RESULTS)/6_final.v
+
+# The revision's final netlist against its patched RTL
+check-eco-equivalence: eco-sources
+	FILE_LIST=$(ECO_FILELIST) SYNTH_DEFINES="$(ECO_DEFINES)" CHECK_DIR=build/checks/equivalence_$(ECO_VARIANT) \
+	  tools/equivalence $(ECO_RESULTS)/6_final.v
+
+.PHONY: check-eco-spares check-eco-spares-faults
 check-eco-spares:
 	ODB_FILE=$(ECO_RESULTS)/6_final.odb REPORT_DIR=$(BUILD)/check_spares_$(ECO_VARIANT) EXPECTED_REVISION=$(ECO_REVISION) \
 	FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_spares \
@@ -221,6 +298,30 @@ RECORD    ?= $(VIEWS)/views_record.rst
 
 view-record:
 	scripts/view_record $(VIEWS) $(VIEWS_RUN) $(RESULTS)/6_final.odb $(RECORD)
+
+# The revision's views, written from its own layout and checked as the
+# base's are, then held to the base's: the same LEF, and each corner's
+# Liberty arcs within the views' tolerance of the base's. The base's views
+# are written first where they are missing.
+ECO_VIEWS = $(BUILD)/views_$(ECO_VARIANT)
+
+.PHONY: eco-views check-eco-views
+eco-views:
+	$(MAKE) --no-print-directory views-only RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS)
+
+check-eco-views:
+	@test -f $(VIEWS)/work/arcs_model_slow.csv || $(MAKE) --no-print-directory views-only check-views
+	@status=0; \
+	$(MAKE) --no-print-directory check-views RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) || status=1; \
+	if diff -q $(VIEWS)/mainmast_wsr.lef $(ECO_VIEWS)/mainmast_wsr.lef; then \
+	  echo "LEF equal to the base's"; else echo "FAIL  LEF differs from the base's"; status=1; fi; \
+	for corner in slow fast; do \
+	  echo "Liberty arcs at $$corner, revision against base:"; \
+	  scripts/check_liberty $(VIEWS)/work/arcs_model_$$corner.csv $(ECO_VIEWS)/work/arcs_model_$$corner.csv \
+	    $(LIBERTY_TOLERANCE) $(ECO_VIEWS)/work/liberty_base_$$corner.csv || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "REVISION VIEWS CHECK PASS ($(ECO_VIEWS))"; else echo "REVISION VIEWS CHECK FAIL ($(ECO_VIEWS))"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Integration figures
@@ -369,9 +470,9 @@ check-spares: $(netlist_after_$(NETLIST_STAGE))
 	  grep -v '^\[INFO\|^read /\|generated-by' $(BUILD)/check_spares.log; \
 	  grep -q '^SPARES CHECK PASS' $(BUILD)/check_spares.log
 
-# The check on damaged copies of the database, each of which must fail
-# with its fault: a spare input left floating, and a revision bit moved
-# onto a spare inverter
+# The check on damaged copies of a database, each of which must fail with
+# its fault: a spare input left floating, a revision bit moved onto a spare
+# inverter, and (on the revision) a used spare input left on its tie
 define spares_fault
 	ODB_FILE=$(RESULTS)/$(NETLIST_STAGE).odb BROKEN_ODB_FILE=$(SPARES_FAULTS)/$(1).odb \
 	  $(LAYOUT_EXE) -exit -no_init tests/spares/break_$(1).tcl > $(SPARES_FAULTS)/break_$(1).log 2>&1 \
@@ -389,6 +490,21 @@ check-spares-faults: $(netlist_after_$(NETLIST_STAGE))
 	mkdir -p $(SPARES_FAULTS)
 	$(call spares_fault,input,^FAIL  ties: spare_[a-z0-9_]*/[A-Z0-9]* is unconnected$$)
 	$(call spares_fault,revision,^FAIL  revision: bit 1: neither )
+
+# The check on the revision's database with one input of a used spare put
+# back on its tie net
+check-eco-spares-faults: RESULTS = $(ECO_RESULTS)
+check-eco-spares-faults: EXPECTED_REVISION = $(ECO_REVISION)
+check-eco-spares-faults:
+	rm -rf $(SPARES_FAULTS)/used $(SPARES_FAULTS)/used.odb
+	mkdir -p $(SPARES_FAULTS)
+	$(call spares_fault,used,^FAIL  used: spare_[a-z0-9_]*/[A-Z0-9]* is still on its tie net spare_[a-z0-9_]*$$)
+
+# The revision's bench on copies of its RTL with bit 23 forced to 0 and with
+# bit 23 left on response beats, each of which must fail
+.PHONY: check-eco-bench-faults
+check-eco-bench-faults: eco-sources
+	bash tests/eco/bench_faults.sh $(ECO_SOURCES)
 
 # Edges of every gated clock of the RTL in the windows where the
 # specification stops its gate, on bench runs under a probe top
@@ -417,14 +533,17 @@ check-flow: route
 	  test $$status -eq 0 || exit 1; \
 	done
 
-checks: check-reset check-scan check-equivalence check-vt check-clock check-collar check-spares check-gating
+checks: check-reset check-scan check-equivalence check-vt check-clock check-collar check-spares check-gating \
+  check-eco-spares check-eco-equivalence check-eco-scan eco-paths
 
+# The base and then revision 1, each signed off with its own configuration.
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures,
-# and --release for a release
+# and --release for a release.
 SIGNOFF_FLAGS ?=
 
 signoff: gds macro-view
 	signoff run signoff/mainmast_wsr.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory checks check-flow
 
 # ----------------------------------------------------------------------------
@@ -434,7 +553,8 @@ signoff: gds macro-view
 # Every step runs, and the verdict counts them. The layout starts from a
 # clean folder of its own and goes through detailed routing.
 CI_BUILD = build/ci
-CI_STEPS = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-spares ci-gating
+CI_STEPS = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-spares ci-gating \
+  ci-eco-bench ci-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -479,6 +599,19 @@ ci-spares:
 
 ci-gating:
 	$(MAKE) --no-print-directory check-gating
+
+# The revision's patched bench on its patched RTL, and each of its faults
+ci-eco-bench: macro-view eco-sources
+	signoff run signoff/mainmast_wsr_$(ECO_VARIANT).toml --out build/signoff/ci_$(ECO_VARIANT) --only lock,design,bench
+	$(MAKE) --no-print-directory check-eco-bench-faults
+
+# The revision made on the base that CI has just built, which must be
+# release 1.1's, and its spares with the change
+ci-eco:
+	$(MAKE) --no-print-directory eco-only BUILD=$(CI_BUILD) > $(CI_BUILD).eco.log 2>&1 \
+	  || (tail -40 $(CI_BUILD).eco.log; exit 1)
+	grep 'BASE IDENTITY\|FLW-00[78]' $(CI_BUILD).eco.log
+	$(MAKE) --no-print-directory check-base-faults check-eco-spares check-eco-spares-faults BUILD=$(CI_BUILD)
 
 cases:
 	python3 tests/gen_cases.py

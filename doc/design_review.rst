@@ -189,3 +189,93 @@ the following table.
        last memory write (sections 3.3, 5.2).
      - ``+test=config``, with writes during a capture and in the cycle after
        its last beat, and a start mark in that cycle
+
+2 Release 1.2 Change
+====================
+
+DISAGREE in decision record bit 23, made in metal on the base layers of
+release 1.1 (mainmast_wsr Specification and Plan, sections 4.6 and 10.7), was
+examined in the same way before the patch and the metal change were written.
+Runs of the revision's bench are named by their ``+test`` argument and run on
+the patched RTL and on the revision's netlists at METAL_REVISION 1. The
+findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 35 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 15
+     - A flag that compares a candidate's lag with E
+       is 0 on a sector whose candidate lag lies within 64 of E while its
+       splice point Q (lag plus SPLICE_OFFSET) does not. Rule 2 then gives the
+       position, and software reads "the correlator found nothing".
+     - medium
+     - DISAGREE is BASIS 1 with a non-empty candidate list, so it follows the
+       decision's own test on Q (section 4.6 says so).
+     - ``+test=splice``, with a candidate whose lag lies within 64 of E and
+       whose Q does not, and sectors of basis 0, 1 with and without
+       candidates, 2 and 3
+   * - 16
+     - A change that added registers for bit 23 would need spare flops on the
+       decision unit's gated clock, their enables and new scan links, where
+       the base netlist already holds the record's, LAST_DECISION's and the
+       east port's register of bit 23, each loading a constant 0.
+     - medium
+     - The registers are listed from the base netlist first, and only the
+       record bit's D logic changes. Every register keeps its own clock, and
+       no spare flop is used (section 10.7).
+     - frozen check of the revision (0 cells added, clock tree unchanged),
+       equivalence and RTL check against the patched RTL, the ECO stage's log
+   * - 17
+     - A spare flop that stands in for a register of a gated domain is
+       clocked by the ungated tap. Without its gate's enable in the hold mux it
+       loads in cycles where the RTL's register holds, and a new chain link to
+       it adds a shift path that no hold repair saw.
+     - medium
+     - A used spare flop takes its gate's enable through the AO22, is linked
+       beside a flop of the same tap, and its link meets hold at FF in shift
+       mode (section 10.6). Revision 1 uses no spare flop.
+     - ``scripts/check_spares`` (used flop on the tree with D, SE and SI
+       driven; ledger of used flops, 0 in revision 1), scan flush of the
+       revision's netlist. The flop rules are not exercised by revision 1.
+   * - 18
+     - The GDS carries its write time, so a byte compare of a rebuilt base
+       always fails, and a stage that then took the rebuilt base as its start
+       could build a revision on layers that differ from the released masks.
+     - high
+     - The database and DEF are compared byte for byte, the GDS with its
+       header dates set to zero, against the checksums of release 1.1's runs,
+       and the stage refuses to start on a difference (section 10.7).
+     - ``make check-base-faults`` (new dates pass, a moved GDS or DEF
+       coordinate fails), ``scripts/base_identity`` in every ``make eco``
+   * - 19
+     - A response beat that leaves right after a DISAGREE sector could carry
+       bit 23, where ``e_decision`` must be 0.
+     - medium
+     - The change is in the record's D logic alone, and the east port's
+       register zeroes every record bit on a response beat as before.
+     - ``+test=splice``, with a response right after a DISAGREE sector; the
+       response-leak fault (``make check-eco-bench-faults``)
+   * - 20
+     - BIST holds the engine in reset. If LAST_DECISION cleared with the
+       record, a read after a test between two sectors would lose DISAGREE.
+     - low
+     - The record clears with the engine's reset, and LAST_DECISION keeps its
+       value, as for every other record field.
+     - ``+test=bist``, with a test between a DISAGREE sector and a clear one,
+       one in mid-readout of a DISAGREE sector, and a LAST_DECISION read after
+       each
+   * - 21
+     - A reset in mid-readout of a DISAGREE sector, or a read during the next
+       capture, could show a stale bit 23.
+     - low
+     - Reset clears the record and LAST_DECISION, and LAST_DECISION changes
+       only at the next decision.
+     - ``+test=resets``, with a reset in mid-readout of a DISAGREE sector and
+       a LAST_DECISION read in the first cycle after it, and ``+test=config``,
+       with a read during the capture after a DISAGREE sector

@@ -96,6 +96,16 @@ foreach {high_name low_name} $::revision_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Functional change
+# ----------------------------------------------------------------------------
+
+# A revision that changes function adds its own script, which rewires spare
+# cells and adds the nets it touches to the list below.
+if {[info exists ::env(ECO_CHANGE)] && $::env(ECO_CHANGE) ne ""} {
+  source $::env(ECO_CHANGE)
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

@@ -9,8 +9,9 @@ design  = "design_metal1.json"
 [vars]
 build = "build/flow"
 
-# The revision's netlist is synthesized from the RTL with its define, and
-# its layout is the base's with the revision bits rewired.
+# The revision's netlist is synthesized from its patched RTL with its
+# define, and its layout is the base's with the revision bits rewired and
+# DISAGREE built from spare gates.
 [files]
 synth = "$build/synth_metal1/mainmast_wsr.v"
 def   = "$build/layout/results/asap7/mainmast_wsr/metal1/6_final.def"
@@ -23,4 +24,25 @@ gds   = "$build/layout/results/asap7/mainmast_wsr/metal1/6_final.gds"
 start  = "$build/layout/results/asap7/mainmast_wsr/base/6_final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only revision moves each METAL_REVISION bit between the two cells of its revision pair"
+reason = "revision 1 is made in metal and vias alone: the METAL_REVISION bits move between the cells of their pairs, and spare gates build DISAGREE"
+
+# ----------------------------------------------------------------------------
+# Revision targets
+# ----------------------------------------------------------------------------
+
+# No cell of the base is added, removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
