@@ -409,6 +409,12 @@ floorplan-picture: gds
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/floorplan_picture.py $(RESULTS)/6_final.def $(BUILD)/floorplan.png \
 	  > $(BUILD)/floorplan_picture.log 2>&1 || (tail -20 $(BUILD)/floorplan_picture.log; exit 1)
 
+# The revision's new wires and used spares over the AV5 column
+.PHONY: eco-picture
+eco-picture:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/eco_picture.py $(ECO_RESULTS)/6_final.def $(BUILD)/eco_disagree.png \
+	  215 0 265 151.47 300 > $(BUILD)/eco_picture.log 2>&1 || (tail -20 $(BUILD)/eco_picture.log; exit 1)
+
 # Netlist of a stage for the checks: the final one, or the routed one in CI
 NETLIST_STAGE ?= 6_final
 CHECK_NETLIST  = $(RESULTS)/$(NETLIST_STAGE).v
