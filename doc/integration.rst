@@ -475,5 +475,5 @@ Scan capture                       Capture with ``test_mode`` high and ``scan_en
                                    section 2.4).
 Timing in the SoC                  Only the block's own views were timed. Flat timing with the
                                    SoC is the SoC's to run, and the block's hold slack of
-                                   +6.4 ps is its margin there.
+                                   +6.4 ps (+6.2 ps in release 1.2) is its margin there.
 ================================== =============================================================

@@ -25,7 +25,9 @@ the clean build of run o's scripts in a fresh clone, gives the same routed
 DEF byte for byte. Runs v0 to v2 are clean builds of release 1.1's first
 scripts (v0 without the spares, clock skew 38.7 ps by the own report), the
 fix on v2 rebuilt v2 from the tree with the trunk's new spacing rule, and
-runs w and w1 are release 1.1's record run and its metal revision.
+runs w and w1 are release 1.1's record run and its metal revision. Run y
+is release 1.2's record run, which signs off the rebuilt base and revision 1
+made on it; run w1's row in ``signoff.csv`` is replaced by revision 1's.
 
 The releases are given in the following table.
 
@@ -36,6 +38,7 @@ Release Commit       Verdict                    Runs         Record
                                                 r (release)
 1.1     c220982      SIGNOFF PASS, release      w (record),  release_1_1, release_1_1_views,
                                                 x (release)  metal_revision
+1.2     see README   SIGNOFF PASS, record       y (record)   release_1_2
 ======= ============ ========================== ============ ============================
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
@@ -78,4 +81,6 @@ release_1_1, fix on v2       sign-off     +26.8      0          +6.4      --    
 release_1_1 (run w)          sign-off     +26.8      0          +6.4      --         0         11,795
 metal_revision (run w1)      sign-off     +26.8      0          +6.4      --         0         11,795
 release_1_1 (run x, 1.1)     sign-off     +26.8      0          +6.4      --         0         11,795
+release_1_2 (run y, base)    sign-off     +26.8      0          +6.4      --         0         11,795
+release_1_2 (run y, rev. 1)  sign-off     +26.8      0          +6.2      --         0         11,795
 ============================ ============ ========== ========== ========= ========== ========= ===========

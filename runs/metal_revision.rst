@@ -11,7 +11,9 @@ Metal Revision Rehearsal
 
 The rehearsal sets CAPABILITY.METAL_REVISION to 1 on the routed database of
 release 1.1 by metal and vias alone, as a fix after tape-out would be made
-(Specification and Plan, section 10.7). It is not a release. Run w1 is
+(Specification and Plan, section 10.7). It is not a release. Release 1.2
+later made revision 1 with DISAGREE in the decision record on the same base,
+and its run y replaced this run's row of ``signoff.csv`` (release_1_2). Run w1 is
 ``make eco-signoff SIGNOFF_FLAGS=--record THREADS=8`` in the clone of run w,
 after run w's own sign-off: it synthesized the RTL with
 ``WSR_METAL_REVISION=1`` (``make eco-synth``), ran ``flow/eco_revision.tcl`` on

@@ -27,11 +27,11 @@ mainmast_wsr_metal1,core_area_um2,43006.7
 mainmast_wsr_metal1,die_area_um2,43956
 mainmast_wsr_metal1,excepted_endpoints,0
 mainmast_wsr_metal1,exceptions,8
-mainmast_wsr_metal1,hold_slack_ns,0.006395
+mainmast_wsr_metal1,hold_slack_ns,0.006199
 mainmast_wsr_metal1,period_ns,0.6667
 mainmast_wsr_metal1,power_mw,140.997
 mainmast_wsr_metal1,scan_lag_rate,36024
-mainmast_wsr_metal1,setup_slack_ns,0.026786
-mainmast_wsr_metal1,synth_cells,63688
+mainmast_wsr_metal1,setup_slack_ns,0.026784
+mainmast_wsr_metal1,synth_cells,66244
 mainmast_wsr_metal1,timed_endpoints,76270
-mainmast_wsr_metal1,wire_length_um,776333
+mainmast_wsr_metal1,wire_length_um,776539

@@ -36,29 +36,34 @@ table.
 |---|---|---|---|---|---|
 | 1.0 | `32508aa` | VERSION 1 | SIGNOFF PASS with `--release` | q (record), r (release) | first release (runs/release.rst) |
 | 1.1 | `c220982` | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS with `--release` | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst, runs/release_1_1_views.rst) |
+| 1.2 | the commit that adds runs y to runs/signoff.csv | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS with `--record` | y (record), z (release) | metal revision 1 on release 1.1's base layers: DISAGREE in decision record bit 23 (runs/release_1_2.rst) |
 
-Release 1.1 is the current base. A release is built from a fresh clone at its
-commit, with an empty build folder, by the command that made its release run:
+Release 1.2 keeps release 1.1's base layers, and its RTL, model, bench,
+cases and layout scripts are release 1.1's. The change is a patch
+(eco/disagree.patch) that make applies to a copy of the sources, and a
+script on the routed base (flow/eco_disagree.tcl) that builds the new logic
+from spare gates. A release is built from a fresh clone at its commit, with
+an empty build folder, by the command that made its release run:
 
     git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
-    git checkout c220982          # release 1.1, or 32508aa for release 1.0
+    git checkout COMMIT           # release 1.2, c220982 for 1.1, 32508aa for 1.0
     make signoff SIGNOFF_FLAGS=--release THREADS=8
     make views-only check-views view-record
 
-The metal revision rehearsed on release 1.1 (`make eco-signoff`, variant
-`metal1`, CAPABILITY.METAL_REVISION 1) is not a release. It shows that a fix
-after tape-out changes metal and vias alone (runs/metal_revision.rst).
+At release 1.2, `make signoff` builds the base at METAL_REVISION 0 and signs
+it off, checks that its database, DEF and GDS equal release 1.1's
+(eco/base_1_1.txt; the GDS with its header dates masked), makes revision 1
+on it (`make eco`), signs that off with signoff/mainmast_wsr_metal1.toml and
+runs every own check on both. `make eco-views check-eco-views` then writes
+the revision's hand-off views and holds them to the base's. Release 1.1's
+commit still builds release 1.1 alone.
 
-**Release 1.1** is commit `c220982`. `make signoff SIGNOFF_FLAGS=--release`
-on a fresh clone of it (run x) gives **SIGNOFF PASS** with the release bars:
-29 checks pass, the lock and the record among them, and five have nothing to
-judge; every own check passes, and the hand-off views were built from that
-run's database and pass their checks (runs/release_1_1.rst,
-runs/release_1_1_views.rst). Its routed layout equals that of run w, the clean
-build of its design (commit `27d6608`) whose sign-off wrote runs/signoff.csv.
-Its metal revision, run w1, gave SIGNOFF PASS against the routed base
-(runs/metal_revision.rst). The figures below come from run w, and so from
-release 1.1, unless the table names another source.
+**Release 1.2**, run y (`make signoff SIGNOFF_FLAGS=--record` on a fresh
+clone of commit 276be10): the base gives **SIGNOFF PASS** (28 checks) with
+figures equal to release 1.1's, and revision 1 gives **SIGNOFF PASS** against
+the routed base with 0 cells added, removed, resized or moved and 135 nets
+rerouted (runs/release_1_2.rst). The figures below come from run w (release
+1.1) and run y unless the table names another source.
 
 ## Targets and results
 
@@ -79,7 +84,9 @@ runs/signoff.csv.
 | Static IR drop | 3% per rail | VDD 2.08%, VSS 2.57% at 141.0 mW | signoff, run w |
 | SLVT share | at most 35% of cells | 28.0% | scripts/check_vt, run w |
 | Spare cells | about 1.5% of placed cells, clusters of 10 to 15, every register within about 30 um | 1,125 cells (1.45%) in 75 clusters of 15, worst register 13.1 um from a cluster | scripts/check_spares, run w |
-| Metal revision | METAL_REVISION set by metal alone | revision 1 signed off against the 1.1 base with the frozen check: 0 cells added or moved, 1 net rerouted | signoff, run w1 |
+| Release 1.2 in metal alone | base layers, pins and outline of 1.1 unchanged | 0 cells added, removed, resized or moved; 135 nets rerouted (15 changed, 120 neighbours); 5 spare gates used; LEF equal to 1.1's | signoff frozen and goals, scripts/check_spares, run y |
+| Release 1.2 changed paths | setup SS, hold FF, every mode | setup +61.7 ps, hold +81.5 ps at worst | make eco-paths, run y |
+| Release 1.2 hold | slack >= 0, FF | +6.2 ps (setup +26.8 ps, port skew 12.2 ps) | signoff, run y |
 | Correlator lanes | 8 to 24 | 24 | bench workload, `FIGURE lanes` |
 | Scan, end mark to first beat | (cycles - 64) x W <= 36,864 | 1,565 cycles, 36,024 | bench workload |
 | Readout of one sector | 1,152 cycles | 1,152 | bench workload |
@@ -101,6 +108,24 @@ The macro's timing view is typical only, and its power is the specification's
 assumed 3.5 mW a macro. Sign-off reads a copy of the kit's macro view without
 its placeholder power (scripts/macro_power_view), so that the 3.5 mW is
 counted once; figures on macro paths, power and IR drop are estimates.
+
+## What moved from release 1.1
+
+The following table compares run w (release 1.1) with run y's revision 1
+(release 1.2).
+
+| Figure | Release 1.1 (run w) | Release 1.2 (run y) |
+|---|---|---|
+| Setup slack, overall | +26.8 ps | +26.8 ps |
+| Hold slack, overall | +6.4 ps | +6.2 ps, the same path |
+| New paths, setup and hold | -- | +61.7 ps, +81.5 ps |
+| Port registers from the mean | 12.2 ps | 12.2 ps |
+| Power | 141.0 mW | 141.0 mW |
+| Static drop VDD, VSS | 2.08%, 2.57% | 2.08%, 2.57% |
+| Wire length | 776,333 um | 776,539 um |
+| Nets rerouted | -- | 135 |
+| Spares used | 0 | 2 NOR2, 1 NAND2, 1 INVx2 (spare_av5_5), 1 AO22 and its tie-high (spare_av5_0) |
+| Spares left | 975 gates, 75 flops | 970 gates, 75 flops, every register within 19.0 um of a free one of each type |
 
 ## What moved from release 1.0
 
@@ -134,6 +159,16 @@ its own spacing, which brought the skew from 40.3 ps back to 26.2 ps
 BIST collar flop.
 
 ## What is closed and what is open
+
+Release 1.2 closed: DISAGREE in decision record bit 23 at METAL_REVISION 1,
+specified in doc/plan.rst (sections 4.6, 5.1, 10.7), made as a patch in eco/
+and a script on release 1.1's routed base, which the ECO stage first proves
+equal to release 1.1's; signed off with its own configuration (frozen, zero
+cell changes, equivalence, RTL check, bench and gatesim at revision 1); the
+spare ledger; the bench faults; the review table's section 2; the revision's
+views, with the LEF equal to release 1.1's. Open: the router moved 120
+neighbouring nets, which were not held; no spare flop rule is exercised,
+since the change needs none.
 
 Closed: the specification (doc/plan.rst), interface (doc/interface.rst),
 review table (doc/design_review.rst), integration notes (doc/integration.rst)
@@ -178,18 +213,24 @@ on it, then `signoff run --early` on the placed DEF, the floorplan and scan
 check (scripts/check_floorplan.tcl), the routed design against signoff/pending
 (scripts/check_flow.tcl), the equivalence of the routed netlist with the RTL,
 the collar check (scripts/check_collar), the spare and revision cell check
-(scripts/check_spares) on the final database and the clock gate probe
-(tests/gating). It took 12 to 17 minutes on this machine. `make signoff`
+(scripts/check_spares) on the final database, the clock gate probe
+(tests/gating), the revision's bench with its faults, and revision 1 made on
+the base it has built, with the base identity and spare checks. It took 12 to 17 minutes on this machine. `make signoff`
 rebuilds everything to GDS from a clean checkout and runs the whole sign-off
 and the own checks (`make checks check-flow`); `SIGNOFF_FLAGS=--release` or
 `--record` go to the sign-off command. `make views` writes the hand-off views
 (GDS, LEF, Liberty at the slow and fast corners, one SPEF, netlist, SDC of each
 mode, scan chain description), `make check-views` checks them and
-`make view-record` lists them with their checksums. `make eco-signoff`
-makes metal revision 1 on the routed base (`make eco`), signs it off with
-signoff/mainmast_wsr_metal1.toml and checks its revision cells;
-`make check-spares-faults` shows the spare check failing on two damaged
-databases. Other targets:
+`make view-record` lists them with their checksums. `make signoff` also makes
+metal revision 1 on the routed base (`make eco-signoff`: `make eco` and the
+sign-off of signoff/mainmast_wsr_metal1.toml) and checks it;
+`make eco-sources` writes the revision's patched sources, `make check-base`
+and `make check-base-faults` run the base identity check,
+`make eco-views check-eco-views` write and check the revision's views, and
+`make check-spares-faults`, `make check-eco-spares-faults` and
+`make check-eco-bench-faults` show the checks and the bench failing on
+damaged inputs. CI also runs the revision's bench and its faults, and makes
+the revision on the base that it has built. Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make checks`,
 `make floorplan-picture`, `make pin-table`, `make power-modes`, `make bench`
 (tests/run_bench.sh) and `make cases` (regenerates tests/cases from the
@@ -209,7 +250,8 @@ and the steps each one runs.
 | rtl/ | SystemVerilog RTL, one module per file, file list rtl/files.f |
 | sim/ | simulation models of the SRAM macro, the clock gate cell and the tie cells |
 | tb/ | the self-checking testbench and its run list (tb/README.rst) |
-| tests/ | case generator, generated cases, the clock gate probe and the spare check's fault scripts |
+| tests/ | case generator, generated cases, the clock gate probe, the spare check's fault scripts, and the revision's fault patches |
+| eco/ | the change of release 1.2 as a patch, and release 1.1's base checksums |
 | model/ | bit-exact reference model and channel model |
 | constraints/ | SDC by mode |
 | flow/ | layout flow configuration and hooks |
