@@ -27,7 +27,8 @@ scripts (v0 without the spares, clock skew 38.7 ps by the own report), the
 fix on v2 rebuilt v2 from the tree with the trunk's new spacing rule, and
 runs w and w1 are release 1.1's record run and its metal revision. Run y
 is release 1.2's record run, which signs off the rebuilt base and revision 1
-made on it; run w1's row in ``signoff.csv`` is replaced by revision 1's.
+made on it; run w1's row in ``signoff.csv`` is replaced by revision 1's. Run
+z is release 1.2's release run.
 
 The releases are given in the following table.
 
@@ -38,7 +39,8 @@ Release Commit       Verdict                    Runs         Record
                                                 r (release)
 1.1     c220982      SIGNOFF PASS, release      w (record),  release_1_1, release_1_1_views,
                                                 x (release)  metal_revision
-1.2     see README   SIGNOFF PASS, record       y (record)   release_1_2
+1.2     9f1781e      SIGNOFF PASS, release      y (record),  release_1_2, release_1_2_views
+                                                z (release)
 ======= ============ ========================== ============ ============================
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
@@ -83,4 +85,5 @@ metal_revision (run w1)      sign-off     +26.8      0          +6.4      --    
 release_1_1 (run x, 1.1)     sign-off     +26.8      0          +6.4      --         0         11,795
 release_1_2 (run y, base)    sign-off     +26.8      0          +6.4      --         0         11,795
 release_1_2 (run y, rev. 1)  sign-off     +26.8      0          +6.2      --         0         11,795
+release_1_2 (run z, 1.2)     sign-off     +26.8      0          +6.2      --         0         11,795
 ============================ ============ ========== ========== ========= ========== ========= ===========

@@ -20,6 +20,9 @@ Run   Commit   Command                                        Result
 ===== ======== ============================================== ==================================
 y     276be10  ``make signoff SIGNOFF_FLAGS=--record          base and revision 1 both SIGNOFF
                THREADS=8``                                    PASS, every own check passes, 57.5 min
+z     9f1781e  ``make signoff SIGNOFF_FLAGS=--release         base and revision 1 both SIGNOFF
+               THREADS=8``                                    PASS with the release bars, record
+                                                              and lock pass, own checks pass, 60 min
 ===== ======== ============================================== ==================================
 
 ``make signoff`` synthesizes and lays out the base, signs it off with
@@ -141,17 +144,17 @@ spare on the revision sign-off's parasitics, setup at SS and hold at FF in
 each mode with the mode's uncertainty and OCV. The worst slack from each
 startpoint over the three modes is given in the following table (run y).
 
-================================ ========== ========== =====================================
-Startpoint                       Setup, ps  Hold, ps   Through
-================================ ========== ========== =====================================
-``u_reset.reset``                +61.7      --         ~load, NOR2, NAND2, INVx2, AO22
-``u_bist_start_sync.data_out``   +110.5     --         hold net, AO22 A1
-``u_peak.list_valid[0]``         +282.2     +105.7     NOR2, NAND2, INVx2, AO22
-``u_decision.basis[1]``          +263.6     +141.2     inverter, NOR2, NAND2, INVx2, AO22
-``u_decision.basis[0]``          +324.2     +116.1     NOR2, NAND2, INVx2, AO22
-``u_decision.stage_valid[4]``    --         +191.0     ~load, NOR2, NAND2, INVx2, AO22
-``u_decision.decision_record[23]`` --       +81.5      hold net, AO22 A1
-================================ ========== ========== =====================================
+==================================== ========== ========== =====================================
+Startpoint                           Setup, ps  Hold, ps   Through
+==================================== ========== ========== =====================================
+``u_reset.reset``                    +61.7      --         ~load, NOR2, NAND2, INVx2, AO22
+``u_bist_start_sync.data_out``       +110.5     --         hold net, AO22 A1
+``u_peak.list_valid[0]``             +282.2     +105.7     NOR2, NAND2, INVx2, AO22
+``u_decision.basis[1]``              +263.6     +141.2     inverter, NOR2, NAND2, INVx2, AO22
+``u_decision.basis[0]``              +324.2     +116.1     NOR2, NAND2, INVx2, AO22
+``u_decision.stage_valid[4]``        --         +191.0     ~load, NOR2, NAND2, INVx2, AO22
+``u_decision.decision_record[23]``   --         +81.5      hold net, AO22 A1
+==================================== ========== ========== =====================================
 
 The reset path binds. Of its 251 ps from the load enable to D, the INVx1 that
 drives ``net15329`` takes 72 ps, because the change adds the NOR2 to its
@@ -183,8 +186,8 @@ patched bench on both netlists. The last lines of run y's report read:
   N/A   record       18 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS mainmast_wsr_metal1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The base's sign-off in the same run gave ``SIGNOFF PASS mainmast_wsr: 28
-passed``, and the own checks of both followed (``make checks check-flow``):
+The revision's sign-off took 26 minutes with ``-j 8``. The base's sign-off
+in the same run gave ``SIGNOFF PASS mainmast_wsr: 28 passed``, and the own checks of both followed (``make checks check-flow``):
 spares, equivalence, scan flush of 16 chains and changed paths of the
 revision, and every check of the base as in release 1.1. The revision's
 mutants were drawn from the patched RTL and caught 28 of 30 and 19 of 20, and
@@ -322,10 +325,31 @@ base's byte for byte. At the views' operating point, 71 of the 952 arcs at
 SS and 49 at FF differ from the base's, by at most 0.012 ps (``scan_out[12]``).
 The scan chain view lists the same 16 chains and 75 spare flops, since no
 spare flop was used. These figures come from the development build, whose
-database equals run y's.
+database equals runs y and z, and were repeated on run z's database
+(section 11).
 
-11 Not Checked
+11 Release Run
 ==============
+
+Run z is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a fresh clone
+of commit 9f1781e, the release 1.2 commit, with signoff/pending empty. Its
+sign-off lines read::
+
+  SIGNOFF PASS mainmast_wsr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  BASE IDENTITY PASS (3 files)
+  [INFO FLW-0076] metal revision 1 written to .../metal1/6_1_fill.odb, 15 nets rerouted
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS mainmast_wsr_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both records matched runs/signoff.csv, and every own check of ``make checks
+check-flow`` passed again. The revision's final database and DEF equal run
+y's byte for byte (the SHA-256 sums of section 6). The hand-off views were
+then written from run z's database (``make views-only check-views``, ``make
+eco-views check-eco-views``) and listed with their checksums in
+runs/release_1_2_views.rst.
+
+12 Not Checked
+===============
 
 The two RTL details that no port shows are not tested by the bench: the
 record bit takes candidate 0's flag as it loads, not a copy registered with

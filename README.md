@@ -36,7 +36,7 @@ table.
 |---|---|---|---|---|---|
 | 1.0 | `32508aa` | VERSION 1 | SIGNOFF PASS with `--release` | q (record), r (release) | first release (runs/release.rst) |
 | 1.1 | `c220982` | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS with `--release` | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst, runs/release_1_1_views.rst) |
-| 1.2 | the commit that adds runs y to runs/signoff.csv | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS with `--record` | y (record), z (release) | metal revision 1 on release 1.1's base layers: DISAGREE in decision record bit 23 (runs/release_1_2.rst) |
+| 1.2 | `9f1781e` | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS with `--release` | y (record), z (release) | metal revision 1 on release 1.1's base layers: DISAGREE in decision record bit 23 (runs/release_1_2.rst, runs/release_1_2_views.rst) |
 
 Release 1.2 keeps release 1.1's base layers, and its RTL, model, bench,
 cases and layout scripts are release 1.1's. The change is a patch
@@ -46,7 +46,7 @@ from spare gates. A release is built from a fresh clone at its commit, with
 an empty build folder, by the command that made its release run:
 
     git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
-    git checkout COMMIT           # release 1.2, c220982 for 1.1, 32508aa for 1.0
+    git checkout 9f1781e          # release 1.2, c220982 for 1.1, 32508aa for 1.0
     make signoff SIGNOFF_FLAGS=--release THREADS=8
     make views-only check-views view-record
 
@@ -58,12 +58,17 @@ runs every own check on both. `make eco-views check-eco-views` then writes
 the revision's hand-off views and holds them to the base's. Release 1.1's
 commit still builds release 1.1 alone.
 
-**Release 1.2**, run y (`make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone of commit 276be10): the base gives **SIGNOFF PASS** (28 checks) with
-figures equal to release 1.1's, and revision 1 gives **SIGNOFF PASS** against
-the routed base with 0 cells added, removed, resized or moved and 135 nets
-rerouted (runs/release_1_2.rst). The figures below come from run w (release
-1.1) and run y unless the table names another source.
+**Release 1.2** is commit `9f1781e`. `make signoff SIGNOFF_FLAGS=--release`
+on a fresh clone of it (run z) gives **SIGNOFF PASS** with the release bars
+for both configurations: the base (29 checks, figures equal to release 1.1's)
+and revision 1 against the routed base (30 checks, the record and lock among
+them, 0 cells added, removed, resized or moved, 135 nets rerouted). Every own
+check passes, and the hand-off views were built from run z's database and
+pass their checks (runs/release_1_2.rst, runs/release_1_2_views.rst). Run y,
+the record run on commit 276be10 (the design of 1.2), wrote
+runs/signoff.csv, and its databases equal run z's byte for byte. The
+figures below come from run w (release 1.1) and run y unless the table names
+another source.
 
 ## Targets and results
 
@@ -185,7 +190,7 @@ script on the routed base and signed off against it
 (runs/metal_revision.rst); the hand-off views with their checks; the
 project's own checks (floorplan, clock, collars, spares and revision cells,
 clock gate activity, Vt mix, four-state reset, scan flush, equivalence); the
-sign-off record (runs/signoff.csv, rows of run w and run w1).
+sign-off record (runs/signoff.csv, rows of run y for the base and revision 1).
 
 Open and listed: two mutants of the scan-side clock gate survive the
 sign-off's count, since its bench may read only the ports; `make
@@ -215,7 +220,7 @@ check (scripts/check_floorplan.tcl), the routed design against signoff/pending
 the collar check (scripts/check_collar), the spare and revision cell check
 (scripts/check_spares) on the final database, the clock gate probe
 (tests/gating), the revision's bench with its faults, and revision 1 made on
-the base it has built, with the base identity and spare checks. It took 12 to 17 minutes on this machine. `make signoff`
+the base it has built, with the base identity and spare checks. It took 17.9 minutes on this machine for its 11 steps (commit 9f1781e). `make signoff`
 rebuilds everything to GDS from a clean checkout and runs the whole sign-off
 and the own checks (`make checks check-flow`); `SIGNOFF_FLAGS=--release` or
 `--record` go to the sign-off command. `make views` writes the hand-off views
