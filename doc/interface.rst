@@ -59,6 +59,8 @@ the BIST outputs are static while the tester reads them. ``test_mode`` and
 ``scan_en`` are held by the case analysis of section 7.3 of the specification.
 The readout latency bound of section 6.2 is measured from the read address
 register to the east port register.
+The delays are the same for the 1.6 GHz grade, whose clock period is given in
+section 13 of the specification.
 
 2 West Stream
 =============
@@ -135,6 +137,11 @@ A CONFIG beat writes one register, with the address and the data bits placed
 as in section 3.1, and a READ beat returns one register in a response beat. A
 read of a configuration register returns the programmed value, not the active
 copy that the sector in progress uses (section 5.2).
+
+CAPABILITY (0x00) names the function that software sees, not the speed grade.
+Release 1.2 at 1.5 GHz and the 1.6 GHz grade, release 1.3, both read LANES 24,
+VERSION 2 and METAL_REVISION 1, and the SoC's own identification tells them
+apart (section 5.1 of the specification).
 
 Several registers change without a write. The events that change them are given
 in the following table, so that a testbench can predict every value that a READ

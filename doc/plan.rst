@@ -19,7 +19,8 @@ read. The SoC carries two instances, one for each actuator's read channel.
 The block is one flat level on one clock, ``clk``, at 1.5 GHz (666.7 ps). Its
 width is set by the top-level parameter ``LANES`` (W), the number of correlator
 lags scored in each cycle, which may be 8, 16 or 24 and is set to 24
-(section 10.1). The splice result does not depend on W.
+(section 10.1). The splice result does not depend on W. A speed grade at
+1.6 GHz (625 ps) with the same function is given in section 13.
 
 A sector holds 36,864 channel samples, numbered n = 0 to 36,863. The west
 stream delivers them as 18,432 beats of two samples and two soft values, and the
@@ -220,7 +221,7 @@ the whole readout. Bounds are clipped to 0 and L.
 
 The 32-bit record goes out on ``e_decision`` with every beat of the sector's
 readout, and is also held in LAST_DECISION. Its fields are given in the following
-table, for the base layers (METAL_REVISION 0) and for metal revision 1 and later.
+table, for METAL_REVISION 0 and for revision 1 and later.
 
 ======= ================= ======================================================
 Bits    Field             Meaning
@@ -283,11 +284,14 @@ to 0x0F
 0x1A    BIST_MAP2          RO     0x0000   [3:0] fail flags of macros 32 to 35
 ======= ================== ====== ======== ====================================================
 
-CAPABILITY is read-only and fixed by the layout. VERSION counts base-layer
-releases and reads 2 in release 1.1 (1 in release 1.0). METAL_REVISION reads 0
-in the base layers of each release and is set by a metal-only revision
-(section 10.7). Release 1.2 is metal revision 1 on the base layers of release
-1.1, and reads VERSION 2 and METAL_REVISION 1.
+CAPABILITY is read-only and fixed by the layout. It names the function that
+software sees, as a processor's revision register names its RTL, and the SoC's
+own identification tells the speed grades apart. VERSION reads 2 from release
+1.1 on (1 in release 1.0). METAL_REVISION gives the revision of the function
+(section 10.7) and reads 0 in release 1.1. Release 1.2 is metal revision 1 on
+the base layers of release 1.1 and reads VERSION 2 and METAL_REVISION 1. The
+1.6 GHz grade, release 1.3, is a new base with the function of release 1.2
+(section 13) and reads the same CAPABILITY as release 1.2.
 
 A coefficient field written as +3, -3 or -4 is stored as +2, -2 or -2, and bit
 4i + 3 of a template register reads as 0. The reset values of the thresholds are
@@ -860,24 +864,37 @@ path between clock gates (section 11.1). The spare flops are on no scan chain
 
 A metal revision changes only wires and vias. It keeps every cell in its place,
 the pins, their order and the outline, so an SoC takes it with the same LEF and
-floorplan. CAPABILITY.METAL_REVISION tells software which revision it runs on.
+floorplan. CAPABILITY.METAL_REVISION tells software which revision of the
+function it runs on.
 
 Each of its four bits is read from one cell of a pair, a tie-high and a tie-low
 cell placed side by side in one row. The RTL instantiates both cells of each
 pair (``rtl/wsr_config.sv``) and takes the bit from the one that the define
-WSR_METAL_REVISION selects, 0 in the base layers. Both cells are dont_touch
-from the floorplan on and are fixed next to the gates that read the bit, so
-that synthesis and repair keep the pair and the bit stays a net of its own. The
-base of each release wires every bit to its tie-low cell.
+WSR_METAL_REVISION selects. Both cells are dont_touch from the floorplan on and
+are fixed next to the gates that read the bit, so that synthesis and repair
+keep the pair and the bit stays a net of its own.
+
+A base carries the revision of the function that it is built from. The base
+of release 1.1 is built at revision 0 and wires every bit to its tie-low cell.
+The base of the 1.6 GHz grade (release 1.3, section 13) is built from the
+sources of revision 1, so it wires bit 0 to its tie-high cell and the other
+bits to their tie-low cells. A later change of function takes the next free
+revision number on every part that receives it, whether in metal or in a new
+base. The numbers form one sequence for both grades, and a part that takes
+revision n takes every change below n first, so that a revision number names
+one function on either grade and software may read "from revision n on" as it
+does for DISAGREE.
 
 The revisions are given in the following table.
 
-======== ======= ===========================================================
-Revision Release Change
-======== ======= ===========================================================
-0        1.1     base layers, every bit on its tie-low cell
-1        1.2     DISAGREE in decision record bit 23 (section 4.6)
-======== ======= ===========================================================
+======== ======= ========================== ====================================================
+Revision Release Made in                    Change
+======== ======= ========================== ====================================================
+0        1.1     base layers                every bit on its tie-low cell
+1        1.2     metal, on the 1.1 base     DISAGREE in decision record bit 23 (section 4.6)
+1        1.3     base layers, 1.6 GHz grade the function of release 1.2, bit 0 on its tie-high
+                                            cell
+======== ======= ========================== ====================================================
 
 A revision is made on the routed database of its base in the following steps
 (``make eco``).
@@ -887,10 +904,12 @@ A revision is made on the routed database of its base in the following steps
    applies it to a copy (``build/eco/metal1``), writes the copy's cases from its
    model at the revision, and synthesizes the copy with the revision's define.
    The base's own files stay as they are, so that make rebuilds the base.
-2. The base is rebuilt from the same commit and compared with the released
-   one, the database and DEF byte for byte and the GDS with the write dates of
-   its headers set to zero (``scripts/base_identity`` against
-   ``eco/base_1_1.txt``). The stage refuses to start on any difference.
+2. The base is rebuilt from the checkout at hand and compared with the
+   released one, the database and DEF byte for byte and the GDS with the write
+   dates of its headers set to zero (``scripts/base_identity`` against
+   ``eco/base_1_1.txt``). The stage refuses to start on any difference. The
+   revision's own result is then compared with release 1.2's in the same way
+   (``eco/revision_1_2.txt``) before its sign-off.
 3. Incremental global routing is started on the base's final database, and
    each changed connection is moved (``flow/eco_revision.tcl``). For the
    revision bits, the bit's net and the other cell's unread net trade cells. A
@@ -1098,4 +1117,148 @@ Release 1.1's RTL stays frozen for release 1.2. Its change, DISAGREE in
 decision record bit 23 at METAL_REVISION 1, is the patch ``eco/disagree.patch``
 on a copy of the RTL (section 10.7), because BASIS 1 could not tell a
 correlator that found nothing from one that found a splice elsewhere, which
-decides the next retry.
+decides the next retry. RTL that only the 1.6 GHz grade takes stands behind its
+define (section 13.3), so the design that the 1.5 GHz releases build stays as
+frozen.
+
+13 Speed Grade at 1.6 GHz
+=========================
+
+The 1.6 GHz grade serves an SoC whose read channel samples at 3.2 GS/s, with
+``clk`` at half the sample rate, 1.6 GHz (625 ps). It has the function and the
+cycle counts of release 1.2, with LANES 24 and DISAGREE in decision record
+bit 23, and it keeps the outline, the pins and the pin order of release 1.1. It
+is a new base-layer build, released as 1.3. Release 1.2 at 1.5 GHz stays as it
+is.
+
+The grade's targets are given in the following table with their sources. The
+grade limits are those of ``signoff/mainmast_wsr_1g6.limits.toml``, and the
+port budgets are those of mainmast_wsr Integration Notes, section 3.3
+(Integration 3.3 in the table). No run of the grade is recorded yet, so the
+table holds targets only.
+
+========================= ================================================= ==============================
+Target                    Value                                             Source
+========================= ================================================= ==============================
+Clock, func and bist      625 ps (1.6 GHz)                                  grade limits
+Clock, shift              5.0 ns                                            grade limits
+Clock uncertainty         20 ps setup, 8 ps hold                            grade limits
+Corner                    SS, 0.63 V, 100 C, with hold also at FF           as at 1.5 GHz
+OCV                       5% on cells and nets, 10% on the typical-only     as at 1.5 GHz
+                          macro
+West port                 270 ps input delay in func and bist, as at        grade limits, Integration 3.3
+                          1.5 GHz
+East port                 330 ps input and output delay in func and bist,   grade limits, Integration 3.3
+                          as at 1.5 GHz
+North edge in shift       2.5 ns input and output delay                     grade limits, Integration 3.3
+Other ports               330 ps input and output delay                     grade limits, Integration 3.3
+Port registers            within 5% of the period (31 ps) of the mean       sign-off bars; the own clock
+                          clock arrival, and within 30 ps in the own clock  check holds both grades to
+                          check                                             30 ps (section 11.1)
+Readout latency           at most 4 cycles (2.5 ns) from the read address   as at 1.5 GHz
+                          register to the east port register
+Scan lag                  (cycles - 64) x W <= 36,864 with W = 24, so at    grade limits
+                          most 1,600 cycles from end mark to first beat
+Readout                   1,152 cycles a sector                             grade limits
+Memory BIST               at 1.6 GHz on all 36 macros within 40,000         grade limits, section 7.2
+                          cycles, naming a failing macro by number
+Collars                   no test logic between a macro's read data and     as at 1.5 GHz
+                          its first register, at most one 2:1 mux on
+                          address, data and enable inputs, func slack of
+                          every macro path >= 0 at 625 ps
+Scan                      16 chains with lengths within 5% of each other    as at 1.5 GHz
+Static drop               at most 3% per rail                               grade limits
+Macro power for the drop  3.74 mW a macro accessed every cycle, 0.2 mW      grade limits, as at 1.5 GHz
+                          idle, an estimate
+Vt mix                    SLVT at most 35% of cells, LVT unrestricted       as at 1.5 GHz
+Layers                    signals on M1 to M7 (the router uses M2 to M7),   grade limits, as at 1.5 GHz
+                          M8 and M9 carry the SoC's grid
+Outline                   die 290.20 x 151.47 um, pins and pin order of     grade limits, section 10.2
+                          release 1.1
+Size                      LANES 24, die area at most 43,957 um2             grade limits
+Spare and revision cells  as in sections 10.6 and 10.7                      sections 10.6 and 10.7
+========================= ================================================= ==============================
+
+The test requirements hold at 625 ps as they do at 666.7 ps. The port budgets
+are the SoC's driver, receiver and wire times, which do not change with the
+period, so the block absorbs the whole 41.7 ps by which the cycle shortens. A
+west input leaves the block 355 ps of the cycle (396.7 ps at 1.5 GHz), and an
+east input or output 295 ps (336.7 ps).
+
+13.1 Shared with the 1.5 GHz part
+---------------------------------
+
+The grade takes from release 1.2 its function, the RTL source of every unit,
+the reference model, the testbench, the cases and the cycle counts, all from
+the sources of revision 1 (section 10.7). It reads the same CAPABILITY as
+release 1.2 (section 5.1). It takes from release 1.1 the outline, the pins and
+their order, the floorplan scripts, the power grid and the spare clusters
+(sections 10.2 to 10.6), the clock structure with the macro clock lead of
+40 ps slow and 30 ps fast (section 11.1) and the scan plan (section 11.3), so
+an SoC floorplan made for the 1.5 GHz part takes the grade in the same place.
+
+13.2 Differences
+----------------
+
+The grade differs from the 1.5 GHz part in the period of the func and bist
+modes, 625 ps against 666.7 ps, and in the macro power that the static drop
+analysis assumes. That power keeps the energy of an access. 3.5 mW at 1.5 GHz
+is 2.33 pJ an access, which gives 3.73 mW a macro at 1.6 GHz, taken as
+3.74 mW, and 134.6 mW for all 36 in the BIST case (126 mW at 1.5 GHz). The figure is an estimate, as the
+3.5 mW is. The idle figure stays at 0.2 mW. The read-cycle estimate of section
+11.2, 490 ps, leaves 135 ps of the 625 ps cycle (177 ps at 1.5 GHz). The design
+changes that only the grade takes are given in section 13.3.
+
+13.3 Grade-only changes
+-----------------------
+
+A change that only the grade takes keeps to the following rules, so that the
+1.5 GHz releases build as before:
+
+- RTL changes stand behind the define WSR_GRADE_1G6, outside the lines that
+  ``eco/disagree.patch`` touches, so that the patch still applies.
+- Flow settings stand in ``flow/config_1g6.mk``, and steps of the grade enter
+  the flow through its hook variables.
+- Constraints stand in the grade's mode files.
+- A shared file may gain a variable only where its default leaves the 1.5 GHz
+  databases byte for byte as they are. The identity checks of the base and of
+  revision 1 (section 10.7, step 2) prove this in every ``make signoff``, and
+  CI makes the same comparison on the base and revision that it builds.
+- A grade-only change keeps every register and its next state. The grade's
+  final netlist is proved equal to the RTL of revision 1 without the grade's
+  define (``make check-grade-function``), so its function and every cycle
+  count at the ports are release 1.2's.
+- Lines of ``eco/disagree.patch`` and its context lines count as touched.
+
+13.4 Builds
+-----------
+
+Each part is built as given in the following table.
+
+================== ============================================ ============================================
+Item               1.5 GHz, release 1.2                         1.6 GHz grade, release 1.3
+================== ============================================ ============================================
+Sources            base from ``rtl/``, revision 1 from the      the revision 1 sources in
+                   patched copy in ``build/eco/metal1``         ``build/eco/metal1`` (``make eco-sources``)
+Defines            none for the base (METAL_REVISION 0),        WSR_METAL_REVISION=1 and WSR_GRADE_1G6
+                   WSR_METAL_REVISION=1 for the revision
+Flow settings      ``flow/config.mk``                           ``flow/config_1g6.mk``, which includes
+                                                                ``flow/config.mk``
+Mode constraints   ``func.sdc``, ``bist.sdc``, ``shift.sdc``    ``func_1g6.sdc``, ``bist_1g6.sdc``,
+                   and ``flow.sdc`` in ``constraints/``         ``shift_1g6.sdc`` and ``flow_1g6.sdc``,
+                                                                which set the period and read the shared
+                                                                files
+Flow variant       base, then metal1                            1g6
+Sign-off files     ``signoff/mainmast_wsr.toml`` and            ``signoff/mainmast_wsr_1g6.toml``
+                   ``signoff/mainmast_wsr_metal1.toml``
+Design file        ``design.json`` and ``design_metal1.json``   ``design_1g6.json``
+Build              ``make gds`` for the base, then ``make eco`` ``make grade``, to GDS
+                   for revision 1 on its routed database
+Sign-off run       ``make signoff``, base and revision 1        ``make grade-signoff``
+================== ============================================ ============================================
+
+The testbench runs its clock at 0.6667 ns unless it is given ``+period_ns``.
+The sign-off holds the bench's clock and the activity of the sustained workload,
+from which power is taken, to the stated period, so the grade's design file
+gives ``+period_ns=0.625`` in every run, and make and CI run the grade's bench
+with the same argument.
