@@ -12,11 +12,12 @@ PICTURE_EXE := openroad
 # ----------------------------------------------------------------------------
 
 # gatesyn at the slow corner, from the file list, with the flow's SDC. The
-# script's words are the output folder, the file list, LANES and the SDC.
+# script's words are the output folder, the file list, LANES and the SDC. A
+# grade gives its own file list, defines and SDC.
 $(SYNTH_DIR)/mainmast_wsr.v: tools/synth.tcl $(RTL_FILELIST) $(RTL_SOURCES) $(wildcard constraints/*.sdc)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl \
-	  $(SYNTH_DIR) $(RTL_FILELIST) $(LANES) constraints/flow.sdc \
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" gatesyn tools/synth.tcl \
+	  $(SYNTH_DIR) $(RTL_FILELIST) $(LANES) $(FLOW_SDC_FILE) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-044|FLOW-046" $(SYNTH_DIR)/synth.log || true
 
