@@ -3,7 +3,10 @@
 # ----------------------------------------------------------------------------
 
 set constraints_dir  [file dirname [info script]]
-set clock_period     666.7
+# The 1.6 GHz grade's files set their own period and source this one.
+if {![info exists clock_period]} {
+  set clock_period   666.7
+}
 set west_delay       270
 set north_test_delay 330
 

@@ -6,6 +6,24 @@
 # macro clocks to balance, and the delays found, stand in ::clock_tap_nets,
 # ::clock_macro_nets, ::clock_balanced, ::clock_delays and ::clock_sizes.
 
+# Delay buffers, the first the usual one. The low-Vt flavour loses less of
+# its delay at the fast corner, nearer to the trees below the taps, whose
+# wires lose none.
+set ::clock_delay_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+                         BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                         BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+                         BUFx24_ASAP7_75t_SL}
+
+# Each macro's clock arrives this much before the registers' mean at each
+# corner, which covers most of the macro's 50 ps input hold.
+set ::macro_clock_lead {slow 40.0 fast 30.0}
+
+# Wires are estimated from placement, or from global routes where a stage
+# has them (::clock_balance_estimate -global_routing).
+if {![info exists ::clock_balance_estimate]} {
+  set ::clock_balance_estimate -placement
+}
+
 # Rising arrival at a pin at a corner, midway between early and late
 proc clock_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
@@ -195,7 +213,7 @@ proc balance_taps {block} {
       lappend next $name
     }
     detailed_placement
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_balance_estimate
     foreach name $next {
       lassign [miss $arrivals $aims $name] slow fast
       dict set arrivals $name [tap_arrivals $block $name]
@@ -223,7 +241,7 @@ proc balance_taps {block} {
           size_delay $block $name $index [expr {$index == $count || $first eq "all" ? $size : 0}]
         }
       }
-      estimate_parasitics -placement
+      estimate_parasitics $::clock_balance_estimate
       dict for {name count} $::clock_delays {
         if {$count == 0} continue
         set value [cost [dict create $name [tap_arrivals $block $name]] $aims $name]
@@ -241,6 +259,6 @@ proc balance_taps {block} {
       size_delay $block $name $index [expr {$index >= $first ? $size : 0}]
     }
   }
-  estimate_parasitics -placement
+  estimate_parasitics $::clock_balance_estimate
   return $target
 }

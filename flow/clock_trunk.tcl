@@ -11,14 +11,6 @@ set split_cell  BUFx16f_ASAP7_75t_L
 set tap_cell    BUFx12f_ASAP7_75t_L
 set tap_limit   450
 
-# Delay buffers, the first the usual one. The low-Vt flavour loses less of
-# its delay at the fast corner, nearer to the trees below the taps, whose
-# wires lose none.
-set ::clock_delay_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L
-                         BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-                         BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-                         BUFx24_ASAP7_75t_SL}
-
 proc microns {dbu} {
   ord::dbu_to_microns $dbu
 }

@@ -24,10 +24,9 @@ puts "cts_pre: $detached macro clock pins detached"
 set_wire_rc -clock -layer M6
 
 # Macro clocks
-# Each macro's clock arrives this much before the registers' mean at each
-# corner, which covers most of the macro's 50 ps input hold. The buffer
-# beside each clock pin keeps the clearance below from the macro's halo.
-set ::macro_clock_lead          {slow 40.0 fast 30.0}
+# The buffer beside each clock pin keeps the clearance below from the
+# macro's halo. The lead of the macro clocks is set with the balance
+# (flow/clock_balance.tcl).
 set ::macro_clock_buffer        BUFx8_ASAP7_75t_L
 set ::macro_clock_pin_clearance 1.2
 

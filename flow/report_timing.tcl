@@ -29,7 +29,9 @@ set mode $::env(MODE)
 if {$tree} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/$mode.sdc
+# The grade's constraints carry a suffix (_1g6).
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+read_sdc constraints/$mode$sdc_suffix.sdc
 if {$tree} {
   set_propagated_clock [all_clocks]
 }

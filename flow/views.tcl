@@ -43,7 +43,9 @@ read_spef $spef
 # the built tree's mean arrival as sign-off ties them
 set ::clock_tree_built 1
 if {[info exists ::env(MODE)]} {
-  read_sdc constraints/$::env(MODE).sdc
+  # The grade's constraints carry a suffix (_1g6).
+  set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+  read_sdc constraints/$::env(MODE)$sdc_suffix.sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $views/mainmast_wsr_$::env(MODE).sdc
   exit
@@ -56,7 +58,8 @@ if {[info exists ::env(MODE)]} {
 # The model constraints keep no case analysis, so that the scan and BIST
 # pins have arcs too, and no driving cell, which would be counted into every
 # arc.
-read_sdc $::env(MODEL_CONSTRAINTS)/func.sdc
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+read_sdc $::env(MODEL_CONSTRAINTS)/func$sdc_suffix.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name mainmast_wsr_$corner $views/mainmast_wsr_$corner.lib
 

@@ -55,7 +55,9 @@ set block [ord::get_db_block]
 # Constraints that match nothing show as warnings while the SDC is read;
 # make's recipe looks for them in this session's log.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# The grade's constraints carry a suffix (_1g6).
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+read_sdc constraints/$mode$sdc_suffix.sdc
 set_propagated_clock [all_clocks]
 puts "constraints $mode read"
 

@@ -19,7 +19,9 @@ read_db $::env(ODB_FILE)
 source $platform/setRC.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# The grade's constraints carry a suffix (_1g6).
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+read_sdc constraints/func$sdc_suffix.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
   define_process_corner -ext_model_index 0 X

@@ -22,7 +22,9 @@ read_db $::env(ODB_FILE)
 source $platform/setRC.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# The grade's constraints carry a suffix (_1g6).
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+read_sdc constraints/func$sdc_suffix.sdc
 set_propagated_clock [all_clocks]
 # Without a SPEF, placement estimates the wires as the flow does
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {

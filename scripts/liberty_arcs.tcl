@@ -67,8 +67,9 @@ if {[info exists ::env(MODEL)]} {
 # The clock and derates of the models' constraints, with the period of the
 # functional mode. Input delays of zero put every port on the clk edge.
 set model_dir $::env(MODEL_CONSTRAINTS)
-set handle [open $model_dir/func.sdc]
-regexp -line {^set\s+clock_period\s+(\S+)} [read $handle] -> clock_period
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+set handle [open $model_dir/func$sdc_suffix.sdc]
+regexp -line {^\s*set\s+clock_period\s+(\S+)} [read $handle] -> clock_period
 close $handle
 source $model_dir/clock.sdc
 source $model_dir/derates.sdc

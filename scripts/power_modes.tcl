@@ -28,7 +28,9 @@ read_db $::env(ODB_FILE)
 
 # Mode constraints against the built tree
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# The grade's constraints carry a suffix (_1g6).
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+read_sdc constraints/$mode$sdc_suffix.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

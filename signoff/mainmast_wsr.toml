@@ -7,7 +7,8 @@ design  = "design.json"
 
 # The build folder, which -D build=FOLDER changes for a flow variant
 [vars]
-build = "build/flow"
+build       = "build/flow"
+sdc_suffix  = ""
 
 [files]
 synth = "$build/synth/mainmast_wsr.v"

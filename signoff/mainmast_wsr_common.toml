@@ -6,17 +6,18 @@
 # Modes
 # ----------------------------------------------------------------------------
 
+# The 1.6 GHz grade reads its own mode files, whose names end in _1g6.
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func$sdc_suffix.sdc"]
 
 [[mode]]
 name = "bist"
-sdc  = ["constraints/bist.sdc"]
+sdc  = ["constraints/bist$sdc_suffix.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift$sdc_suffix.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros and inserted test logic

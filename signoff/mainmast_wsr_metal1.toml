@@ -7,7 +7,8 @@ name    = "mainmast_wsr_metal1"
 design  = "design_metal1.json"
 
 [vars]
-build = "build/flow"
+build       = "build/flow"
+sdc_suffix  = ""
 
 # The revision's netlist is synthesized from its patched RTL with its
 # define, and its layout is the base's with the revision bits rewired and

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# flow_1g6.sdc    layout constraints of the 1.6 GHz grade
+# ----------------------------------------------------------------------------
+
+set clock_period 625
+
+source [file join [file dirname [info script]] flow.sdc]
