@@ -46,12 +46,42 @@ module wsr_correlator_lane (
 
   logic signed [11:0] quad_sum [8];
 
+`ifdef WSR_GRADE_1G6
+  // The 1.6 GHz grade adds each quad's four products in two carry-save rows
+  // and one carry-propagate adder, where the 1.5 GHz part has two adders in
+  // series. Both are exact in 12 bits, so the sums are equal.
+  for (genvar quad = 0; quad < 8; quad++) begin : g_quad
+    logic [11:0] term [4];
+    logic [11:0] first_sum;
+    logic [11:0] first_majority;
+    logic [11:0] first_carry;
+    logic [11:0] second_sum;
+    logic [11:0] second_majority;
+    logic [11:0] second_carry;
+
+    for (genvar index = 0; index < 4; index++) begin : g_term
+      assign term[index] = 12'(product[4*quad + index]);
+    end
+
+    assign first_sum       = term[0] ^ term[1] ^ term[2];
+    assign first_majority  = (term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2]);
+    assign first_carry     = {first_majority[10:0], 1'b0};
+    assign second_sum      = first_sum ^ first_carry ^ term[3];
+    assign second_majority = (first_sum & first_carry) | (first_sum & term[3]) | (first_carry & term[3]);
+    assign second_carry    = {second_majority[10:0], 1'b0};
+
+    always_ff @(posedge clk) begin
+      quad_sum[quad] <= second_sum + second_carry;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     for (int quad = 0; quad < 8; quad++) begin
       quad_sum[quad] <= (12'(product[4*quad])     + 12'(product[4*quad + 1]))
                       + (12'(product[4*quad + 2]) + 12'(product[4*quad + 3]));
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Stage 2: sums of sixteen taps
