@@ -11,7 +11,6 @@ RTL_SOURCES   = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILELIST) 2>/dev/null)
 BUILD        ?= build/flow
 SYNTH_DIR     = $(BUILD)/synth
 FLOW_WORK     = $(abspath $(BUILD)/layout)
-RESULTS       = $(FLOW_WORK)/results/asap7/mainmast_wsr/base
 THREADS       = 8
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -25,10 +24,44 @@ ECO_DEFINES   = WSR_METAL_REVISION=$(ECO_REVISION)
 ECO_PATCH     = eco/disagree.patch
 ECO_CHANGE    = flow/eco_disagree.tcl
 ECO_BASE      = eco/base_1_1.txt
+ECO_RELEASED  = eco/revision_1_2.txt
 ECO_SOURCES   = build/eco/$(ECO_VARIANT)
 ECO_FILELIST  = $(ECO_SOURCES)/files.f
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/mainmast_wsr/$(ECO_VARIANT)
 ECO_SYNTH_DIR = $(BUILD)/synth_$(ECO_VARIANT)
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# The 1.5 GHz part unless GRADE names another. The 1.6 GHz grade (GRADE=1g6)
+# is a base-layer build of revision 1's patched sources with the grade's
+# define, in a flow variant, configuration and constraints of its own.
+GRADE          ?=
+FLOW_CONFIG     = flow/config.mk
+FLOW_SDC_FILE   = constraints/flow.sdc
+FLOW_VARIANT    = base
+GRADE_FLOW_ARGS =
+SYNTH_DEFINES   =
+SDC_SUFFIX      =
+SIGNOFF_CONFIG  = signoff/mainmast_wsr.toml
+
+ifeq ($(GRADE),1g6)
+RTL_FILELIST    = $(ECO_FILELIST)
+SYNTH_DIR       = $(BUILD)/synth_1g6
+FLOW_CONFIG     = flow/config_1g6.mk
+FLOW_SDC_FILE   = constraints/flow_1g6.sdc
+FLOW_VARIANT    = 1g6
+GRADE_FLOW_ARGS = FLOW_VARIANT=1g6
+SYNTH_DEFINES   = WSR_METAL_REVISION=1 WSR_GRADE_1G6
+SDC_SUFFIX      = _1g6
+SIGNOFF_CONFIG  = signoff/mainmast_wsr_1g6.toml
+EXPECTED_REVISION = 1
+VIEWS           = $(BUILD)/views_1g6
+endif
+
+RESULTS = $(FLOW_WORK)/results/asap7/mainmast_wsr/$(FLOW_VARIANT)
+export SDC_SUFFIX
 
 include tools/tools.mk
 
@@ -44,13 +77,13 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* SDFL* DHL* DLL* ICG*
 # The synthesized netlist and its SDC stand in for the flow's own synthesis
 # (-o keeps make from rebuilding them).
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
   DONT_USE_CELLS="$(DONT_USE)" \
-  FLOW_SDC=$(abspath constraints/flow.sdc) \
-  $(LAYOUT_FLOW_ARGS) \
+  FLOW_SDC=$(abspath $(FLOW_SDC_FILE)) \
+  $(GRADE_FLOW_ARGS) $(LAYOUT_FLOW_ARGS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # A DEF of each stage, for sign-off and pictures
@@ -66,7 +99,7 @@ endef
 synth: $(SYNTH_DIR)/mainmast_wsr.v
 	mkdir -p $(RESULTS)
 	cp -p $(SYNTH_DIR)/mainmast_wsr.v $(RESULTS)/1_2_yosys.v
-	echo "source $(abspath constraints/flow.sdc)" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(FLOW_SDC_FILE))" > $(RESULTS)/1_2_yosys.sdc
 	touch -r $(SYNTH_DIR)/mainmast_wsr.v $(RESULTS)/1_2_yosys.sdc
 
 floorplan: synth
@@ -169,6 +202,7 @@ eco-synth: $(ECO_SYNTH_DIR)/mainmast_wsr.v
 # Sign-off of the revision against the routed base, as a configuration of
 # its own, and the spare cells of its layout with the change
 eco-signoff: eco macro-view
+	scripts/base_identity $(ECO_RELEASED) $(ECO_RESULTS)
 	signoff run signoff/mainmast_wsr_$(ECO_VARIANT).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-eco-spares
 
@@ -234,7 +268,7 @@ macro-view: $(MACRO_VIEW)
 # without their driving cells, which would be counted into every arc, and
 # without case analysis, so that the scan and BIST pins keep their arcs. The
 # kit has one set of extraction rules, so one SPEF serves both corners.
-VIEWS       = $(BUILD)/views
+VIEWS      ?= $(BUILD)/views
 VIEWS_WORK  = $(VIEWS)/work
 VIEWS_ENV   = ODB_FILE=$(RESULTS)/6_final.odb VIEWS=$(abspath $(VIEWS)) \
   MODEL_CONSTRAINTS=$(abspath $(VIEWS_WORK))/constraints FLOW_HOME=$(FLOW_HOME)
@@ -357,7 +391,7 @@ power-modes: $(MACRO_VIEW)
 # ----------------------------------------------------------------------------
 
 early: place
-	signoff run signoff/mainmast_wsr.toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 # The placed design against the floorplan and scan targets, with the top
 # routing layer that the flow takes
@@ -434,7 +468,8 @@ check-scan: netlist
 	tools/scan_flush $(CHECK_NETLIST)
 
 check-equivalence: netlist
-	tools/equivalence $(CHECK_NETLIST)
+	FILE_LIST=$(RTL_FILELIST) SYNTH_DEFINES="$(SYNTH_DEFINES)" CHECK_DIR=build/checks/equivalence$(SDC_SUFFIX) \
+	  tools/equivalence $(CHECK_NETLIST)
 
 check-vt: netlist
 	scripts/check_vt $(CHECK_NETLIST)
@@ -526,7 +561,7 @@ check-gating:
 check-flow: route
 	for mode in func bist shift; do \
 	  log=$(BUILD)/check_flow.$$mode.log; \
-	  ODB_FILE=$(RESULTS)/5_route.odb MODE=$$mode DRC_REPORT=$(FLOW_WORK)/reports/asap7/mainmast_wsr/base/5_route_drc.rpt \
+	  ODB_FILE=$(RESULTS)/5_route.odb MODE=$$mode DRC_REPORT=$(FLOW_WORK)/reports/asap7/mainmast_wsr/$(FLOW_VARIANT)/5_route_drc.rpt \
 	  PENDING=signoff/pending FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_flow.tcl > $$log 2>&1; \
 	  status=$$?; grep '^pending\|^FAIL\|^FLOW CHECK\|^timing\|^router\|^Error' $$log; \
@@ -547,10 +582,24 @@ checks: check-reset check-scan check-equivalence check-vt check-clock check-coll
 # and --release for a release.
 SIGNOFF_FLAGS ?=
 
-signoff: gds macro-view
-	signoff run signoff/mainmast_wsr.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory checks check-flow
+# Each part's time goes to $(BUILD)/signoff_times.txt and is printed at
+# the end.
+SIGNOFF_TIMES = $(BUILD)/signoff_times.txt
+
+define timed
+	@start=$$(date +%s); $(2); status=$$?; \
+	echo "$(1): $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_TIMES); exit $$status
+endef
+
+signoff:
+	@mkdir -p $(BUILD); rm -f $(SIGNOFF_TIMES)
+	$(call timed,release 1.2 base layout,$(MAKE) --no-print-directory gds macro-view)
+	$(call timed,release 1.2 base sign-off,signoff run signoff/mainmast_wsr.toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call timed,release 1.2 revision 1 layout and sign-off,$(MAKE) --no-print-directory eco-signoff)
+	$(call timed,release 1.2 own checks,$(MAKE) --no-print-directory checks check-flow)
+	$(call timed,1.6 GHz grade layout,$(MAKE) --no-print-directory grade)
+	$(call timed,1.6 GHz grade sign-off and own checks,$(MAKE) --no-print-directory grade-signoff)
+	@cat $(SIGNOFF_TIMES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -560,7 +609,7 @@ signoff: gds macro-view
 # clean folder of its own and goes through detailed routing.
 CI_BUILD = build/ci
 CI_STEPS = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-spares ci-gating \
-  ci-eco-bench ci-eco
+  ci-eco-bench ci-eco ci-grade-bench ci-grade-route
 
 ci:
 	@passed=0; failed=0; \
@@ -611,6 +660,19 @@ ci-eco-bench: macro-view eco-sources
 	signoff run signoff/mainmast_wsr_$(ECO_VARIANT).toml --out build/signoff/ci_$(ECO_VARIANT) --only lock,design,bench
 	$(MAKE) --no-print-directory check-eco-bench-faults
 
+# The grade's bench at 625 ps with its faults, and its layout through
+# detailed routing with its flow check, early sign-off and equivalence
+ci-grade-bench: macro-view eco-sources
+	signoff run signoff/mainmast_wsr_1g6.toml --out build/signoff/ci_1g6 --only lock,design,bench
+	$(MAKE) --no-print-directory check-grade-bench-faults
+
+ci-grade-route: eco-sources
+	$(MAKE) --no-print-directory route GRADE=1g6 BUILD=$(CI_BUILD) > $(CI_BUILD).grade.log 2>&1 \
+	  || (tail -40 $(CI_BUILD).grade.log; exit 1)
+	$(MAKE) --no-print-directory check-flow GRADE=1g6 BUILD=$(CI_BUILD)
+	$(MAKE) --no-print-directory early GRADE=1g6 BUILD=$(CI_BUILD)
+	$(MAKE) --no-print-directory check-equivalence GRADE=1g6 BUILD=$(CI_BUILD) NETLIST_STAGE=5_route
+
 # The revision made on the base that CI has just built, which must be
 # release 1.1's, and its spares with the change
 ci-eco:
@@ -618,6 +680,93 @@ ci-eco:
 	  || (tail -40 $(CI_BUILD).eco.log; exit 1)
 	grep 'BASE IDENTITY\|FLW-00[78]' $(CI_BUILD).eco.log
 	$(MAKE) --no-print-directory check-base-faults check-eco-spares check-eco-spares-faults BUILD=$(CI_BUILD)
+
+# ----------------------------------------------------------------------------
+# 1.6 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade's sources are revision 1's patched copy, so they are written
+# first; the layout then starts from an empty flow variant of its own.
+GRADE_RESULTS = $(FLOW_WORK)/results/asap7/mainmast_wsr/1g6
+
+.PHONY: grade grade-signoff grade-checks grade-views check-grade-views grade-families check-grade-bench-faults
+
+grade: eco-sources
+	$(MAKE) --no-print-directory gds GRADE=1g6
+
+# Sign-off of the grade with its own configuration, then its own checks
+grade-signoff: grade macro-view
+	signoff run signoff/mainmast_wsr_1g6.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory grade-checks
+
+# The own checks on the grade's final layout: the four-state reset and the
+# scan flush of its netlist, equivalence with its RTL and defines, the Vt
+# share, the clock report, the collars, the spares and revision cells at
+# revision 1, and the routed design against the pending list
+grade-checks:
+	$(MAKE) --no-print-directory GRADE=1g6 netlist
+	tools/x_reset_check $(GRADE_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory GRADE=1g6 check-scan check-equivalence check-vt check-clock check-collar \
+	  check-spares check-flow
+	$(MAKE) --no-print-directory check-grade-function check-grade-trunks
+
+# The grade's final netlist against revision 1's RTL without the grade's
+# define, so that its registers and their next states, and with them every
+# cycle count, are release 1.2's
+check-grade-function: eco-sources
+	FILE_LIST=$(ECO_FILELIST) SYNTH_DEFINES="$(ECO_DEFINES)" CHECK_DIR=build/checks/equivalence_1g6_function \
+	  tools/equivalence $(GRADE_RESULTS)/6_final.v
+
+# Each routed clock trunk of the grade within 10% of its span. TRUNK_ODB
+# names another database, such as release 1.2's revision, on which the
+# check must fail.
+TRUNK_ODB ?= $(GRADE_RESULTS)/6_final.odb
+
+check-grade-trunks:
+	ODB_FILE=$(TRUNK_ODB) TRUNK_LIMIT=1.10 $(LAYOUT_EXE) -exit -no_init scripts/clock_trunks.tcl \
+	  > $(BUILD)/clock_trunks.log 2>&1; status=$$?; grep -v '^\[INFO\|^read /\|generated-by' $(BUILD)/clock_trunks.log; \
+	  grep -q '^TRUNK CHECK PASS' $(BUILD)/clock_trunks.log && test $$status -eq 0
+
+# The grade's views, checked as the base's are and held to release 1.1's
+# LEF, whose pins, order and outline the grade keeps
+grade-views:
+	$(MAKE) --no-print-directory GRADE=1g6 views-only
+
+check-grade-views:
+	@test -f $(BUILD)/views/mainmast_wsr.lef || $(MAKE) --no-print-directory views-only
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=1g6 check-views || status=1; \
+	scripts/check_lef $(BUILD)/views_1g6/mainmast_wsr.lef $(RESULTS)/6_final.def || status=1; \
+	if diff -q $(BUILD)/views/mainmast_wsr.lef $(BUILD)/views_1g6/mainmast_wsr.lef; then \
+	  echo "LEF equal to release 1.1's"; else echo "FAIL  LEF differs from release 1.1's"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "GRADE VIEWS CHECK PASS"; else echo "GRADE VIEWS CHECK FAIL"; fi; \
+	exit $$status
+
+# Failing endpoints of a sign-off run by path family, with the taps of
+# their registers: FAMILY_RUN names the run's folder, FAMILY_ODB its
+# database
+FAMILY_RUN ?= build/signoff/mainmast_wsr_1g6
+FAMILY_ODB ?= $(GRADE_RESULTS)/6_final.odb
+FAMILY_OUT ?= $(BUILD)/families
+
+grade-families:
+	mkdir -p $(FAMILY_OUT)
+	ODB_FILE=$(FAMILY_ODB) TAPS_FILE=$(FAMILY_OUT)/taps.csv \
+	  $(LAYOUT_EXE) -exit -no_init scripts/clock_taps.tcl > $(FAMILY_OUT)/taps.log 2>&1 \
+	  || { tail -5 $(FAMILY_OUT)/taps.log; exit 1; }
+	scripts/path_families $(FAMILY_RUN)/timing $(FAMILY_OUT)/taps.csv $(FAMILY_OUT)/endpoints.csv $(FAMILY_OUT)/families.rst
+
+# The bench's DISAGREE faults on the grade's sources: a copy of revision
+# 1's sources whose file list opens with the grade's define, run at 625 ps
+GRADE_SOURCES = build/eco/1g6
+
+check-grade-bench-faults: eco-sources
+	rm -rf $(GRADE_SOURCES)
+	mkdir -p $(GRADE_SOURCES)
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $(ECO_SOURCES)/sim $(ECO_SOURCES)/tests $(GRADE_SOURCES)/
+	echo '`define WSR_GRADE_1G6' > $(GRADE_SOURCES)/rtl/wsr_grade_1g6.svh
+	(echo rtl/wsr_grade_1g6.svh; cat $(ECO_SOURCES)/rtl/files.f) > $(GRADE_SOURCES)/rtl/files.f
+	BENCH_ARGS=+period_ns=0.625 bash tests/eco/bench_faults.sh $(GRADE_SOURCES)
 
 cases:
 	python3 tests/gen_cases.py
