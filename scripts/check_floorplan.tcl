@@ -314,11 +314,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
       incr length
       continue
     }
-    set end [join [lmap load $loads {$load getName}]]
+    set end [lmap load $loads {$load getName}]
     set last_net $net
     break
   }
-  if {$end ne "scan_out\[$chain\]"} {
+  # The last flop may also drive a port of its own, such as a BIST flag.
+  if {"scan_out\[$chain\]" ni $end} {
     set readers [lmap iterm [$last_net getITerms] {
       expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
     }]
