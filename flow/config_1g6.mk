@@ -8,5 +8,6 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 # Routing
 # ----------------------------------------------------------------------------
 
-# The tap delays are corrected again on the global routes of the built tree.
-export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tap_balance_route.tcl
+# After global routing, cells with slack to spare go back to LVT, and the
+# tap delays are corrected again on the global routes of the built tree.
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_1g6.tcl

@@ -85,6 +85,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing_helper
 detailed_placement
+global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
