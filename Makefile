@@ -674,11 +674,13 @@ ci-grade-route: eco-sources
 	$(MAKE) --no-print-directory check-equivalence GRADE=1g6 BUILD=$(CI_BUILD) NETLIST_STAGE=5_route
 
 # The revision made on the base that CI has just built, which must be
-# release 1.1's, and its spares with the change
+# release 1.1's, its result against release 1.2's, and its spares with the
+# change
 ci-eco:
 	$(MAKE) --no-print-directory eco-only BUILD=$(CI_BUILD) > $(CI_BUILD).eco.log 2>&1 \
 	  || (tail -40 $(CI_BUILD).eco.log; exit 1)
 	grep 'BASE IDENTITY\|FLW-00[78]' $(CI_BUILD).eco.log
+	scripts/base_identity $(ECO_RELEASED) $(CI_BUILD)/layout/results/asap7/mainmast_wsr/$(ECO_VARIANT)
 	$(MAKE) --no-print-directory check-base-faults check-eco-spares check-eco-spares-faults BUILD=$(CI_BUILD)
 
 # ----------------------------------------------------------------------------
@@ -689,7 +691,8 @@ ci-eco:
 # first; the layout then starts from an empty flow variant of its own.
 GRADE_RESULTS = $(FLOW_WORK)/results/asap7/mainmast_wsr/1g6
 
-.PHONY: grade grade-signoff grade-checks grade-views check-grade-views grade-families check-grade-bench-faults
+.PHONY: grade grade-signoff grade-checks grade-views check-grade-views grade-families check-grade-bench-faults \
+  check-grade-function check-grade-trunks check-grade-identity
 
 grade: eco-sources
 	$(MAKE) --no-print-directory gds GRADE=1g6
@@ -708,7 +711,13 @@ grade-checks:
 	tools/x_reset_check $(GRADE_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory GRADE=1g6 check-scan check-equivalence check-vt check-clock check-collar \
 	  check-spares check-flow
-	$(MAKE) --no-print-directory check-grade-function check-grade-trunks
+	$(MAKE) --no-print-directory check-grade-function check-grade-trunks check-grade-identity
+
+# The grade's layout against release 1.3's, as the base's against 1.1's
+GRADE_RELEASED = eco/grade_1_3.txt
+
+check-grade-identity:
+	scripts/base_identity $(GRADE_RELEASED) $(GRADE_RESULTS)
 
 # The grade's final netlist against revision 1's RTL without the grade's
 # define, so that its registers and their next states, and with them every

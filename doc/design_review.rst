@@ -279,3 +279,119 @@ findings are given in the following table.
      - ``+test=resets``, with a reset in mid-readout of a DISAGREE sector and
        a LAST_DECISION read in the first cycle after it, and ``+test=config``,
        with a read during the capture after a DISAGREE sector
+
+3 Release 1.3 Speed Grade
+=========================
+
+The 1.6 GHz grade (mainmast_wsr Specification and Plan, section 13) was
+examined in the same way before its layout, from the requirements and the
+plan alone. Runs of the grade are named as in runs/release_1_3.rst. The
+findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 35 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 22
+     - Release 1.2's +26.8 ps of setup slack less 41.7 ps gives -14.9 ps at
+       625 ps, and the plan named no path family or budget that would close
+       it within the SLVT limit and the regions' room.
+     - medium
+     - Release 1.2's routed revision was timed at 625 ps first, and the
+       failing endpoints were grouped by family with their taps and skew; each
+       change names its family (section 13.3).
+     - run g0 (126 endpoints in four families, worst -14.9 ps), runs g1 to g4,
+       ``make grade-families``
+   * - 23
+     - With one revision given to the 1.5 GHz part only and the next to the
+       grade only, either the numbers collide or a part reads a number whose
+       lower changes it lacks.
+     - medium
+     - Revision numbers form one sequence for both grades, and a part that
+       takes revision n takes every change below n (section 10.7).
+     - the revision table of section 10.7; ``make check-spares`` at revision 1
+       on the grade
+   * - 24
+     - RTL behind the grade's define could add a pipeline stage, so that the
+       readout latency or the decision cycle moves while CAPABILITY still
+       names release 1.2's function.
+     - medium
+     - A grade-only change keeps every register and its next state: the
+       grade's final netlist is proved equal to revision 1's RTL without the
+       define (section 13.3).
+     - ``make check-grade-function``; the bench at 625 ps with its readout
+       latency assertion and cycle figures
+   * - 25
+     - The identity check held only the 1.1 base, so a shared setting that
+       reaches only the revision stage, or a shared sign-off file, could move
+       release 1.2's revision unseen, and CI would not see it.
+     - medium
+     - The revision's result is compared with release 1.2's
+       (``eco/revision_1_2.txt``) before its sign-off, the base stage is
+       rebuilt from the checkout at hand, and the patch's context lines count
+       as touched (sections 10.7 and 13.3).
+     - ``make eco-signoff`` in every ``make signoff``; ``make ci-eco`` (base
+       identity on CI's base)
+   * - 26
+     - Nothing held the grade's own base after its release, so a later
+       grade-only edit could change release 1.3's layers unseen.
+     - medium
+     - The grade's released database, DEF and undated GDS are kept in
+       ``eco/grade_1_3.txt`` and compared at each grade build.
+     - ``make check-grade-identity`` in ``make grade-checks``
+   * - 27
+     - With the grade outside ``make signoff`` and CI, a shared default could
+       leave the 1.5 GHz layers identical and break the grade unseen.
+     - medium
+     - ``make signoff`` builds and signs off the grade after release 1.2, and
+       CI runs the grade's bench and its layout through detailed routing with
+       the flow check, early sign-off and equivalence.
+     - ``make signoff``; ``make ci-grade-bench``, ``make ci-grade-route``
+   * - 28
+     - The plan gave the port registers' bar as 5% of the period and cited a
+       section that states 30 ps, so the SoC would read two limits.
+     - medium
+     - The sign-off bar is 5% of the period (31 ps at 625 ps); the own clock
+       check holds both grades to 30 ps (section 13).
+     - ``make check-clock`` (limit 30 ps); signoff clocks
+   * - 29
+     - 2.33 pJ at 1.6 GHz is 3.73 mW, which the plan gave as 3.74 mW.
+     - low
+     - 3.73 mW is taken as the specification's 3.74 mW (section 13.2).
+     - signoff power and ir with ``macro_mw`` 3.74
+   * - 30
+     - The plan gave no power or static drop for the grade, whose margin to
+       the 3% limit shrinks with the clock and the macro figure.
+     - low
+     - The grade's power and drop are measured and given with the run that
+       made them.
+     - signoff power and ir of the grade's record run
+   * - 31
+     - The read-cycle budget of section 11.2 leaves out the macro clock's
+       real lead and the derates on the clock paths, so its 135 ps of spare
+       at 625 ps is optimistic.
+     - low
+     - The budget stays an estimate; the macro paths' slack is measured on
+       the extracted layout at 625 ps.
+     - ``make check-collar`` on the grade (macro path slack at both corners)
+   * - 32
+     - The integration notes said that software tells releases apart by
+       VERSION, gave no release 1.3 and no grade figures.
+     - low
+     - CAPABILITY names the function, the SoC's own identification names the
+       grade, and the notes give the grade's release, ports and figures.
+     - mainmast_wsr Integration Notes, sections 1, 3 and 6
+   * - 33
+     - Section 13.1 did not say that the grade keeps the clock structure with
+       its macro clock lead and the scan plan, on which hold at FF rests, and
+       the build table had no views or identity record.
+     - low
+     - Section 13.1 names the clock structure and scan plan; the build table
+       names the views and the grade's identity record.
+     - signoff slack at FF in every mode; ``make grade-views
+       check-grade-views``

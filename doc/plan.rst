@@ -1134,8 +1134,7 @@ is.
 The grade's targets are given in the following table with their sources. The
 grade limits are those of ``signoff/mainmast_wsr_1g6.limits.toml``, and the
 port budgets are those of mainmast_wsr Integration Notes, section 3.3
-(Integration 3.3 in the table). No run of the grade is recorded yet, so the
-table holds targets only.
+(Integration 3.3 in the table). The grade's measured results, each with its run, are given in runs/release_1_3.rst.
 
 ========================= ================================================= ==============================
 Target                    Value                                             Source
@@ -1152,9 +1151,9 @@ East port                 330 ps input and output delay in func and bist,   grad
                           as at 1.5 GHz
 North edge in shift       2.5 ns input and output delay                     grade limits, Integration 3.3
 Other ports               330 ps input and output delay                     grade limits, Integration 3.3
-Port registers            within 5% of the period (31 ps) of the mean       sign-off bars; the own clock
-                          clock arrival, and within 30 ps in the own clock  check holds both grades to
-                          check                                             30 ps (section 11.1)
+Port registers            within 5% of the period (31 ps) of the mean       sign-off bars; own clock
+                          clock arrival; the own clock check holds both     check, section 11.1
+                          grades to 30 ps
 Readout latency           at most 4 cycles (2.5 ns) from the read address   as at 1.5 GHz
                           register to the east port register
 Scan lag                  (cycles - 64) x W <= 36,864 with W = 24, so at    grade limits
@@ -1230,6 +1229,28 @@ A change that only the grade takes keeps to the following rules, so that the
   count at the ports are release 1.2's.
 - Lines of ``eco/disagree.patch`` and its context lines count as touched.
 
+The grade's own changes are given in the following table, each with the
+path family that it serves (runs/release_1_3.rst).
+
+=================================== ================================================ ============
+Change                              Where                                            Family
+=================================== ================================================ ============
+Carry-save quad sums in the         ``rtl/wsr_correlator_lane.sv``, behind           correlator
+correlator lane's stage 1           WSR_GRADE_1G6
+Tap delays corrected again on the   ``flow/tap_balance_route.tcl``, from the hook    correlator,
+global routes of the built tree,    ``flow/global_route_1g6.tcl``                    decision,
+then setup and hold repaired                                                         hold
+SLVT cells with 60 ps to spare back ``flow/vt_recover.tcl``, from the same hook      Vt mix
+to LVT, to a share of 33%
+Period of 625 ps in func and bist   ``constraints/*_1g6.sdc``                        every family
+=================================== ================================================ ============
+
+The shared files gained only variables whose defaults keep the 1.5 GHz
+databases: the mode files set their period only where none is set, the
+balance takes its wire estimate from ``::clock_balance_estimate``
+(placement unless set), and the scripts that read mode constraints take the
+grade's suffix from SDC_SUFFIX.
+
 13.4 Builds
 -----------
 
@@ -1254,7 +1275,11 @@ Sign-off files     ``signoff/mainmast_wsr.toml`` and            ``signoff/mainma
 Design file        ``design.json`` and ``design_metal1.json``   ``design_1g6.json``
 Build              ``make gds`` for the base, then ``make eco`` ``make grade``, to GDS
                    for revision 1 on its routed database
-Sign-off run       ``make signoff``, base and revision 1        ``make grade-signoff``
+Sign-off run       ``make signoff``, base and revision 1        ``make grade-signoff``; ``make signoff``
+                                                                runs it after release 1.2
+Views              ``make views``, ``make eco-views``           ``make grade-views check-grade-views``
+Identity record    ``eco/base_1_1.txt``,                        ``eco/grade_1_3.txt``
+                   ``eco/revision_1_2.txt``
 ================== ============================================ ============================================
 
 The testbench runs its clock at 0.6667 ns unless it is given ``+period_ns``.
