@@ -9,24 +9,43 @@ mainmast_wsr Integration Notes
 1 Block
 =======
 
-mainmast_wsr is a flat hard block in ASAP7 on one clock, ``clk``, at 1.5 GHz.
-The SoC carries two instances, one for each actuator's read channel. Each
-instance takes its channel's detector stream at its west edge and sends soft
-values to that channel's LDPC decoder from its east edge. The clock, reset,
-scan and BIST pins lie on the north edge. Its function, ports and registers
+mainmast_wsr is a flat hard block in ASAP7 on one clock, ``clk``, at 1.5 GHz,
+or at 1.6 GHz in the speed grade of release 1.3. The SoC carries two
+instances, one for each actuator's read channel. Each instance takes its
+channel's detector stream at its west edge and sends soft values to that
+channel's LDPC decoder from its east edge. The clock, reset, scan and BIST
+pins lie on the north edge. Its function, ports and registers
 are given in mainmast_wsr Specification and Plan and in mainmast_wsr
 Interface, and its test in mainmast_wsr Memory BIST and Scan.
+
+``clk`` runs at half the read channel's sample rate. The SoC places the
+1.5 GHz part (release 1.2) beside a read channel of 3.0 GS/s, and the 1.6 GHz
+grade (release 1.3, mainmast_wsr Specification and Plan, section 13) beside
+one of 3.2 GS/s. Both parts have the outline of 290.20 x 151.47 um, the same
+pins in the same order, and the same orientations, halo, layers, grid straps
+and bump pattern, so one SoC floorplan takes either of them. The grade's LEF
+abstract is that of release 1.1, and ``make check-grade-views`` holds the two
+equal.
 
 ``make views`` writes the hand-off views from the final layout: the GDS, the
 LEF abstract, Liberty timing views at the slow and fast corners, the SPEF,
 the netlist, the SDC and the scan chain description. There is no
-typical-corner timing view.
+typical-corner timing view. ``make grade-views`` writes the same views for the
+1.6 GHz grade from its final layout, in ``build/flow/views_1g6``, with
+Liberty views at the grade's slow and fast corners.
 
 The figures in this document come from run w (commit ``27d6608``), a clean
 build of the whole flow for release 1.1 whose whole sign-off gave SIGNOFF
 PASS (run record release_1_1). Each table names the source of its figures,
 and every figure that rests on the macro's typical-only timing view or on the
 assumed macro power is marked as an estimate.
+
+The figures of the 1.6 GHz grade come from run g5, the record run of release
+1.3. It built the layout of the committed flow with THREADS=8, and its
+sign-off, ``signoff run signoff/mainmast_wsr_1g6.toml --record``, gave
+SIGNOFF PASS (run record release_1_3). The grade's clock report and scan
+shift simulation come from run g4, whose routed DEF and final netlist are
+identical to those of run g5.
 
 2 Outline and Placement
 =======================
@@ -51,8 +70,10 @@ Rows              553 rows of 0.270, sites  --           DEF ROW, run w
                   full row)
 ================= ========================= ============ =====================
 
-The outline is a rectangle. Cells lie only inside the core. The supply straps
-and the pins reach into the margin, as sections 3.1 and 5.1 give.
+The 1.6 GHz grade has the same die and core, 290.196 x 151.470 um and
+288.036 x 149.310 um in the sign-off of run g5. The outline is a rectangle.
+Cells lie only inside the core. The supply straps and the pins reach into the
+margin, as sections 3.1 and 5.1 give.
 
 2.2 Orientation
 ---------------
@@ -190,26 +211,36 @@ SoC's tree must treat the pin as a sink with the insertion delay of the
 following table and balance its own registers at the west and east ports
 against the mean, since the port budgets of section 3.3 count from the mean
 arrival at the block's registers. The figures come from
-``scripts/clock_report.tcl`` on the extracted routed database of run w
-(``make check-clock``), over the 11,383 registers (the 75 spare flops
-included), macros and clock gates left out.
+``scripts/clock_report.tcl`` on the extracted routed database (``make
+check-clock``), of run w for the 1.5 GHz part and of run g4 for the 1.6 GHz
+grade (``make grade-checks``), whose routed DEF is that of run g5. Both count
+the 11,383 registers (the 75 spare flops included), macros and clock gates
+left out.
 
-================================= ============= ============= ===================================
-Figure                            Slow corner   Fast corner   Source
-================================= ============= ============= ===================================
-Insertion delay, mean             273.1 ps      173.6 ps      clock_report, run w
-Insertion delay, latest           286.5 ps      183.4 ps      clock_report, run w
-Insertion delay, earliest         261.7 ps      165.9 ps      latest less spread
-Spread over all registers         24.8 ps       17.5 ps       clock_report, run w
-Port registers from the mean      +11.5 ps      +8.4 ps       clock_report, run w (limit 30 ps)
-Mean arrival, sign-off            276.7 ps      177.4 ps      signoff, run w (typical 212.6 ps)
-================================= ============= ============= ===================================
+================================= ========== ========== ========== ========== =====================================
+Figure                            1.5 GHz,   1.5 GHz,   1.6 GHz,   1.6 GHz,   Source
+                                  slow       fast       slow       fast
+================================= ========== ========== ========== ========== =====================================
+Insertion delay, mean             273.1 ps   173.6 ps   289.4 ps   184.5 ps   clock_report, runs w and g4
+Insertion delay, latest           286.5 ps   183.4 ps   306.6 ps   196.8 ps   clock_report, runs w and g4
+Insertion delay, earliest         261.7 ps   165.9 ps   274.5 ps   174.8 ps   latest less spread
+Spread over all registers         24.8 ps    17.5 ps    32.1 ps    22.0 ps    clock_report, runs w and g4
+Port registers from the mean      +11.5 ps   +8.4 ps    -10.7 ps   -9.0 ps    clock_report, runs w and g4 (limit
+                                                                              30 ps)
+Mean arrival, sign-off            276.7 ps   177.4 ps   292.5 ps   187.9 ps   signoff, runs w and g5 (typical
+                                                                              212.6 ps and 224.8 ps)
+================================= ========== ========== ========== ========== =====================================
 
 The sign-off's mean arrival is taken on the final layout with its own
-extraction, and it also gives a spread of 26.2 ps and port registers within
-12.2 ps of the mean over all corners. Every tap and macro clock of the tree is
-aimed at the slow and fast corners together (run record hold_repair,
-section 2), so neither corner is balanced exactly.
+extraction. For the 1.5 GHz part it also gives a spread of 26.2 ps and port
+registers within 12.2 ps of the mean over all corners. For the grade it gives
+a spread of 31.1 ps and port registers within 12.8 ps of the mean, against
+the sign-off's bar of 31 ps (5% of 625 ps) and the 30 ps limit of the clock
+report. The grade's tree reaches its registers about 16 ps later at the slow
+corner and 11 ps later at the fast one, so the SoC's tree must be balanced
+against the insertion delay of the part that it carries. Every tap and macro
+clock of the tree is aimed at the slow and fast corners together (run record
+hold_repair, section 2), so neither corner is balanced exactly.
 
 3.3 Port budgets
 ----------------
@@ -235,6 +266,20 @@ bist_start, scan_in                                shift        2.5 ns       --
 bist_done, bist_fail, bist_fail_macro, scan_out    shift        --           2.5 ns
 ================================================== ============ ============ ============
 
+The 1.6 GHz grade has the same budgets, with ``clk`` at 625 ps in func and
+bist and at 5.0 ns in shift (the grade's mode files, ``constraints/*_1g6.sdc``).
+A budget is the SoC's driver, receiver and wire time, which does not change
+with the period, so the block's own share of the cycle is 41.7 ps shorter in
+the grade. The shares are given in the following table.
+
+====================================== ========== ================= =================
+Ports, func and bist                   Budget     Block, 1.5 GHz    Block, 1.6 GHz
+====================================== ========== ================= =================
+w_* (west stream) input                270 ps     396.7 ps          355 ps
+e_* (east port) input and output       330 ps     336.7 ps          295 ps
+every other input and output           330 ps     336.7 ps          295 ps
+====================================== ========== ================= =================
+
 ``test_mode`` and ``scan_en`` are held constant by each mode (section 4), and
 ``bist_start`` is held high through a test in bist mode and low in func mode.
 The budgets assume that every input, ``clk`` included, is driven by a
@@ -243,7 +288,14 @@ views are written from constraints without the driving cell, so that the SoC's
 own drivers count. Timing of paths through the macros rests on the macro's
 typical-only view with a 10% derate, so the macro-path slack and the Liberty
 views are estimates. The sign-off of run w gave setup slack of +26.8 ps and
-hold slack of +6.4 ps over all modes and corners (run record release_1_1).
+hold slack of +6.4 ps over all modes and corners (run record release_1_1), and
+that of release 1.2 (run z) +26.8 ps and +6.2 ps (run record release_1_2). The
+sign-off of the grade's run g5 gave +21.3 ps of setup over all modes and
+corners and +9.1 ps of hold at the fast corner (run record release_1_3).
+
+The grade's Liberty views are its own, written by ``make grade-views`` from
+its final layout at its slow and fast corners. The SoC must time the grade
+with them, and not with the views of release 1.2.
 
 4 Reset and Test Pins
 =====================
@@ -325,20 +377,25 @@ instances once. The sign-off adds it from the limits, and
 ``scripts/power_modes.tcl`` adds it in its own report. All macro power is the
 specification's assumption, so every power figure below is an estimate.
 
-The whole sign-off gives one mode and corner, func at the typical corner
-with the activity of the testbench's sustained workload. Its figures are
-given in the following table (run record release_1_1).
+In the 1.6 GHz grade an access keeps its energy, so an accessed macro is
+taken at 3.74 mW and an idle one at 0.2 mW (mainmast_wsr Specification and
+Plan, section 13.2). This is an estimate, as the 3.5 mW is.
 
-=================================== ============ =====================
-Part                                Power, mW    Source
-=================================== ============ =====================
-Logic, clock tree                   5.3          signoff, run w
-Logic, registers                    6.0          signoff, run w
-Logic, combinational                3.6          signoff, run w
-Logic, of that leakage              0.4          signoff, run w
-Macros, 36 x 3.5 mW                 126.0        signoff, run w
-Total                               141.0        signoff, run w
-=================================== ============ =====================
+The whole sign-off gives one mode and corner, func at the typical corner
+with the activity of the testbench's sustained workload, run at the part's own
+clock. Its figures are given in the following table (run records release_1_1
+and release_1_3).
+
+=================================== ============ ============ =====================
+Part                                1.5 GHz, mW  1.6 GHz, mW  Source
+=================================== ============ ============ =====================
+Logic, clock tree                   5.3          5.7          signoff, runs w and g5
+Logic, registers                    6.0          6.5          signoff, runs w and g5
+Logic, combinational                3.6          4.1          signoff, runs w and g5
+Logic, of that leakage              0.4          0.5          signoff, runs w and g5
+Macros, 36 x 3.5 mW or 3.74 mW      126.0        134.7        signoff, runs w and g5
+Total                               141.0        150.9        signoff, runs w and g5
+=================================== ============ ============ =====================
 
 ``make power-modes`` runs ``scripts/power_modes.tcl`` on the final layout
 with its own extraction, once for each mode at the slow, typical and fast
@@ -375,7 +432,9 @@ workload, because every clock gate is taken as open. The figures are bounds
 for planning, and the sign-off's 141.0 mW stands for func. In func only a few
 macros are accessed in a cycle (the capture writes, the scan reads and the
 readout's four words), so 126 mW is the macros' bound, and it is their figure
-in bist.
+in bist. ``make power-modes`` has not been run on the 1.6 GHz grade, so its
+power is given only for func at the typical corner. Its macros' bound, and
+their figure in bist, is 36 x 3.74 mW, or 134.6 mW.
 
 5.4 Static drop
 ---------------
@@ -383,29 +442,40 @@ in bist.
 The block's own share of the static drop is 3% per rail, from the M9 source
 points of section 5.2 to its cells. The drop in the SoC's grid from its
 supply to the bumps comes on top, and the two must stay within the SoC's own
-limit. The results of the sign-off of run w, at 141.0 mW and the typical
-corner (0.70 V), are given in the following table. They are estimates, since
-they rest on the assumed macro power.
+limit. The results of the sign-off of run w, at 141.0 mW, and of run g5 for
+the 1.6 GHz grade, at 150.9 mW, both at the typical corner (0.70 V) with the
+sources of section 5.2, are given in the following table. They are
+estimates, since they rest on the assumed macro power.
 
-====== ============ ============ ========= ===========================================
-Rail   Worst drop   Share        Limit     Worst point
-====== ============ ============ ========= ===========================================
-VDD    14.6 mV      2.08%        3%        cell beside the macro clock trunk buffer at
-                                           (199.9, 75.9)
-VSS    18.0 mV      2.57%        3%        macro clock trunk buffer at (200.0, 76.1)
-====== ============ ============ ========= ===========================================
+======== ====== ============ ============ ========= ===========================================
+Part     Rail   Worst drop   Share        Limit     Worst point
+======== ====== ============ ============ ========= ===========================================
+1.5 GHz  VDD    14.6 mV      2.08%        3%        cell beside the macro clock trunk buffer at
+                                                    (199.9, 75.9)
+1.5 GHz  VSS    18.0 mV      2.57%        3%        macro clock trunk buffer at (200.0, 76.1)
+1.6 GHz  VDD    14.6 mV      2.08%        3%        macro clock trunk buffer at (200.0, 75.9)
+1.6 GHz  VSS    18.8 mV      2.69%        3%        cell beside the macro clock trunk buffer at
+                                                    (200.1, 76.1)
+======== ====== ============ ============ ========= ===========================================
 
-The drop was computed at the sign-off's one power figure. A static drop grows
-with the current, so a mode or corner whose power is higher than 141.0 mW
-gives a larger drop, which has not been analysed.
+The drop was computed at the sign-off's one power figure of each part. A
+static drop grows with the current, so a mode or corner whose power is higher
+than 141.0 mW (150.9 mW in the grade) gives a larger drop, which has not been
+analysed.
 
 6 Releases and Revisions
 ========================
 
-A release is a new set of base layers, and software tells releases apart by
-CAPABILITY.VERSION (register 0x00, mainmast_wsr Specification and Plan, section
-5.1). A metal revision of a release changes only wires and vias and is told
-apart by CAPABILITY.METAL_REVISION. The releases are given in the following
+A release is a new set of base layers or a metal revision of one, which
+changes only wires and vias. CAPABILITY (register 0x00, mainmast_wsr
+Specification and Plan, section 5.1) names the function that software sees,
+by VERSION and METAL_REVISION together. METAL_REVISION gives the revision of
+the function, whether it was made in metal or in new base layers, and the
+revision numbers form one sequence for both speed grades (Specification and
+Plan, section 10.7), so a number names one function on either grade.
+CAPABILITY does not name the speed grade. Release 1.2 and the 1.6 GHz grade
+both read LANES 24, VERSION 2 and METAL_REVISION 1, and the SoC's own
+identification tells them apart. The releases are given in the following
 table.
 
 ======= ======= ============== ============================================================
@@ -415,6 +485,8 @@ Release VERSION METAL_REVISION Base layers
 1.1     2       0              75 spare cell clusters, revision cells for METAL_REVISION
 1.2     2       1              those of release 1.1, with DISAGREE in decision record bit 23
                                made in metal and vias
+1.3     2       1              new base layers of the 1.6 GHz grade, with the function of
+                               release 1.2 and revision bit 0 on its tie-high cell
 ======= ======= ============== ============================================================
 
 Release 1.2 is metal revision 1 of release 1.1. It sets bit 23 of the decision
@@ -434,6 +506,14 @@ revision's own layout and differ from the base's where wires changed, so the
 SoC must time it with the revision's views. The supply straps on M8 and M9
 stay as they are.
 
+Release 1.3 is built from the sources of revision 1 with the grade's own
+changes, which keep every register and its next state (Specification and
+Plan, section 13.3). Its function, its cycle counts at the ports and its
+DISAGREE bit are those of release 1.2. Its cells are placed anew, but the
+outline, the pins and their order, the supply straps and the spare clusters
+are those of release 1.1, and so is its LEF abstract. Its GDS, netlist, SPEF,
+Liberty views and scan chain description are its own (``make grade-views``).
+
 The spare cells add 1,125 cells, 126.8 um2, in clusters along every
 avenue and both strips. Their gates hold tied inputs, so they draw leakage
 only. The 75 spare flops are clocked by the ungated taps, and the spares draw
@@ -443,8 +523,9 @@ sign-off's power run of run w).
 7 Estimates and Open Points
 ===========================
 
-The figures that rest on assumptions, and what the sign-off of run w did not
-cover, are given in the following table (run record release_1_1).
+The figures that rest on assumptions, and what the sign-offs of run w and of
+the grade's run g5 did not cover, are given in the following table (run
+records release_1_1 and release_1_3).
 
 ================================== =============================================================
 Item                               Status
@@ -452,18 +533,22 @@ Item                               Status
 Macro timing                       The kit's view is typical only, so every macro path carries a
                                    10% derate and its slack is an estimate, as are the Liberty
                                    views of the block.
-Macro power                        The specification's 3.5 mW an accessed macro and 0.2 mW idle,
-                                   an assumption, so power and static drop are estimates.
-Power in other modes and corners   Stated activity, not simulation (section 5.3).
+Macro power                        The specification's 3.5 mW an accessed macro (3.74 mW in the
+                                   1.6 GHz grade) and 0.2 mW idle, an assumption, so power and
+                                   static drop are estimates.
+Power in other modes and corners   Stated activity, not simulation (section 5.3). Not run on
+                                   the 1.6 GHz grade.
 Glitch power                       Left out, since the workload's activity comes from a
                                    simulation without cell delays.
-Static drop                        Analysed only at 141.0 mW, with ideal supplies at the 130 VDD
-                                   and 140 VSS points of section 5.2. No dynamic drop and no
-                                   electromigration analysis.
+Static drop                        Analysed only at 141.0 mW (150.9 mW in the grade), with ideal
+                                   supplies at the 130 VDD and 140 VSS points of section 5.2. No
+                                   dynamic drop and no electromigration analysis.
 DRC                                The deck ran on 96 of the die's 480 windows. Four more draws
                                    of 96 windows on run f passed, but windows may repeat, so the
                                    whole die is not known to be clean. 67,264 markers in 15
-                                   rules that stock blocks also break are not judged.
+                                   rules that stock blocks also break are not judged. On the
+                                   grade, run g5 drew 96 windows only, and 67,099 such markers
+                                   are not judged.
 LVS                                The kit has no LVS deck. The GDS's metal and vias were traced
                                    to the cells' pins, with no device extracted.
 Macros in DRC and LVS              Black boxes, taken as their LEF pins.
@@ -475,5 +560,6 @@ Scan capture                       Capture with ``test_mode`` high and ``scan_en
                                    section 2.4).
 Timing in the SoC                  Only the block's own views were timed. Flat timing with the
                                    SoC is the SoC's to run, and the block's hold slack of
-                                   +6.4 ps (+6.2 ps in release 1.2) is its margin there.
+                                   +6.4 ps (+6.2 ps in release 1.2, +9.1 ps in the grade) is its
+                                   margin there.
 ================================== =============================================================

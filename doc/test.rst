@@ -11,7 +11,8 @@ mainmast_wsr Memory BIST and Scan
 
 mainmast_wsr holds 36 single-port SRAM macros of 256 words by 64 bits. Each
 macro sits in a collar, and four BIST controllers in the north strip test the
-macros by group at the functional clock of 1.5 GHz. A controller drives one set
+macros by group at the functional clock of 1.5 GHz, or of 1.6 GHz in the
+speed grade of release 1.3 (section 1.10). A controller drives one set
 of buses to its nine collars, so that the nine macros of a group are tested in
 parallel, and all four controllers start together. The pins and the order of a
 test at the boundary are those of mainmast_wsr Interface, section 5.2, and the
@@ -86,13 +87,14 @@ Checkerboard  odd address      0x5555_5555_5555_5555   0xAAAA_AAAA_AAAA_AAAA
 1.4 Procedure at the pins
 -------------------------
 
-A test runs in bist mode, with ``clk`` at 666.7 ps (1.5 GHz). The pins are
-held as the following table gives while it runs.
+A test runs in bist mode, with ``clk`` at 666.7 ps (1.5 GHz), or at 625 ps
+(1.6 GHz) in the grade. The pins are held as the following table gives while
+it runs.
 
 ================= ===================================================================
 Pin               State during a test
 ================= ===================================================================
-clk               666.7 ps
+clk               666.7 ps, or 625 ps in the 1.6 GHz grade
 rst_n             high, after a reset of at least 16 cycles
 test_mode         low
 scan_en           low
@@ -282,6 +284,36 @@ address decoder fault, a fault between words or a fault that only a pause
 would show. A failure of the controllers or collars themselves is not
 injected; their flops are on the scan chains with the rest of the logic.
 
+1.10 At 1.6 GHz
+---------------
+
+In the 1.6 GHz grade (release 1.3, mainmast_wsr Specification and Plan,
+section 13) BIST runs in bist mode at the functional clock of 625 ps. The
+algorithm, the groups, the macro numbers, the result registers and the
+procedure at the pins are those of sections 1.1 to 1.7, and a test takes the
+same number of cycles. The figures of the two parts are given in the
+following table. Those of the grade come from the whole sign-off of run g5,
+the grade's record run, in which every bench run takes ``+period_ns=0.625``.
+
+================================== ================ ================ ==============================
+Figure                             1.5 GHz          1.6 GHz          Source, 1.6 GHz
+================================== ================ ================ ==============================
+``clk`` in bist mode               666.7 ps         625 ps           the grade's mode files
+``bist_start`` to ``bist_done``    5,126 cycles     5,126 cycles     bist run, run g5
+Test time                          3.42 us          3.20 us          cycles times period
+Limit                              40,000 cycles    40,000 cycles    specification
+================================== ================ ================ ==============================
+
+The 1.5 GHz count is that of run q (section 1.5). In run g5 every test of the
+``bist``, ``bist_fault`` and ``datapath`` runs took 5,126 cycles, on the RTL
+and in the simulations of the synthesized and final netlists. With the
+faults of section 1.9, the ``bist_fault`` run reported macros 8, 17, 30 and 35
+in its first four tests, macro 35 for the bridge in the fifth and a pass in
+the sixth, and the ``datapath`` run reported macro 0 and then a pass, so a
+failing macro is named by number as at 1.5 GHz. The sign-off of run g5 timed
+bist mode at 625 ps with +21.3 ps of setup slack at the slow corner and
++9.1 ps of hold slack at the fast corner.
+
 2 Scan
 ======
 
@@ -437,6 +469,27 @@ stuck-at faults of 65,000 cells in 11 s. The project has written no such tool,
 so the patterns and their coverage are left to the SoC test team's ATPG, which
 works from the final netlist, the chain description of section 2.2 and the
 shift and capture rules above.
+
+2.7 At 1.6 GHz
+--------------
+
+In the 1.6 GHz grade scan shift keeps the period of 5.0 ns (200 MHz), the
+2.5 ns of ``scan_in`` and ``scan_out`` and the rules of sections 2.3 and 2.4.
+At the slow corner the sign-off of run g5 gave a mean clock arrival at the
+registers of 292.5 ps after the ``clk`` pin and +2,233.8 ps of setup slack in
+shift. The functional paths that a capture uses are timed at 625 ps in func,
+and at the shift period they have eight times that time.
+
+The grade is placed anew, and its chains are stitched from its placement.
+The scan shift simulation of its final netlist (``tools/scan_flush`` in
+``make grade-checks``) found 16 chains of 706 to 707 flops, 11,308 scan flops
+in all, with the 75 spare flops apart. It ran in run g4, whose final netlist
+is identical to that of run g5. The order of the flops and the length of each
+chain are the grade's, so the SoC test team must take the grade's chain
+description and not that of release 1.2. ``make grade-views`` writes it, as
+the ``mainmast_wsr_scan_chains`` files of section 2.2, in
+``build/flow/views_1g6``. ATPG patterns are not delivered for the grade
+either (section 2.6).
 
 3 Mutants
 =========
