@@ -116,6 +116,7 @@ cts: place
 
 route: cts
 	$(FLOW) route
+	$(if $(filter 1g6,$(GRADE)),$(MAKE) --no-print-directory GRADE=1g6 grade-bist-eco)
 	$(call write_def,5_route)
 
 gds: route
@@ -696,6 +697,18 @@ GRADE_RESULTS = $(FLOW_WORK)/results/asap7/mainmast_wsr/1g6
 
 grade: eco-sources
 	$(MAKE) --no-print-directory gds GRADE=1g6
+
+# Bist-mode setup of the routed grade by Vt swaps (flow/eco_bist_1g6.tcl),
+# once for each routing, on the routed database ahead of the final stage
+.PHONY: grade-bist-eco
+grade-bist-eco: $(GRADE_RESULTS)/5_route_bist_eco.log
+
+$(GRADE_RESULTS)/5_route_bist_eco.log: $(GRADE_RESULTS)/5_3_fillcell.odb
+	ODB_FILE=$(GRADE_RESULTS)/5_route.odb RESULTS_DIR=$(GRADE_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/eco_bist_1g6.tcl > $@.partial 2>&1 \
+	  || { tail -20 $@.partial; exit 1; }
+	mv $@.partial $@
+	grep 'FLW-005' $@
 
 # Sign-off of the grade with its own configuration, then its own checks
 grade-signoff: grade macro-view

@@ -40,12 +40,11 @@ PASS (run record release_1_1). Each table names the source of its figures,
 and every figure that rests on the macro's typical-only timing view or on the
 assumed macro power is marked as an estimate.
 
-The figures of the 1.6 GHz grade come from run g5, the record run of release
+The figures of the 1.6 GHz grade come from run g7, the record run of release
 1.3. It built the layout of the committed flow with THREADS=8, and its
 sign-off, ``signoff run signoff/mainmast_wsr_1g6.toml --record``, gave
 SIGNOFF PASS (run record release_1_3). The grade's clock report and scan
-shift simulation come from run g4, whose routed DEF and final netlist are
-identical to those of run g5.
+shift simulation were run on run g7's layout too (``make grade-checks``).
 
 2 Outline and Placement
 =======================
@@ -71,7 +70,7 @@ Rows              553 rows of 0.270, sites  --           DEF ROW, run w
 ================= ========================= ============ =====================
 
 The 1.6 GHz grade has the same die and core, 290.196 x 151.470 um and
-288.036 x 149.310 um in the sign-off of run g5. The outline is a rectangle.
+288.036 x 149.310 um in the sign-off of run g7. The outline is a rectangle.
 Cells lie only inside the core. The supply straps and the pins reach into the
 margin, as sections 3.1 and 5.1 give.
 
@@ -212,8 +211,8 @@ following table and balance its own registers at the west and east ports
 against the mean, since the port budgets of section 3.3 count from the mean
 arrival at the block's registers. The figures come from
 ``scripts/clock_report.tcl`` on the extracted routed database (``make
-check-clock``), of run w for the 1.5 GHz part and of run g4 for the 1.6 GHz
-grade (``make grade-checks``), whose routed DEF is that of run g5. Both count
+check-clock``), of run w for the 1.5 GHz part and of run g7 for the 1.6 GHz
+grade (``make grade-checks``), whose routed DEF is that of run g7. Both count
 the 11,383 registers (the 75 spare flops included), macros and clock gates
 left out.
 
@@ -221,13 +220,13 @@ left out.
 Figure                            1.5 GHz,   1.5 GHz,   1.6 GHz,   1.6 GHz,   Source
                                   slow       fast       slow       fast
 ================================= ========== ========== ========== ========== =====================================
-Insertion delay, mean             273.1 ps   173.6 ps   289.4 ps   184.5 ps   clock_report, runs w and g4
-Insertion delay, latest           286.5 ps   183.4 ps   306.6 ps   196.8 ps   clock_report, runs w and g4
+Insertion delay, mean             273.1 ps   173.6 ps   289.4 ps   184.5 ps   clock_report, runs w and g7
+Insertion delay, latest           286.5 ps   183.4 ps   306.6 ps   196.8 ps   clock_report, runs w and g7
 Insertion delay, earliest         261.7 ps   165.9 ps   274.5 ps   174.8 ps   latest less spread
-Spread over all registers         24.8 ps    17.5 ps    32.1 ps    22.0 ps    clock_report, runs w and g4
-Port registers from the mean      +11.5 ps   +8.4 ps    -10.7 ps   -9.0 ps    clock_report, runs w and g4 (limit
+Spread over all registers         24.8 ps    17.5 ps    32.1 ps    22.0 ps    clock_report, runs w and g7
+Port registers from the mean      +11.5 ps   +8.4 ps    -10.7 ps   -9.0 ps    clock_report, runs w and g7 (limit
                                                                               30 ps)
-Mean arrival, sign-off            276.7 ps   177.4 ps   292.5 ps   187.9 ps   signoff, runs w and g5 (typical
+Mean arrival, sign-off            276.7 ps   177.4 ps   292.5 ps   187.9 ps   signoff, runs w and g7 (typical
                                                                               212.6 ps and 224.8 ps)
 ================================= ========== ========== ========== ========== =====================================
 
@@ -290,7 +289,7 @@ typical-only view with a 10% derate, so the macro-path slack and the Liberty
 views are estimates. The sign-off of run w gave setup slack of +26.8 ps and
 hold slack of +6.4 ps over all modes and corners (run record release_1_1), and
 that of release 1.2 (run z) +26.8 ps and +6.2 ps (run record release_1_2). The
-sign-off of the grade's run g5 gave +21.3 ps of setup over all modes and
+sign-off of the grade's run g7 gave +21.3 ps of setup over all modes and
 corners and +9.1 ps of hold at the fast corner (run record release_1_3).
 
 The grade's Liberty views are its own, written by ``make grade-views`` from
@@ -389,12 +388,12 @@ and release_1_3).
 =================================== ============ ============ =====================
 Part                                1.5 GHz, mW  1.6 GHz, mW  Source
 =================================== ============ ============ =====================
-Logic, clock tree                   5.3          5.7          signoff, runs w and g5
-Logic, registers                    6.0          6.5          signoff, runs w and g5
-Logic, combinational                3.6          4.1          signoff, runs w and g5
-Logic, of that leakage              0.4          0.5          signoff, runs w and g5
-Macros, 36 x 3.5 mW or 3.74 mW      126.0        134.7        signoff, runs w and g5
-Total                               141.0        150.9        signoff, runs w and g5
+Logic, clock tree                   5.3          5.7          signoff, runs w and g7
+Logic, registers                    6.0          6.5          signoff, runs w and g7
+Logic, combinational                3.6          4.1          signoff, runs w and g7
+Logic, of that leakage              0.4          0.5          signoff, runs w and g7
+Macros, 36 x 3.5 mW or 3.74 mW      126.0        134.7        signoff, runs w and g7
+Total                               141.0        150.9        signoff, runs w and g7
 =================================== ============ ============ =====================
 
 ``make power-modes`` runs ``scripts/power_modes.tcl`` on the final layout
@@ -442,7 +441,7 @@ their figure in bist, is 36 x 3.74 mW, or 134.6 mW.
 The block's own share of the static drop is 3% per rail, from the M9 source
 points of section 5.2 to its cells. The drop in the SoC's grid from its
 supply to the bumps comes on top, and the two must stay within the SoC's own
-limit. The results of the sign-off of run w, at 141.0 mW, and of run g5 for
+limit. The results of the sign-off of run w, at 141.0 mW, and of run g7 for
 the 1.6 GHz grade, at 150.9 mW, both at the typical corner (0.70 V) with the
 sources of section 5.2, are given in the following table. They are
 estimates, since they rest on the assumed macro power.
@@ -524,7 +523,7 @@ sign-off's power run of run w).
 ===========================
 
 The figures that rest on assumptions, and what the sign-offs of run w and of
-the grade's run g5 did not cover, are given in the following table (run
+the grade's run g7 did not cover, are given in the following table (run
 records release_1_1 and release_1_3).
 
 ================================== =============================================================
@@ -547,7 +546,7 @@ DRC                                The deck ran on 96 of the die's 480 windows. 
                                    of 96 windows on run f passed, but windows may repeat, so the
                                    whole die is not known to be clean. 67,264 markers in 15
                                    rules that stock blocks also break are not judged. On the
-                                   grade, run g5 drew 96 windows only, and 67,099 such markers
+                                   grade, run g7 drew 96 windows only, and 67,099 such markers
                                    are not judged.
 LVS                                The kit has no LVS deck. The GDS's metal and vias were traced
                                    to the cells' pins, with no device extracted.

@@ -1242,6 +1242,9 @@ global routes of the built tree,    ``flow/global_route_1g6.tcl``               
 then setup and hold repaired                                                         hold
 SLVT cells with 60 ps to spare back ``flow/vt_recover.tcl``, from the same hook      Vt mix
 to LVT, to a share of 33%
+LVT cells of bist-mode paths under  ``flow/eco_bist_1g6.tcl``, a stage of its own    bist
+5 ps to SLVT, on the routed         on the routed database (``make grade-bist-eco``)
+database
 Period of 625 ps in func and bist   ``constraints/*_1g6.sdc``                        every family
 =================================== ================================================ ============
 

@@ -292,25 +292,25 @@ section 13) BIST runs in bist mode at the functional clock of 625 ps. The
 algorithm, the groups, the macro numbers, the result registers and the
 procedure at the pins are those of sections 1.1 to 1.7, and a test takes the
 same number of cycles. The figures of the two parts are given in the
-following table. Those of the grade come from the whole sign-off of run g5,
+following table. Those of the grade come from the whole sign-off of run g7,
 the grade's record run, in which every bench run takes ``+period_ns=0.625``.
 
 ================================== ================ ================ ==============================
 Figure                             1.5 GHz          1.6 GHz          Source, 1.6 GHz
 ================================== ================ ================ ==============================
 ``clk`` in bist mode               666.7 ps         625 ps           the grade's mode files
-``bist_start`` to ``bist_done``    5,126 cycles     5,126 cycles     bist run, run g5
+``bist_start`` to ``bist_done``    5,126 cycles     5,126 cycles     bist run, run g7
 Test time                          3.42 us          3.20 us          cycles times period
 Limit                              40,000 cycles    40,000 cycles    specification
 ================================== ================ ================ ==============================
 
-The 1.5 GHz count is that of run q (section 1.5). In run g5 every test of the
+The 1.5 GHz count is that of run q (section 1.5). In run g7 every test of the
 ``bist``, ``bist_fault`` and ``datapath`` runs took 5,126 cycles, on the RTL
 and in the simulations of the synthesized and final netlists. With the
 faults of section 1.9, the ``bist_fault`` run reported macros 8, 17, 30 and 35
 in its first four tests, macro 35 for the bridge in the fifth and a pass in
 the sixth, and the ``datapath`` run reported macro 0 and then a pass, so a
-failing macro is named by number as at 1.5 GHz. The sign-off of run g5 timed
+failing macro is named by number as at 1.5 GHz. The sign-off of run g7 timed
 bist mode at 625 ps with +21.3 ps of setup slack at the slow corner and
 +9.1 ps of hold slack at the fast corner.
 
@@ -475,7 +475,7 @@ shift and capture rules above.
 
 In the 1.6 GHz grade scan shift keeps the period of 5.0 ns (200 MHz), the
 2.5 ns of ``scan_in`` and ``scan_out`` and the rules of sections 2.3 and 2.4.
-At the slow corner the sign-off of run g5 gave a mean clock arrival at the
+At the slow corner the sign-off of run g7 gave a mean clock arrival at the
 registers of 292.5 ps after the ``clk`` pin and +2,233.8 ps of setup slack in
 shift. The functional paths that a capture uses are timed at 625 ps in func,
 and at the shift period they have eight times that time.
@@ -483,8 +483,7 @@ and at the shift period they have eight times that time.
 The grade is placed anew, and its chains are stitched from its placement.
 The scan shift simulation of its final netlist (``tools/scan_flush`` in
 ``make grade-checks``) found 16 chains of 706 to 707 flops, 11,308 scan flops
-in all, with the 75 spare flops apart. It ran in run g4, whose final netlist
-is identical to that of run g5. The order of the flops and the length of each
+in all, with the 75 spare flops apart, on run g7's final netlist. The order of the flops and the length of each
 chain are the grade's, so the SoC test team must take the grade's chain
 description and not that of release 1.2. ``make grade-views`` writes it, as
 the ``mainmast_wsr_scan_chains`` files of section 2.2, in

@@ -28,7 +28,11 @@ fix on v2 rebuilt v2 from the tree with the trunk's new spacing rule, and
 runs w and w1 are release 1.1's record run and its metal revision. Run y
 is release 1.2's record run, which signs off the rebuilt base and revision 1
 made on it; run w1's row in ``signoff.csv`` is replaced by revision 1's. Run
-z is release 1.2's release run.
+z is release 1.2's release run. Runs g0 to g7 belong to the 1.6 GHz grade
+(release_1_3): g0 times release 1.2's revision at 625 ps, g1 to g6 are clean
+builds of the grade's scripts as they grew, g5 was signed off whole, and g7
+is the grade's record run; run r13 is release 1.3's release
+run. The grade's slack is taken over all modes, setup at SS and hold at FF.
 
 The releases are given in the following table.
 
@@ -41,6 +45,8 @@ Release Commit       Verdict                    Runs         Record
                                                 x (release)  metal_revision
 1.2     9f1781e      SIGNOFF PASS, release      y (record),  release_1_2, release_1_2_views
                                                 z (release)
+1.3     ed1c909      SIGNOFF PASS, record       g7 record,   release_1_3
+        (1.6 GHz)                               r13 release
 ======= ============ ========================== ============ ============================
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
@@ -86,4 +92,10 @@ release_1_1 (run x, 1.1)     sign-off     +26.8      0          +6.4      --    
 release_1_2 (run y, base)    sign-off     +26.8      0          +6.4      --         0         11,795
 release_1_2 (run y, rev. 1)  sign-off     +26.8      0          +6.2      --         0         11,795
 release_1_2 (run z, 1.2)     sign-off     +26.8      0          +6.2      --         0         11,795
+release_1_3, run g0          sign-off     -14.9      -484.7     +6.2      --         --        --
+release_1_3, run g1          sign-off     +22.3      0          +8.4      0          0         --
+release_1_3, run g2          sign-off     +23.6      0          +8.7      0          0         --
+release_1_3, run g3          sign-off     +22.4      0          +9.0      0          0         12,224
+release_1_3, run g4          sign-off     +21.3      0          +9.1      0          0         --
+release_1_3 (run g7)         sign-off     +21.3      0          +9.1      0          0         12,224
 ============================ ============ ========== ========== ========= ========== ========= ===========

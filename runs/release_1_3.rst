@@ -62,8 +62,8 @@ within 12.2 ps of the mean, under the 31 ps of the sign-off's bar at
 ===================
 
 Each run is a full layout of the grade from its own synthesis, signed off
-with ``--only slack,clocks`` (g1 to g4) or whole (g5), and each added one
-change to the one before. They are given in the following table; slack is
+with ``--only slack,clocks`` (g1 to g4) or whole (g5 and g7), and each added
+one change to the one before. They are given in the following table; slack is
 over all modes, setup at SS and hold at FF, and SLVT is the share of the
 final cells.
 
@@ -80,8 +80,13 @@ g3    tap delays corrected on the global routes,       +22.4    +9.0    29.4    
       then repaired
 g4    SLVT cells with 60 ps to spare back to LVT       +21.3    +9.1    31.1    32.7%  3,801
 g5    g4's scripts with the supplies of new cells      +21.3    +9.1    31.1    32.7%  3,801
-      connected after global routing, THREADS=8
-      (record run)
+      connected after global routing, THREADS=8;
+      the flow check's bist mode misses by 4.9 ps
+g6    a setup repair under bist_start = 1 after        --       --      --      --     3,885
+      global routing; the flow check still misses
+      by 3.1 ps, so the repair was taken out again
+g7    g5 with bist-mode setup mended by Vt swaps on    +21.3    +9.1    31.1    32.7%  3,801
+      the routed database (record run)
 ===== ================================================ ======== ======= ======= ====== ========
 
 Run g1 shows that the flow alone, repairing against 625 ps from synthesis
@@ -101,7 +106,22 @@ families as follows.
 - **Decision.** Run g1 launched the worst decision path from
   ``energy_av5s`` 15.6 ps after its capture tap ``decision_av5``; in run g3
   the worst lies inside ``peak_av3`` with -0.4 ps, +31.8 ps of slack.
-- **BIST.** At sign-off bist mode times the same paths as func mode. The
+- **BIST.** At sign-off bist mode times the same paths as func mode, and
+  run g5 passed there with +21.3 ps. The flow's own check, which times each
+  mode at the slow corner on its own extraction, gave bist mode -4.9 ps on
+  one path from ``u_correlator.g_group[1].replica_samples[133]`` to a
+  quad sum of lane 7, which it times at +19.1 ps in func mode on the same
+  wires: with ``bist_start`` held at 1 two cells of the path take slower
+  conditional arcs (an AO32 gives 61.8 ps in place of 49.7 ps), and with the
+  pin left free the path has +19.1 ps again. A setup repair under that
+  constant after global routing (run g6) found nothing to mend on the
+  global-route estimates and left -3.1 ps, so it was taken out. The fix is
+  a stage on the routed database (``flow/eco_bist_1g6.tcl``, ``make
+  grade-bist-eco``): timed in bist mode at the slow corner, the LVT cells of
+  each path under 5 ps take their SLVT twins, of the same footprint, so no
+  wire changes. Six cells were swapped (five FAx1 and an AO22 of the
+  path), and the flow check then gives bist +5.2 ps, func +16.4 ps and
+  shift +2,232.0 ps, hold +9.0 ps. The
   trunk of ``bist_0`` that ran 179.9 um for 149.7 um in release 1.2 runs
   103.8 um for 103.4 um in the grade's placement, and every trunk of 20 um
   or more lies within 10% of its span (``make check-grade-trunks``, which
@@ -114,7 +134,7 @@ families as follows.
   report) in run g4, against the bar of 31 ps.
 - **Macro paths.** The worst macro path keeps +28.3 ps (run g3) at SS, and
   the collar check measures every macro path (section 4).
-- **Hold at FF.** +6.2 ps in release 1.2, +9.1 ps in runs g4 and g5, with
+- **Hold at FF.** +6.2 ps in release 1.2, +9.1 ps in runs g4, g5 and g7, with
   3,801 hold buffers against 2,352. The second repair after the taps are
   moved on the global routes adds 468 of them.
 - **Vt mix.** Repair against 625 ps raised SLVT to 36.5% in run g3, over the
@@ -133,3 +153,76 @@ uncertainty and ideal clocks, is +12.8 ps in func, -0.2 ps in bist and
 the tree is built. Global routing ends with one gcell edge one track over
 its adjusted capacity and free tracks left on it, so no edge is short of
 tracks.
+
+3 Sign-off of Run g7
+====================
+
+Run g7 is a clean build of the grade (``make grade THREADS=8``) from the
+commit's scripts, with the bist-mode stage on the routed database (eight
+cells to SLVT, flow check in bist +5.2 ps), signed off with ``signoff run
+signoff/mainmast_wsr_1g6.toml --record`` in 26 minutes. Run g5, the same
+build without that stage, had given the same figures at sign-off.
+The last lines of its report read::
+
+  PASS  bench        15 of 15 items passed, 374 s
+  PASS  slack        54 of 54 items passed, 406 s
+  PASS  coverage     3 of 3 items passed, 445 s
+  PASS  clocks       15 of 15 items passed, 771 s
+  PASS  power        3 of 3 items passed, 820 s
+  PASS  rtl          7 of 7 items passed, 843 s
+  PASS  ir           2 of 2 items passed, 1063 s
+  PASS  drc          3 of 3 items passed, 1189 s
+  PASS  gatesim      24 of 24 items passed, 1362 s
+  PASS  mutants      3 of 3 items passed, 1490 s
+  PASS  goals        7 of 7 items passed, 0 s
+  figures: bench_lanes=24 bench_scan_cycles=1565 bench_readout_cycles=1152 bench_bist_cycles=5126
+    synth_cells=68394 cell_area_um2=12224 wire_length_um=7.8512e+05 power_mw=150.89
+    period_ns=0.625 setup_slack_ns=0.021278 hold_slack_ns=0.009078 scan_lag_rate=36024
+  SIGNOFF PASS mainmast_wsr_1g6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench ran its twelve runs at 625 ps (``+period_ns=0.625`` in each) on the
+revision 1 sources with the grade's define, unchanged, and on the
+synthesized and final netlists from four starts each. Mutants were caught
+28 of 30 and 19 of 20; the survivors are release 1.2's (the scan-side clock
+gate's two, seen by ``make check-gating``, and the peak tracker's flag).
+The RTL check rests 63 of 36,772 compare points, the correlator replicas'
+negative-tap counts, on 20,000 random cycles, as at 1.5 GHz. Static drop is
+2.08% on VDD and 2.69% on VSS at 150.9 mW, with each macro taken at 3.74 mW
+(estimates). The drc deck ran on 96 of the die's 480 windows.
+
+4 Own Checks of Run g7
+======================
+
+``make grade-checks`` on run g7's layout gave the following lines.
+
+=================== ====================================================================
+Check               Result
+=================== ====================================================================
+four-state reset    X-RESET PASS on the final netlist
+scan flush          SCAN FLUSH PASS, 16 chains of 706 to 707 flops
+equivalence         EQUIVALENCE PASS against the grade's RTL and defines
+function            EQUIVALENCE PASS against revision 1's RTL without WSR_GRADE_1G6
+Vt share            VT PASS: SLVT 32.7% of 81653 cells, limit 35.0%
+clock report        insertion 289.4 ps mean (SS), 184.5 ps (FF); skew 32.1 ps, 22.0 ps;
+                    port registers within 10.7 ps and 9.0 ps of the mean
+collars             COLLAR CHECK PASS; macro paths +18.5 ps setup, +30.4 ps hold at worst
+                    (estimates)
+spares              SPARES CHECK PASS; revision bits wired 0001; worst register 12.98 um
+                    from a cluster
+flow check          FLOW CHECK PASS in func, bist and shift; 0 router violations
+clock trunks        TRUNK CHECK PASS, 25 trunks within 1.10 of their span
+identity            BASE IDENTITY PASS against ``eco/grade_1_3.txt``
+views               GRADE VIEWS CHECK PASS; LEF equal to release 1.1's; Liberty within
+                    3 ps of the routed block at both corners
+=================== ====================================================================
+
+The grade's own checks found two faults of their own on the way. The collar
+check took the inputs of a mux as free of each other where synthesis had fed
+two of them from one register (the BIST write enable behind two hold
+buffers, and a write enable beside its OR with the read enable), and failed
+two pins whose muxes were sound; it now follows buffers and one gate fed by
+registers, and still fails a copy of the netlist with a BIST enable in a
+functional term. The floorplan check failed chain 8, whose last flop also
+drives the port ``bist_fail_macro[5]`` through the inverter shared with
+``scan_out[8]``; it now asks for ``scan_out`` among the chain's end loads, and
+still fails a copy of the placed DEF with ``scan_out[8]`` cut off.

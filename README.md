@@ -11,7 +11,9 @@ interrupted write left, and streams the soft values to the LDPC decoder with the
 old-data span erased or replaced by the last good read. It is one flat block in
 ASAP7 at 1.5 GHz with memory BIST and full scan, built with LANES = 24
 correlator lanes. The SoC carries two instances, one per actuator's read
-channel (doc/integration.rst).
+channel (doc/integration.rst). A speed grade at 1.6 GHz with the same
+function, outline and pins, release 1.3, serves a read channel of 3.2 GS/s
+(doc/plan.rst, section 13).
 
 ![Floorplan of the routed layout](runs/floorplan.png)
 
@@ -32,11 +34,12 @@ across the middle row.
 A release is named by its commit. The releases are given in the following
 table.
 
-| Release | Commit | CAPABILITY | Verdict | Runs | What changed |
-|---|---|---|---|---|---|
-| 1.0 | `32508aa` | VERSION 1 | SIGNOFF PASS with `--release` | q (record), r (release) | first release (runs/release.rst) |
-| 1.1 | `c220982` | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS with `--release` | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst, runs/release_1_1_views.rst) |
-| 1.2 | `9f1781e` | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS with `--release` | y (record), z (release) | metal revision 1 on release 1.1's base layers: DISAGREE in decision record bit 23 (runs/release_1_2.rst, runs/release_1_2_views.rst) |
+| Release | Grade | Commit | CAPABILITY | Verdict | Runs | What changed |
+|---|---|---|---|---|---|---|
+| 1.0 | 1.5 GHz | `32508aa` | VERSION 1 | SIGNOFF PASS with `--release` | q (record), r (release) | first release (runs/release.rst) |
+| 1.1 | 1.5 GHz | `c220982` | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS with `--release` | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst, runs/release_1_1_views.rst) |
+| 1.2 | 1.5 GHz | `9f1781e` | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS with `--release` | y (record), z (release) | metal revision 1 on release 1.1's base layers: DISAGREE in decision record bit 23 (runs/release_1_2.rst, runs/release_1_2_views.rst) |
+| 1.3 | 1.6 GHz | runs/release_1_3.rst | VERSION 2, METAL_REVISION 1 | grade SIGNOFF PASS with `--record` (run g7); the release run is in runs/release_1_3.rst | g7 (record), r13 (release) | new base layers at 625 ps from revision 1's sources, with release 1.1's outline and pins (runs/release_1_3.rst) |
 
 Release 1.2 keeps release 1.1's base layers, and its RTL, model, bench,
 cases and layout scripts are release 1.1's. The change is a patch
@@ -46,9 +49,18 @@ from spare gates. A release is built from a fresh clone at its commit, with
 an empty build folder, by the command that made its release run:
 
     git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
-    git checkout 9f1781e          # release 1.2, c220982 for 1.1, 32508aa for 1.0
+    git checkout 9f1781e          # release 1.2; c220982 for 1.1, 32508aa for 1.0, and release 1.3 as runs/release_1_3.rst names it
     make signoff SIGNOFF_FLAGS=--release THREADS=8
     make views-only check-views view-record
+    make grade-views check-grade-views    # release 1.3 only
+
+Each release was signed off beside the lock of its day. Releases 1.0 to 1.2
+were signed off against `signoff/mainmast_wsr.limits.toml`; release 1.3 also
+against `signoff/mainmast_wsr_1g6.limits.toml` and the locked testbench
+(`tb/`, `model/`, `tests/gen_cases.py`, `tests/run_bench.sh`,
+`eco/disagree.patch`). Rebuilt beside a later lock, an earlier release's lock
+check reports the files that were locked after it (for release 1.2, the
+grade's limits), and its other checks stand.
 
 At release 1.2, `make signoff` builds the base at METAL_REVISION 0 and signs
 it off, checks that its database, DEF and GDS equal release 1.1's
@@ -57,6 +69,12 @@ on it (`make eco`), signs that off with signoff/mainmast_wsr_metal1.toml and
 runs every own check on both. `make eco-views check-eco-views` then writes
 the revision's hand-off views and holds them to the base's. Release 1.1's
 commit still builds release 1.1 alone.
+
+At release 1.3, `make signoff` does all of that and then builds the
+1.6 GHz grade from revision 1's patched sources with the grade's define
+(`make grade`), signs it off with `signoff/mainmast_wsr_1g6.toml`, runs the
+grade's own checks (`make grade-checks`, among them its identity against
+`eco/grade_1_3.txt`) and prints the time of each part.
 
 **Release 1.2** is commit `9f1781e`. `make signoff SIGNOFF_FLAGS=--release`
 on a fresh clone of it (run z) gives **SIGNOFF PASS** with the release bars
@@ -114,6 +132,59 @@ assumed 3.5 mW a macro. Sign-off reads a copy of the kit's macro view without
 its placeholder power (scripts/macro_power_view), so that the 3.5 mW is
 counted once; figures on macro paths, power and IR drop are estimates.
 
+## Targets and results of the 1.6 GHz grade
+
+The grade's targets are the specification's (doc/plan.rst, section 13).
+Its figures come from run g7, the record run of release 1.3's design, and
+the own checks on that layout (runs/release_1_3.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup, func and bist | 625 ps, slack >= 0, SS with OCV | +21.3 ps in each of func and bist; shift +2,233.8 ps | signoff, run g7 |
+| Hold | slack >= 0, FF | +9.1 ps in every mode | signoff, run g7 |
+| Port budgets | 270 ps west, 330 ps east, as at 1.5 GHz | met; worst port path +39.9 ps east, +108.5 ps west | signoff slack, runs g3 and g7 |
+| Port registers from the mean | 31 ps (5% of the period; own check 30 ps) | 12.8 ps over all corners (own report 10.7 ps) | signoff, scripts/clock_report.tcl, run g7 |
+| Clock skew, insertion delay | own report | 32.1 ps (22.0 ps fast), 289.4 ps mean (SS) | scripts/clock_report.tcl, run g7 |
+| Clock trunks | each within 10% of its span | 25 trunks within 1.10 (bist_0 1.00) | scripts/clock_trunks.tcl, run g7 |
+| Static IR drop | 3% per rail, 3.74 mW a macro | VDD 2.08%, VSS 2.69% at 150.9 mW | signoff, run g7 |
+| SLVT share | at most 35% of cells | 32.7% | scripts/check_vt, run g7 |
+| Readout latency, cycles | at most 4 cycles; scan lag (cycles - 64) x 24 <= 36,864; readout 1,152 | assertion passes; 1,565 cycles, 36,024; 1,152 | bench at 625 ps, run g7 |
+| BIST | 36 macros within 40,000 cycles at 1.6 GHz, failing macro named | 5,126 cycles (3.2 us); macros 8, 17, 30, 35 named | bench bist and bist_fault at 625 ps, run g7 |
+| Collars | no test logic on read data, one 2:1 mux on each input, macro slack >= 0 | 36 macros pass; macro path slack +18.5 ps setup, +30.4 ps hold at worst (estimates) | scripts/check_collar, run g7 |
+| Scan chains | 16, within 5% | 16 of 706 to 707 flops, flushed | tools/scan_flush, run g7 |
+| Function | release 1.2's | final netlist equal to revision 1's RTL without the grade's define | make check-grade-function, run g7 |
+| Outline, pins | release 1.1's | die 290.20 x 151.47 um; LEF checked against 1.1's by `make check-grade-views` | signoff goals, run g7 |
+| Spares and revision | as release 1.1's plan, METAL_REVISION 1 | 1,125 spares, worst register 13.0 um from a cluster; bits wired 0001 | scripts/check_spares, run g7 |
+| Equivalence, mutants, coverage | as at 1.5 GHz | equivalent; 28 of 30, 19 of 20; 100% lines and branches | signoff, run g7 |
+| Power | estimate | 150.9 mW, 134.7 mW of it the macros | signoff, run g7 |
+
+## What moved from release 1.2
+
+The following table compares release 1.2's revision 1 (runs y and z, per
+mode from its sign-off's slack check rerun on the same database) with the
+1.6 GHz grade (run g7).
+
+| Figure | Release 1.2, 666.7 ps | Release 1.3, 625 ps |
+|---|---|---|
+| Setup slack, func / bist / shift | +26.8 / +26.8 / +2,249.4 ps | +21.3 / +21.3 / +2,233.8 ps |
+| Hold slack, func / bist / shift (FF) | +6.2 / +6.2 / +6.2 ps | +9.1 / +9.1 / +9.1 ps |
+| Port registers from the mean | 12.2 ps | 12.8 ps |
+| Clock skew (sign-off), insertion (sign-off mean, SS) | 26.2 ps, 276.7 ps | 31.1 ps, 292.5 ps |
+| SLVT share | 27.9% | 32.7% |
+| Cells synthesized / placed | 66,244 / 77,757 | 68,394 / 81,653 |
+| Cell area | 11,795 um2 | 12,224 um2 |
+| Hold buffers | 2,352 | 3,801 |
+| Power | 141.0 mW | 150.9 mW |
+| Static drop VDD, VSS | 2.08%, 2.57% | 2.08%, 2.69% |
+| Wire length | 776,539 um | 785,120 um |
+| Utilization, placed, whole | 64.8% | 66.2% |
+| Utilization, placed, AV0 to AV6 | 62.2, 68.6, 69.2, 71.1, 66.2, 64.5, 52.1% | 63.6, 70.1, 70.1, 72.3, 67.3, 66.8, 52.9% |
+| Utilization, placed, south and north | 73.5%, 72.4% | 75.2%, 74.0% |
+| Utilization, routed (cell area over the area beside the macros) | 66.5% | 69.0% |
+
+The grade's changes and the path family that each serves are in
+doc/plan.rst, section 13.3, and runs/release_1_3.rst.
+
 ## What moved from release 1.1
 
 The following table compares run w (release 1.1) with run y's revision 1
@@ -164,6 +235,27 @@ its own spacing, which brought the skew from 40.3 ps back to 26.2 ps
 BIST collar flop.
 
 ## What is closed and what is open
+
+Release 1.3 closed: the 1.6 GHz grade, specified in doc/plan.rst (section 13,
+with CAPABILITY naming the function and one revision sequence for both
+grades in sections 5.1 and 10.7); release 1.2 timed at 625 ps and its
+failing endpoints grouped by path family (run g0); the grade's own changes
+(carry-save correlator sums behind its define, tap delays corrected on the
+global routes, SLVT cells with slack to spare back to LVT) in files of its
+own; the grade's sign-off with `--record` (run g7, SIGNOFF PASS) and every
+own check on its layout; its function proved equal to release 1.2's
+revision 1; identity records for release 1.2's revision and the grade; the
+review table's section 3; CI with the grade's bench at 625 ps and its
+layout through detailed routing. The collar and floorplan checks were
+mended where the grade's netlist showed false failures (inputs of a mux
+sharing a source, a chain ending on a flop that also drives a port); each
+still fails on a real fault. Open: hold buffers rose from 2,352 to 3,801,
+468 of them from the second repair after the taps are moved on the global
+routes; the energy scanner's squares are the grade's worst family
+(+21.3 ps), with no change of their own; the trunk of bist_0 runs straight
+in the grade's placement, with no change that would keep it so in another
+placement beyond the trunk check; the repair's own power recovery changed
+no cell, so the Vt recovery is a script of the project's.
 
 Release 1.2 closed: DISAGREE in decision record bit 23 at METAL_REVISION 1,
 specified in doc/plan.rst (sections 4.6, 5.1, 10.7), made as a patch in eco/
@@ -219,11 +311,16 @@ check (scripts/check_floorplan.tcl), the routed design against signoff/pending
 (scripts/check_flow.tcl), the equivalence of the routed netlist with the RTL,
 the collar check (scripts/check_collar), the spare and revision cell check
 (scripts/check_spares) on the final database, the clock gate probe
-(tests/gating), the revision's bench with its faults, and revision 1 made on
-the base it has built, with the base identity and spare checks. It took 17.9 minutes on this machine for its 11 steps (commit 9f1781e). `make signoff`
+(tests/gating), the revision's bench with its faults, revision 1 made on
+the base it has built, with the base identity, the revision's identity
+against release 1.2 and the spare checks, the 1.6 GHz grade's bench at
+625 ps with its faults (`make ci-grade-bench`), and the grade's layout
+through detailed routing with its flow check, early sign-off and
+equivalence (`make ci-grade-route`). Its time on this machine is given in runs/release_1_3.rst. `make signoff`
 rebuilds everything to GDS from a clean checkout and runs the whole sign-off
-and the own checks (`make checks check-flow`); `SIGNOFF_FLAGS=--release` or
-`--record` go to the sign-off command. `make views` writes the hand-off views
+and the own checks (`make checks check-flow`) for release 1.2, then the
+grade's (`make grade-signoff`), and prints the time of each part;
+`SIGNOFF_FLAGS=--release` or `--record` go to the sign-off command. `make views` writes the hand-off views
 (GDS, LEF, Liberty at the slow and fast corners, one SPEF, netlist, SDC of each
 mode, scan chain description), `make check-views` checks them and
 `make view-record` lists them with their checksums. `make signoff` also makes
@@ -234,7 +331,15 @@ and `make check-base-faults` run the base identity check,
 `make eco-views check-eco-views` write and check the revision's views, and
 `make check-spares-faults`, `make check-eco-spares-faults` and
 `make check-eco-bench-faults` show the checks and the bench failing on
-damaged inputs. CI also runs the revision's bench and its faults, and makes
+damaged inputs. For the grade, `make grade` builds it to GDS,
+`make grade-checks` runs its own checks (reset, scan flush, equivalence with
+its RTL and with revision 1's, Vt share, clock report, trunks, collars,
+spares, flow check, identity against `eco/grade_1_3.txt`),
+`make grade-views check-grade-views` write its views and hold its LEF to
+release 1.1's, `make grade-families FAMILY_RUN=...` groups a sign-off run's
+endpoints by path family, and `make check-grade-bench-faults` runs the
+bench's faults on the grade's sources at 625 ps. Any target takes
+`GRADE=1g6` to work on the grade's variant. CI also runs the revision's bench and its faults, and makes
 the revision on the base that it has built. Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make checks`,
 `make floorplan-picture`, `make pin-table`, `make power-modes`, `make bench`
@@ -256,12 +361,12 @@ and the steps each one runs.
 | sim/ | simulation models of the SRAM macro, the clock gate cell and the tie cells |
 | tb/ | the self-checking testbench and its run list (tb/README.rst) |
 | tests/ | case generator, generated cases, the clock gate probe, the spare check's fault scripts, and the revision's fault patches |
-| eco/ | the change of release 1.2 as a patch, and release 1.1's base checksums |
+| eco/ | the change of release 1.2 as a patch, and the checksums of release 1.1's base, release 1.2's revision and release 1.3's grade |
 | model/ | bit-exact reference model and channel model |
 | constraints/ | SDC by mode |
 | flow/ | layout flow configuration and hooks |
 | tools/ | tool-specific scripts and their README |
 | scripts/ | the project's own checks and view scripts |
-| signoff/ | sign-off configurations of the base and of metal revision 1, shared settings, locked limits and pending list |
+| signoff/ | sign-off configurations of the base, of metal revision 1 and of the 1.6 GHz grade, shared settings, locked limits and pending list |
 | doc/ | specification, interface, review table, integration notes, BIST and scan description |
 | runs/ | table of runs and run records |
