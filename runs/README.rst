@@ -45,8 +45,8 @@ Release Commit       Verdict                    Runs         Record
                                                 x (release)  metal_revision
 1.2     9f1781e      SIGNOFF PASS, release      y (record),  release_1_2, release_1_2_views
                                                 z (release)
-1.3     ed1c909      SIGNOFF PASS, record       g7 record,   release_1_3
-        (1.6 GHz)                               r13 release
+1.3     e4582c0      SIGNOFF PASS, release      g7 record,   release_1_3,
+        (1.6 GHz)                               r13 release  release_1_3_views
 ======= ============ ========================== ============ ============================
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
@@ -98,4 +98,5 @@ release_1_3, run g2          sign-off     +23.6      0          +8.7      0     
 release_1_3, run g3          sign-off     +22.4      0          +9.0      0          0         12,224
 release_1_3, run g4          sign-off     +21.3      0          +9.1      0          0         --
 release_1_3 (run g7)         sign-off     +21.3      0          +9.1      0          0         12,224
+release_1_3 (run r13, 1.3)   sign-off     +21.3      0          +9.1      --         0         12,224
 ============================ ============ ========== ========== ========= ========== ========= ===========

@@ -226,3 +226,73 @@ functional term. The floorplan check failed chain 8, whose last flop also
 drives the port ``bist_fail_macro[5]`` through the inverter shared with
 ``scan_out[8]``; it now asks for ``scan_out`` among the chain's end loads, and
 still fails a copy of the placed DEF with ``scan_out[8]`` cut off.
+
+5 Views
+=======
+
+``make grade-views check-grade-views`` wrote the grade's hand-off views from
+run g7's database and checked them: the LEF against the grade's routed DEF
+and against release 1.1's (byte-equal to the 1.5 GHz base's LEF), each
+corner's Liberty against the routed block's own arcs (952 arcs at each
+corner, none beyond 3 ps), and the scan chain description against the
+netlist. The views and their checksums are listed in
+runs/release_1_3_views.rst::
+
+  LIBERTY PASS: 952 arcs compared at slow, 0 beyond 3 ps or unmatched
+  LIBERTY PASS: 952 arcs compared at fast, 0 beyond 3 ps or unmatched
+  SCAN VIEW PASS: build/flow/views_1g6/mainmast_wsr_scan_chains against build/flow/views_1g6/mainmast_wsr.v
+  LEF equal to release 1.1's
+  GRADE VIEWS CHECK PASS
+
+6 Continuous Integration
+========================
+
+``HOME= bash .ci/run`` on a fresh clone of commit e4582c0 passed all 13 steps
+in 25 minutes, run beside the release run. The grade's two steps gave::
+
+  PASS  ci-grade-bench
+  FLOW CHECK PASS (func)
+  FLOW CHECK PASS (bist)
+  FLOW CHECK PASS (shift)
+  EQUIVALENCE PASS (.../build/ci/layout/results/asap7/mainmast_wsr/1g6/5_route.v, 23 s)
+  PASS  ci-grade-route
+  13 passed, 0 failed
+
+7 Release Run
+=============
+
+Run r13 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a fresh clone
+of commit e4582c0 beside the specification's lock, with an empty build
+folder. It took 98 minutes, and ``make signoff`` printed the time of each
+part::
+
+  release 1.2 base layout: 4 min
+  release 1.2 base sign-off: 24 min
+  release 1.2 revision 1 layout and sign-off: 29 min
+  release 1.2 own checks: 2 min
+  1.6 GHz grade layout: 5 min
+  1.6 GHz grade sign-off and own checks: 31 min
+
+Each configuration passed with the release bars, the lock and record among
+its checks::
+
+  SIGNOFF PASS mainmast_wsr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mainmast_wsr_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS mainmast_wsr_1g6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The base equalled release 1.1's, revision 1 release 1.2's and the grade run
+g7's (``BASE IDENTITY PASS (3 files)`` against ``eco/base_1_1.txt``,
+``eco/revision_1_2.txt`` and ``eco/grade_1_3.txt``), and every own check of
+release 1.2 and of the grade passed, the flow check in each mode among them.
+The pending lists were empty.
+
+8 Not Checked
+=============
+
+The grade's power, static drop and macro paths rest on the macro's
+typical-only timing view and the specification's assumed macro power, and
+are estimates. The drc deck ran on 96 of the die's 480 windows. The bist
+stage mends the one path that the flow check's timer times slower under
+``bist_start`` = 1, not the difference between that timer and sign-off's.
+No ATPG patterns are delivered for the grade.

@@ -39,7 +39,7 @@ table.
 | 1.0 | 1.5 GHz | `32508aa` | VERSION 1 | SIGNOFF PASS with `--release` | q (record), r (release) | first release (runs/release.rst) |
 | 1.1 | 1.5 GHz | `c220982` | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS with `--release` | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst, runs/release_1_1_views.rst) |
 | 1.2 | 1.5 GHz | `9f1781e` | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS with `--release` | y (record), z (release) | metal revision 1 on release 1.1's base layers: DISAGREE in decision record bit 23 (runs/release_1_2.rst, runs/release_1_2_views.rst) |
-| 1.3 | 1.6 GHz | runs/release_1_3.rst | VERSION 2, METAL_REVISION 1 | grade SIGNOFF PASS with `--record` (run g7); the release run is in runs/release_1_3.rst | g7 (record), r13 (release) | new base layers at 625 ps from revision 1's sources, with release 1.1's outline and pins (runs/release_1_3.rst) |
+| 1.3 | 1.6 GHz | `e4582c0` | VERSION 2, METAL_REVISION 1 | base, revision and grade SIGNOFF PASS with `--release` | g7 (record), r13 (release) | new base layers at 625 ps from revision 1's sources, with release 1.1's outline and pins (runs/release_1_3.rst) |
 
 Release 1.2 keeps release 1.1's base layers, and its RTL, model, bench,
 cases and layout scripts are release 1.1's. The change is a patch
@@ -49,7 +49,7 @@ from spare gates. A release is built from a fresh clone at its commit, with
 an empty build folder, by the command that made its release run:
 
     git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
-    git checkout 9f1781e          # release 1.2; c220982 for 1.1, 32508aa for 1.0, and release 1.3 as runs/release_1_3.rst names it
+    git checkout e4582c0          # release 1.3, 9f1781e for 1.2, c220982 for 1.1, 32508aa for 1.0
     make signoff SIGNOFF_FLAGS=--release THREADS=8
     make views-only check-views view-record
     make grade-views check-grade-views    # release 1.3 only
@@ -75,6 +75,18 @@ At release 1.3, `make signoff` does all of that and then builds the
 (`make grade`), signs it off with `signoff/mainmast_wsr_1g6.toml`, runs the
 grade's own checks (`make grade-checks`, among them its identity against
 `eco/grade_1_3.txt`) and prints the time of each part.
+
+**Release 1.3** is commit `e4582c0`. `make signoff SIGNOFF_FLAGS=--release
+THREADS=8` on a fresh clone of it (run r13, 98 minutes) gives **SIGNOFF PASS**
+with the release bars for all three configurations: release 1.2's base
+(29 checks, 24 minutes after a 4-minute layout), its revision 1 (30 checks,
+29 minutes with the change), and the 1.6 GHz grade (29 checks, the record
+and lock among them; layout 5 minutes, sign-off and own checks 31 minutes).
+Every own check passes, and the base, revision and grade layouts equal their
+identity records (runs/release_1_3.rst, runs/release_1_3_views.rst). Run
+g7, the grade's record run on the development build of the same design,
+wrote its rows of runs/signoff.csv, and run r13's grade equals it byte for
+byte.
 
 **Release 1.2** is commit `9f1781e`. `make signoff SIGNOFF_FLAGS=--release`
 on a fresh clone of it (run z) gives **SIGNOFF PASS** with the release bars
@@ -241,8 +253,11 @@ with CAPABILITY naming the function and one revision sequence for both
 grades in sections 5.1 and 10.7); release 1.2 timed at 625 ps and its
 failing endpoints grouped by path family (run g0); the grade's own changes
 (carry-save correlator sums behind its define, tap delays corrected on the
-global routes, SLVT cells with slack to spare back to LVT) in files of its
-own; the grade's sign-off with `--record` (run g7, SIGNOFF PASS) and every
+global routes, SLVT cells with slack to spare back to LVT, and a stage on
+the routed database that mends bist-mode setup by swapping eight LVT cells
+to their SLVT twins) in files of its own; the grade's sign-off with
+`--record` (run g7) and with `--release` on a fresh clone (run r13), both
+SIGNOFF PASS, and every
 own check on its layout; its function proved equal to release 1.2's
 revision 1; identity records for release 1.2's revision and the grade; the
 review table's section 3; CI with the grade's bench at 625 ps and its
@@ -255,7 +270,11 @@ routes; the energy scanner's squares are the grade's worst family
 (+21.3 ps), with no change of their own; the trunk of bist_0 runs straight
 in the grade's placement, with no change that would keep it so in another
 placement beyond the trunk check; the repair's own power recovery changed
-no cell, so the Vt recovery is a script of the project's.
+no cell, so the Vt recovery is a script of the project's; with `bist_start`
+held at 1 the flow check's timer times some cells by slower conditional arcs
+than sign-off does (one path -4.9 ps there against +21.3 ps at sign-off in
+run g5), and the bist stage mends that path rather than the difference
+between the two timers.
 
 Release 1.2 closed: DISAGREE in decision record bit 23 at METAL_REVISION 1,
 specified in doc/plan.rst (sections 4.6, 5.1, 10.7), made as a patch in eco/
@@ -316,7 +335,7 @@ the base it has built, with the base identity, the revision's identity
 against release 1.2 and the spare checks, the 1.6 GHz grade's bench at
 625 ps with its faults (`make ci-grade-bench`), and the grade's layout
 through detailed routing with its flow check, early sign-off and
-equivalence (`make ci-grade-route`). Its time on this machine is given in runs/release_1_3.rst. `make signoff`
+equivalence (`make ci-grade-route`). It took 25 minutes on this machine for its 13 steps (commit e4582c0, beside a sign-off run). `make signoff`
 rebuilds everything to GDS from a clean checkout and runs the whole sign-off
 and the own checks (`make checks check-flow`) for release 1.2, then the
 grade's (`make grade-signoff`), and prints the time of each part;
