@@ -6,12 +6,13 @@
 # the same function, outline, pins and cycle counts as the 1.5 GHz part,
 # with the clock at half the sample rate. The port budgets are the SoC's
 # driver, receiver and wire times, which the grade does not change, and the
-# macro power keeps its energy per access.
+# macro power keeps its energy per access. From release 1.4 the grade's
+# logic power and cell area are held to the power recovery's targets.
 
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling at twice the 80,000-cell estimate, as for the 1.5 GHz part
+# Planned size at twice the 80,000-cell estimate, as for the 1.5 GHz part
 cells = 160000
 
 [limits]
@@ -24,6 +25,9 @@ top_layer = "M7"
 # Every macro taken as accessed every cycle (the BIST case), an estimate:
 # 3.5 mW at 1.5 GHz is 2.33 pJ an access, which is 3.73 mW at 1.6 GHz
 macro_mw.fakeram_256x64 = 3.74
+
+# Power of the functional mode, over the whole sustained workload
+mode = "func"
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -116,3 +120,19 @@ max    = 40000
 [[goal]]
 figure = "die_area_um2"
 max    = 43957
+
+# ----------------------------------------------------------------------------
+# Power and area
+# ----------------------------------------------------------------------------
+
+# Logic power of the sustained workload, the 36 macros' 36 x 3.74 mW taken
+# off, at most 90% of the 16.25 mW of release 1.3's grade
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - 134.64"
+max    = 14.62
+
+# Cell area no larger than release 1.3's grade
+[[goal]]
+figure = "cell_area_um2"
+max    = 12224
