@@ -33,7 +33,8 @@ $(ECO_SYNTH_DIR)/mainmast_wsr.v: tools/synth.tcl $(ECO_SOURCES)/.patched $(wildc
 # Cell count by unit, from a synthesis that keeps the modules' borders
 units: tools/synth.tcl tools/count_units.py
 	mkdir -p $(SYNTH_DIR)/units
-	gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(RTL_FILELIST) $(LANES) constraints/flow.sdc units \
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" gatesyn tools/synth.tcl \
+	  $(SYNTH_DIR)/units $(RTL_FILELIST) $(LANES) $(FLOW_SDC_FILE) units \
 	  > $(SYNTH_DIR)/units/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/units/synth.log; exit 1)
 	python3 tools/count_units.py $(SYNTH_DIR)/units/mainmast_wsr.v $(SYNTH_DIR)/units/cell_usage.rpt \
 	  | tee $(SYNTH_DIR)/units/units.txt
