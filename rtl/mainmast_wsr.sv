@@ -105,6 +105,9 @@ module mainmast_wsr #(
 
   wsr_capture u_capture (
     .clk                 (clk),
+`ifdef WSR_GRADE_1G6
+    .test_mode           (test_mode),
+`endif
     .rst                 (capture_reset),
     .w_valid             (w_valid),
     .w_sos               (w_sos),
@@ -161,6 +164,9 @@ module mainmast_wsr #(
     .LANES (LANES)
   ) u_config (
     .clk                     (clk),
+`ifdef WSR_GRADE_1G6
+    .test_mode               (test_mode),
+`endif
     .rst                     (reset_first),
     .queue_rst               (capture_reset),
     .config_write            (config_write),
@@ -404,6 +410,9 @@ module mainmast_wsr #(
   wsr_readout u_readout (
     .clk                 (clk),
     .read_clk            (read_clk),
+`ifdef WSR_GRADE_1G6
+    .test_mode           (test_mode),
+`endif
     .rst                 (engine_reset),
     .rst_n               (rst_n),
     .read_clock_enable   (read_clock_enable),

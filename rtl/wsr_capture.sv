@@ -4,6 +4,9 @@
 
 module wsr_capture (
   input  logic               clk,
+`ifdef WSR_GRADE_1G6
+  input  logic               test_mode,
+`endif
   input  logic               rst,
 
   input  logic               w_valid,
@@ -140,6 +143,28 @@ module wsr_capture (
   end
 
   // Sector length and limit flags
+`ifdef WSR_GRADE_1G6
+  logic               sector_clk;
+
+  wsr_clock_gate u_sector_clock_gate (
+    .clk         (clk),
+    .enable      (rst | retry_last),
+    .test_enable (test_mode),
+    .gated_clk   (sector_clk)
+  );
+
+  always_ff @(posedge sector_clk) begin
+    if (rst) begin
+      sector_length <= '0;
+      short_sector  <= 1'b0;
+      long_sector   <= 1'b0;
+    end else begin
+      sector_length <= {current_beat, 1'b0} + 16'd2;
+      short_sector  <= in_eos & (current_beat != LAST_BEAT);
+      long_sector   <= ~in_eos;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (rst) begin
       sector_length <= '0;
@@ -151,6 +176,7 @@ module wsr_capture (
       long_sector   <= ~in_eos;
     end
   end
+`endif
 
   // Busy from the RETRY's last beat to the readout's last transfer
   always_ff @(posedge clk) begin
@@ -319,6 +345,34 @@ module wsr_capture (
     end
   end
 
+`ifdef WSR_GRADE_1G6
+  logic               sample_write_clk;
+  logic               soft_write_clk;
+
+  wsr_clock_gate u_sample_write_clock_gate (
+    .clk         (clk),
+    .enable      (sample_request),
+    .test_enable (test_mode),
+    .gated_clk   (sample_write_clk)
+  );
+
+  wsr_clock_gate u_soft_write_clock_gate (
+    .clk         (clk),
+    .enable      (soft_request),
+    .test_enable (test_mode),
+    .gated_clk   (soft_write_clk)
+  );
+
+  always_ff @(posedge sample_write_clk) begin
+    sample_write_row  <= sample_request_row;
+    sample_write_data <= sample_word;
+  end
+
+  always_ff @(posedge soft_write_clk) begin
+    soft_write_row    <= soft_request_row;
+    soft_write_data   <= soft_word;
+  end
+`else
   always_ff @(posedge clk) begin
     if (sample_request) begin
       sample_write_row  <= sample_request_row;
@@ -329,6 +383,7 @@ module wsr_capture (
       soft_write_data   <= soft_word;
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Scan start and last-good-read flag

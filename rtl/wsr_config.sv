@@ -12,6 +12,9 @@ module wsr_config #(
   parameter int LANES = 16
 ) (
   input  logic               clk,
+`ifdef WSR_GRADE_1G6
+  input  logic               test_mode,
+`endif
   input  logic               rst,
   input  logic               queue_rst,
 
@@ -127,6 +130,37 @@ module wsr_config #(
   assign template_write = config_write & (config_address[7:3] == 5'b00001);
   assign template_index = config_address[2:0];
 
+`ifdef WSR_GRADE_1G6
+  logic               settings_clk;
+
+  wsr_clock_gate u_settings_clock_gate (
+    .clk         (clk),
+    .enable      (rst | config_write),
+    .test_enable (test_mode),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    if (rst) begin
+      control_substitute <= 1'b0;
+      peak_threshold     <= RESET_PEAK_THRESHOLD;
+      energy_threshold   <= RESET_ENERGY_THRESHOLD;
+      guard              <= RESET_GUARD;
+      splice_offset      <= RESET_SPLICE_OFFSET;
+      sector_id          <= 8'h00;
+    end else begin
+      case (config_address)
+        ADDRESS_CONTROL:          control_substitute <= config_data[0];
+        ADDRESS_PEAK_THRESHOLD:   peak_threshold     <= config_data[13:0];
+        ADDRESS_ENERGY_THRESHOLD: energy_threshold   <= config_data;
+        ADDRESS_GUARD:            guard              <= config_data[9:0];
+        ADDRESS_SPLICE_OFFSET:    splice_offset      <= config_data[4:0];
+        ADDRESS_SECTOR_ID:        sector_id          <= config_data[7:0];
+        default: ;
+      endcase
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (rst) begin
       control_substitute <= 1'b0;
@@ -147,6 +181,7 @@ module wsr_config #(
       endcase
     end
   end
+`endif
 
   // Template with coefficient saturation
   // Fields written as +3, -3 or -4 are stored as +2, -2 and -2.
@@ -160,6 +195,29 @@ module wsr_config #(
   endfunction
 
   // Constant part-selects only, as in the capture's word assembly
+`ifdef WSR_GRADE_1G6
+  logic               template_clk;
+
+  wsr_clock_gate u_template_clock_gate (
+    .clk         (clk),
+    .enable      (rst | template_write),
+    .test_enable (test_mode),
+    .gated_clk   (template_clk)
+  );
+
+  always_ff @(posedge template_clk) begin
+    if (rst) begin
+      template_coefficients <= '0;
+    end else begin
+      for (int word = 0; word < 8; word++) begin
+        if (template_index == 3'(word)) begin
+          for (int i = 0; i < 4; i++)
+            template_coefficients[(word*4 + i)*3 +: 3] <= saturate(config_data[i*4 +: 3]);
+        end
+      end
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (rst) begin
       template_coefficients <= '0;
@@ -172,11 +230,40 @@ module wsr_config #(
       end
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Active copies
   // --------------------------------------------------------------------------
 
+`ifdef WSR_GRADE_1G6
+  logic               active_clk;
+
+  wsr_clock_gate u_active_clock_gate (
+    .clk         (clk),
+    .enable      (rst | retry_end),
+    .test_enable (test_mode),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    if (rst) begin
+      active_substitute       <= 1'b0;
+      active_peak_threshold   <= RESET_PEAK_THRESHOLD;
+      active_energy_threshold <= RESET_ENERGY_THRESHOLD;
+      active_guard            <= RESET_GUARD;
+      active_splice_offset    <= RESET_SPLICE_OFFSET;
+      active_template         <= '0;
+    end else begin
+      active_substitute       <= control_substitute;
+      active_peak_threshold   <= peak_threshold;
+      active_energy_threshold <= energy_threshold;
+      active_guard            <= guard;
+      active_splice_offset    <= splice_offset;
+      active_template         <= template_coefficients;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (rst) begin
       active_substitute       <= 1'b0;
@@ -194,12 +281,27 @@ module wsr_config #(
       active_template         <= template_coefficients;
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Sector identifiers
   // --------------------------------------------------------------------------
 
+`ifdef WSR_GRADE_1G6
+  // Both identifiers share one gate, and each keeps its own load condition.
+  logic               identifier_clk;
+
+  wsr_clock_gate u_identifier_clock_gate (
+    .clk         (clk),
+    .enable      (rst | retry_start | lgr_start),
+    .test_enable (test_mode),
+    .gated_clk   (identifier_clk)
+  );
+
+  always_ff @(posedge identifier_clk) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     if (rst) begin
       retry_id <= '0;
       lgr_id   <= '0;
@@ -230,7 +332,22 @@ module wsr_config #(
       response_dropped <= 1'b0;
   end
 
+`ifdef WSR_GRADE_1G6
+  // Both counters share one gate, and each keeps its own increment
+  // condition and saturation.
+  logic               counter_clk;
+
+  wsr_clock_gate u_counter_clock_gate (
+    .clk         (clk),
+    .enable      (rst | sector_dropped | capture_cut),
+    .test_enable (test_mode),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     if (rst) begin
       drop_count <= '0;
       cut_count  <= '0;
@@ -242,12 +359,30 @@ module wsr_config #(
     end
   end
 
+`ifdef WSR_GRADE_1G6
+  logic               last_decision_clk;
+
+  wsr_clock_gate u_last_decision_clock_gate (
+    .clk         (clk),
+    .enable      (rst | decision_done),
+    .test_enable (test_mode),
+    .gated_clk   (last_decision_clk)
+  );
+
+  always_ff @(posedge last_decision_clk) begin
+    if (rst)
+      last_decision <= '0;
+    else
+      last_decision <= decision_record;
+  end
+`else
   always_ff @(posedge clk) begin
     if (rst)
       last_decision <= '0;
     else if (decision_done)
       last_decision <= decision_record;
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Register read
@@ -296,7 +431,16 @@ module wsr_config #(
   // late, so the pointers are corrected here before use.
   logic               result_valid;
   logic [23:0]        result_data;
+`ifdef WSR_GRADE_1G6
+  // Each entry is written on its gate's clock. The array is packed, so that
+  // it stays registers and does not become one memory with a write clock for
+  // each entry. Verilator reports the writes as multiple drivers.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [3:0][23:0]   queue_data;
+  /* verilator lint_on MULTIDRIVEN */
+`else
   logic [23:0]        queue_data [4];
+`endif
   logic [1:0]         queue_head;
   logic [1:0]         queue_tail;
   logic [2:0]         queue_count;
@@ -328,10 +472,25 @@ module wsr_config #(
       result_valid <= read_accepted;
   end
 
+`ifdef WSR_GRADE_1G6
+  logic               result_clk;
+
+  wsr_clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (read_accepted),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_data <= {config_address, read_value};
+  end
+`else
   always_ff @(posedge clk) begin
     if (read_accepted)
       result_data <= {config_address, read_value};
   end
+`endif
 
   // Queue entries
   always_ff @(posedge clk) begin
@@ -348,9 +507,30 @@ module wsr_config #(
     end
   end
 
+`ifdef WSR_GRADE_1G6
+  // An entry is clocked only in the cycle that writes a result to it
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic queue_write;
+    logic queue_clk;
+
+    assign queue_write = result_valid & (queue_tail == 2'(entry));
+
+    wsr_clock_gate u_queue_clock_gate (
+      .clk         (clk),
+      .enable      (queue_write),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_data[entry] <= result_data;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (result_valid)
       queue_data[queue_tail] <= result_data;
   end
+`endif
 
 endmodule

@@ -5,6 +5,9 @@
 module wsr_readout (
   input  logic               clk,
   input  logic               read_clk,
+`ifdef WSR_GRADE_1G6
+  input  logic               test_mode,
+`endif
   input  logic               rst,
   input  logic               rst_n,
   output logic               read_clock_enable,
@@ -334,9 +337,20 @@ module wsr_readout (
 
   // Every station beat is written, also when the east port takes it in the
   // same cycle. The port's load then removes it one cycle later.
+`ifdef WSR_GRADE_1G6
+  // Each place is written on its gate's clock. The array is packed, so that
+  // it stays registers and does not become one memory with a write clock for
+  // each place. Verilator reports the writes as multiple drivers.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [SKID_DEPTH-1:0][127:0] skid_soft;
+  logic [SKID_DEPTH-1:0] skid_sop;
+  logic [SKID_DEPTH-1:0] skid_eop;
+  /* verilator lint_on MULTIDRIVEN */
+`else
   logic [127:0]       skid_soft [SKID_DEPTH];
   logic [SKID_DEPTH-1:0] skid_sop;
   logic [SKID_DEPTH-1:0] skid_eop;
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -355,6 +369,28 @@ module wsr_readout (
     end
   end
 
+`ifdef WSR_GRADE_1G6
+  // A place is clocked only in the cycle that writes a beat to it
+  for (genvar place = 0; place < SKID_DEPTH; place++) begin : g_skid
+    logic skid_write;
+    logic skid_clk;
+
+    assign skid_write = station_valid & (skid_tail == 3'(place));
+
+    wsr_clock_gate u_skid_clock_gate (
+      .clk         (clk),
+      .enable      (skid_write),
+      .test_enable (test_mode),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_soft[place] <= station_soft;
+      skid_sop[place]  <= station_sop;
+      skid_eop[place]  <= station_eop;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (station_valid) begin
       skid_soft[skid_tail] <= station_soft;
@@ -362,6 +398,7 @@ module wsr_readout (
       skid_eop[skid_tail]  <= station_eop;
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // East port register

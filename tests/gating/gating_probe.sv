@@ -204,6 +204,151 @@ module gating_probe;
     end
   end
 
+`ifdef WSR_GRADE_1G6
+  // ==========================================================================
+  // Bank gates of the 1.6 GHz grade
+  // ==========================================================================
+
+  // Each bank's clock is judged in every cycle after the first reset against
+  // its registers' load condition in the RTL, taken from the unit's own
+  // signals and not from the gate's enable pin. The clock must rise exactly
+  // in the cycles where that condition or test_mode is high.
+  localparam int BANKS = 20;
+
+  wire [BANKS-1:0] bank_clock;
+  wire [BANKS-1:0] bank_load;
+
+  for (genvar place = 0; place < 6; place++) begin : g_skid_bank
+    assign bank_clock[place] = bench.dut.u_readout.g_skid[place].u_skid_clock_gate.gated_clk;
+    assign bank_load[place]  = bench.dut.u_readout.station_valid & (bench.dut.u_readout.skid_tail == 3'(place));
+  end
+
+  assign bank_clock[6]  = bench.dut.u_config.u_settings_clock_gate.gated_clk;
+  assign bank_clock[7]  = bench.dut.u_config.u_template_clock_gate.gated_clk;
+  assign bank_clock[8]  = bench.dut.u_config.u_active_clock_gate.gated_clk;
+  assign bank_clock[9]  = bench.dut.u_config.u_identifier_clock_gate.gated_clk;
+  assign bank_clock[10] = bench.dut.u_config.u_counter_clock_gate.gated_clk;
+  assign bank_clock[11] = bench.dut.u_config.u_last_decision_clock_gate.gated_clk;
+  assign bank_clock[12] = bench.dut.u_config.u_result_clock_gate.gated_clk;
+
+  assign bank_load[6]  = bench.dut.u_config.rst | bench.dut.u_config.config_write;
+  assign bank_load[7]  = bench.dut.u_config.rst | bench.dut.u_config.template_write;
+  assign bank_load[8]  = bench.dut.u_config.rst | bench.dut.u_config.retry_end;
+  assign bank_load[9]  = bench.dut.u_config.rst | bench.dut.u_config.retry_start | bench.dut.u_config.lgr_start;
+  assign bank_load[10] = bench.dut.u_config.rst | bench.dut.u_config.sector_dropped | bench.dut.u_config.capture_cut;
+  assign bank_load[11] = bench.dut.u_config.rst | bench.dut.u_config.decision_done;
+  assign bank_load[12] = bench.dut.u_config.read_accepted;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue_bank
+    assign bank_clock[13 + entry] = bench.dut.u_config.g_queue[entry].u_queue_clock_gate.gated_clk;
+    assign bank_load[13 + entry]  = bench.dut.u_config.result_valid & (bench.dut.u_config.queue_tail == 2'(entry));
+  end
+
+  assign bank_clock[17] = bench.dut.u_capture.u_sector_clock_gate.gated_clk;
+  assign bank_clock[18] = bench.dut.u_capture.u_sample_write_clock_gate.gated_clk;
+  assign bank_clock[19] = bench.dut.u_capture.u_soft_write_clock_gate.gated_clk;
+
+  assign bank_load[17] = bench.dut.u_capture.rst | bench.dut.u_capture.retry_last;
+  assign bank_load[18] = bench.dut.u_capture.sample_request;
+  assign bank_load[19] = bench.dut.u_capture.soft_request;
+
+  string bank_name [BANKS] = '{"g_skid[0].u_skid_clock_gate", "g_skid[1].u_skid_clock_gate",
+                               "g_skid[2].u_skid_clock_gate", "g_skid[3].u_skid_clock_gate",
+                               "g_skid[4].u_skid_clock_gate", "g_skid[5].u_skid_clock_gate",
+                               "u_settings_clock_gate", "u_template_clock_gate", "u_active_clock_gate",
+                               "u_identifier_clock_gate", "u_counter_clock_gate",
+                               "u_last_decision_clock_gate", "u_result_clock_gate",
+                               "g_queue[0].u_queue_clock_gate", "g_queue[1].u_queue_clock_gate",
+                               "g_queue[2].u_queue_clock_gate", "g_queue[3].u_queue_clock_gate",
+                               "u_sector_clock_gate", "u_sample_write_clock_gate", "u_soft_write_clock_gate"};
+
+  // Counts per bank
+  bit [BANKS-1:0] bank_open;
+  bit [BANKS-1:0] bank_unknown;
+  bit             bank_judged;
+  int             bank_pending  [BANKS];
+  int             bank_loads    [BANKS];
+  int             bank_edges    [BANKS];
+  int             bank_closed   [BANKS];
+  int             bank_missed   [BANKS];
+  int             bank_x        [BANKS];
+  int             bank_reported [BANKS];
+  int             bank_cycles   = 0;
+
+  initial begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_pending[bank]  = 0;
+      bank_loads[bank]    = 0;
+      bank_edges[bank]    = 0;
+      bank_closed[bank]   = 0;
+      bank_missed[bank]   = 0;
+      bank_x[bank]        = 0;
+      bank_reported[bank] = 0;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_count
+    always @(posedge bank_clock[bank])
+      bank_pending[bank]++;
+  end
+
+  // The condition is taken at the rising edge of clk, before the registers
+  // change, which is the value that the gate's latch holds.
+  always @(posedge bench.clk) begin
+    bank_judged = reset_seen;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_unknown[bank] = $isunknown({bank_load[bank], bench.dut.test_mode});
+      bank_open[bank]    = bank_load[bank] | bench.dut.test_mode;
+    end
+  end
+
+  always @(negedge bench.clk) begin
+    if (bank_judged)
+      bank_cycles++;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_judged) begin
+        bank_edges[bank] += bank_pending[bank];
+        if (bank_unknown[bank]) begin
+          bank_x[bank]++;
+        end
+        else if (bank_open[bank]) begin
+          bank_loads[bank]++;
+          if (bank_pending[bank] == 0)
+            bank_missed[bank]++;
+        end
+        else if (bank_pending[bank] > 0) begin
+          bank_closed[bank]++;
+          if (bank_reported[bank] < REPORT_LIMIT)
+            $display("GATING %s: edge at cycle %0d with its load condition low", bank_name[bank], cycle);
+          bank_reported[bank]++;
+        end
+      end
+      bank_pending[bank] = 0;
+    end
+  end
+
+  // A bank that is never loaded in the run is not judged, and fails.
+  function automatic void report_banks(output int failures, output int unloaded);
+    failures = 0;
+    unloaded = 0;
+    $display("GATING %s %9s %9s %9s %9s %9s", pad("bank gate"), "loads", "edges", "closed", "missed", "unknown");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("GATING %s %9d %9d %9d %9d %9d", pad(bank_name[bank]), bank_loads[bank], bank_edges[bank],
+               bank_closed[bank], bank_missed[bank], bank_x[bank]);
+      if (bank_closed[bank] > 0 || bank_missed[bank] > 0 || bank_x[bank] > 0)
+        failures++;
+      else if (bank_loads[bank] == 0)
+        unloaded++;
+    end
+    $display("GATING %0d cycles judged: loads with the condition or test_mode high, closed edges with both low,",
+             bank_cycles);
+    $display("GATING missed loads without an edge, unknown cycles with an unknown condition");
+    if (failures > 0 || unloaded > 0)
+      $display("GATING %0d bank gates with a closed edge, a missed load or an unknown condition, %0d never loaded",
+               failures, unloaded);
+  endfunction
+
+`endif
   // ==========================================================================
   // Table and verdict
   // ==========================================================================
@@ -223,6 +368,10 @@ module gating_probe;
     int    judged;
     int    failures;
     int    unseen;
+`ifdef WSR_GRADE_1G6
+    int    bank_failures;
+    int    bank_unloaded;
+`endif
 
     failures = 0;
     unseen   = 0;
@@ -257,6 +406,11 @@ module gating_probe;
         unseen++;
     end
     $display("GATING * marks a phase in which the gate must be stopped; judged counts its clk edges");
+`ifdef WSR_GRADE_1G6
+    report_banks(bank_failures, bank_unloaded);
+    failures += bank_failures;
+    unseen   += bank_unloaded;
+`endif
 
     if (failures > 0 || unseen > 0 || !reset_seen) begin
       $display("GATING FAIL: %0d gates with edges in a stop window, %0d gates not seen open or not judged",
