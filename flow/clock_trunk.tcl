@@ -158,77 +158,84 @@ set tap_nets    {}
 # Trunks and taps
 # ----------------------------------------------------------------------------
 
-# Each clock gate stands beside the root and drives a trunk of its own,
-# since the gated registers of most units spread over the whole die. The
-# ungated registers pass a buffer where the others pass their gate, so that
-# every register lies equally deep below the root. The gates stay free of
-# set_dont_touch, so that repair can still buffer their enables.
-dict for {domain content} $domains {
-  set gate  [dict get $content gate]
-  set sinks [dict get $content sinks]
-  if {![llength $sinks]} continue
+# The grade clones each gate to the avenue taps (flow/clock_gate_taps.tcl).
+set gates_at_taps [expr {[info exists ::env(CLOCK_GATES_AT_TAPS)] && $::env(CLOCK_GATES_AT_TAPS)}]
 
-  if {$gate eq ""} {
-    set source [clock_net clock_trunk_${domain}_stage]
-    lappend trunk_cells [clock_buffer $stage_cell clock_trunk_${domain}_stage $root_net $source $root_x $root_y]
-  } else {
-    set input [$gate findITerm CLK]
-    $input disconnect
-    $input connect $root_net
-    move_cell $gate $root_x $root_y
-    set source [[$gate findITerm GCLK] getNet]
-  }
-  lappend trunk_nets $source
+if {$gates_at_taps} {
+  source [file join [file dirname [info script]] clock_gate_taps.tcl]
+} else {
+  # Each clock gate stands beside the root and drives a trunk of its own,
+  # since the gated registers of most units spread over the whole die. The
+  # ungated registers pass a buffer where the others pass their gate, so that
+  # every register lies equally deep below the root. The gates stay free of
+  # set_dont_touch, so that repair can still buffer their enables.
+  dict for {domain content} $domains {
+    set gate  [dict get $content gate]
+    set sinks [dict get $content sinks]
+    if {![llength $sinks]} continue
 
-  set trunk [clock_net clock_trunk_$domain]
-  lappend trunk_cells [clock_buffer $driver_cell clock_trunk_$domain $source $trunk $root_x $root_y]
-  lappend trunk_nets $trunk
-
-  # Sinks by region
-  set groups [dict create]
-  foreach sink $sinks {
-    lassign [box_center [[$sink getInst] getBBox]] x y
-    dict lappend groups [region_of $seams $x] $sink
-  }
-
-  # Taps above the avenues, each half of the trunk split at the middle of
-  # its taps. A region of more sinks than the limit gets two taps, one for
-  # its north half and one for its south half, since the tree below one tap
-  # of 1,400 registers took 90 ps, and every smaller tap waited for it
-  # behind delay buffers.
-  set halves [dict create]
-  dict for {region members} $groups {
-    lassign [lindex $avenues $region] west east
-    set tap_x [expr {($west + $east) / 2.0}]
-    set parts [list av$region $members]
-    if {[llength $members] > $tap_limit} {
-      set placed [lmap sink $members {list $sink [lindex [box_center [[$sink getInst] getBBox]] 1]}]
-      set sorted [lmap item [lsort -real -index 1 $placed] {lindex $item 0}]
-      set half [expr {[llength $sorted] / 2}]
-      set parts [list av${region}n [lrange $sorted $half end] av${region}s [lrange $sorted 0 [expr {$half - 1}]]]
+    if {$gate eq ""} {
+      set source [clock_net clock_trunk_${domain}_stage]
+      lappend trunk_cells [clock_buffer $stage_cell clock_trunk_${domain}_stage $root_net $source $root_x $root_y]
+    } else {
+      set input [$gate findITerm CLK]
+      $input disconnect
+      $input connect $root_net
+      move_cell $gate $root_x $root_y
+      set source [[$gate findITerm GCLK] getNet]
     }
-    foreach {label part} $parts {
-      dict lappend halves [expr {$tap_x < $root_x ? "west" : "east"}] [list $label $tap_x $part]
-    }
-  }
-  dict for {half taps} $halves {
-    set xs [lmap tap $taps {lindex $tap 1}]
-    set split_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-    set split [clock_net clock_trunk_${domain}_$half]
-    lappend trunk_cells [clock_buffer $split_cell clock_trunk_${domain}_$half $trunk $split $split_x $north_y]
-    lappend trunk_nets $split
+    lappend trunk_nets $source
 
-    foreach tap $taps {
-      lassign $tap label tap_x members
-      set name clock_tap_${domain}_$label
-      set net [clock_net $name]
-      lappend trunk_cells [clock_buffer $tap_cell $name $split $net $tap_x $north_y]
-      lappend tap_nets $name
-      foreach sink $members {
-        $sink disconnect
-        $sink connect $net
+    set trunk [clock_net clock_trunk_$domain]
+    lappend trunk_cells [clock_buffer $driver_cell clock_trunk_$domain $source $trunk $root_x $root_y]
+    lappend trunk_nets $trunk
+
+    # Sinks by region
+    set groups [dict create]
+    foreach sink $sinks {
+      lassign [box_center [[$sink getInst] getBBox]] x y
+      dict lappend groups [region_of $seams $x] $sink
+    }
+
+    # Taps above the avenues, each half of the trunk split at the middle of
+    # its taps. A region of more sinks than the limit gets two taps, one for
+    # its north half and one for its south half, since the tree below one tap
+    # of 1,400 registers took 90 ps, and every smaller tap waited for it
+    # behind delay buffers.
+    set halves [dict create]
+    dict for {region members} $groups {
+      lassign [lindex $avenues $region] west east
+      set tap_x [expr {($west + $east) / 2.0}]
+      set parts [list av$region $members]
+      if {[llength $members] > $tap_limit} {
+        set placed [lmap sink $members {list $sink [lindex [box_center [[$sink getInst] getBBox]] 1]}]
+        set sorted [lmap item [lsort -real -index 1 $placed] {lindex $item 0}]
+        set half [expr {[llength $sorted] / 2}]
+        set parts [list av${region}n [lrange $sorted $half end] av${region}s [lrange $sorted 0 [expr {$half - 1}]]]
       }
-      utl::info FLW 42 [format "clock trunk: %-34s %5d sinks" $name [llength $members]]
+      foreach {label part} $parts {
+        dict lappend halves [expr {$tap_x < $root_x ? "west" : "east"}] [list $label $tap_x $part]
+      }
+    }
+    dict for {half taps} $halves {
+      set xs [lmap tap $taps {lindex $tap 1}]
+      set split_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+      set split [clock_net clock_trunk_${domain}_$half]
+      lappend trunk_cells [clock_buffer $split_cell clock_trunk_${domain}_$half $trunk $split $split_x $north_y]
+      lappend trunk_nets $split
+
+      foreach tap $taps {
+        lassign $tap label tap_x members
+        set name clock_tap_${domain}_$label
+        set net [clock_net $name]
+        lappend trunk_cells [clock_buffer $tap_cell $name $split $net $tap_x $north_y]
+        lappend tap_nets $name
+        foreach sink $members {
+          $sink disconnect
+          $sink connect $net
+        }
+        utl::info FLW 42 [format "clock trunk: %-34s %5d sinks" $name [llength $members]]
+      }
     }
   }
 }
@@ -242,9 +249,11 @@ dict for {domain content} $domains {
 # ground strap on the avenue side, since it draws about 0.1 mA, and the two
 # columns that face one avenue put theirs on rows of their own.
 set macro_y [expr {($macro_y0 + $macro_y1) / 2.0}]
-set macro_trunk [clock_net clock_trunk_macro]
-lappend trunk_cells [clock_buffer $root_cell clock_trunk_macro $root_net $macro_trunk $root_x $root_y]
-lappend trunk_nets $macro_trunk
+if {!$gates_at_taps} {
+  set macro_trunk [clock_net clock_trunk_macro]
+  lappend trunk_cells [clock_buffer $root_cell clock_trunk_macro $root_net $macro_trunk $root_x $root_y]
+  lappend trunk_nets $macro_trunk
+}
 
 set ground_straps {}
 foreach swire [[$block findNet VSS] getSWires] {
@@ -296,6 +305,17 @@ foreach inst $macros {
 }
 set macro_taps [dict create]
 dict for {half taps} $halves {
+  if {$gates_at_taps} {
+    dict for {region tap_x} $taps {
+      if {![dict exists $region_taps $region]} {
+        utl::error FLW 58 "avenue $region has macros but no register tap"
+      }
+      set name clock_tap_macro_av$region
+      lappend trunk_cells [clock_buffer $tap_cell $name [dict get $region_taps $region] [clock_net $name] $tap_x $macro_y]
+      dict set macro_taps $region $name
+    }
+    continue
+  }
   set xs [dict values $taps]
   set split_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
   set split [clock_net clock_trunk_macro_$half]

@@ -5,6 +5,22 @@
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Each avenue has a tap of its own for every gate, so a chain takes one
+# avenue after another within its band (flow/scan_stitch.tcl).
+export SCAN_BY_AVENUE          = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One trunk for every domain, with each clock gate cloned at the avenue taps
+# of its registers (flow/clock_gate_taps.tcl)
+export CLOCK_GATES_AT_TAPS     = 1
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

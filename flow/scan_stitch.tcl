@@ -27,6 +27,38 @@ proc round_trip {group} {
     [lsort -integer -increasing -index 2 [lrange $group $half end]]
 }
 
+# Avenues between the macro column pairs, for chains that keep to one
+# avenue at a time (SCAN_BY_AVENUE)
+set by_avenue [expr {[info exists ::env(SCAN_BY_AVENUE)] && $::env(SCAN_BY_AVENUE)}]
+set seams {}
+if {$by_avenue} {
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set pairs {}
+  foreach column [lsort -integer -index 0 -unique $columns] {
+    lassign $column west east
+    if {[llength $pairs] && [lindex $pairs end 1] == $west} {
+      lset pairs end 1 $east
+    } else {
+      lappend pairs [list $west $east]
+    }
+  }
+  set seams [lmap pair $pairs {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]
+}
+
+proc avenue_of {seams x} {
+  set index 0
+  foreach seam $seams {
+    if {$x < $seam} break
+    incr index
+  }
+  return $index
+}
+
 # Chains
 # The flops are cut west to east into 16 bands of equal count, so that the
 # chains differ by at most one flop. Within its band a chain takes the
@@ -35,6 +67,9 @@ proc round_trip {group} {
 # different gates share only the root, so a link between them carries the
 # whole tree's variation into its hold check, and such links took most of
 # the hold buffers of the shift paths when the chains ignored the gates.
+# Where each avenue has a tap of its own for every gate (the grade), the
+# chain also takes one avenue after another, since the round trip of a
+# band that straddles a seam would otherwise cross it at most links.
 set bist_start_net [[$block findBTerm bist_start] getNet]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -42,7 +77,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band [lrange $flops $start [expr {$end - 1}]]
   set groups [dict create]
   foreach flop $band {
-    dict lappend groups [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+    set group [[[[lindex $flop 0] findITerm CLK] getNet] getName]
+    if {$by_avenue} {
+      set group "[avenue_of $seams [lindex $flop 1]] $group"
+    }
+    dict lappend groups $group $flop
   }
   set order {}
   foreach clock [lsort [dict keys $groups]] {

@@ -204,8 +204,15 @@ foreach {high low} $pairs {
   set row_x [ord::dbu_to_microns [[$row getBBox] xMin]]
   set row_y [[$row getBBox] yMin]
   set width [expr {[ord::dbu_to_microns [[$high getMaster] getWidth]] + [ord::dbu_to_microns [[$low getMaster] getWidth]]}]
+  set row_x1 [ord::dbu_to_microns [[$row getBBox] xMax]]
   set x [expr {$row_x + round(($pair_x - $row_x) / $site) * $site}]
+
+  # Readers over a macro column leave their middle outside every row piece
+  # of its height, so the pair starts at the nearer end of the piece.
+  set last_x [expr {$row_x + floor(($row_x1 - $width - $row_x) / $site + 1e-6) * $site}]
+  set x [expr {min(max($x, $row_x), $last_x)}]
   set spans [fixed_spans $block $row]
+  set start $x
   set clear 0
   while {!$clear} {
     set clear 1
@@ -216,6 +223,25 @@ foreach {high low} $pairs {
         set clear 0
       }
     }
+  }
+
+  # Past the end cap of the piece, the pair goes west of the fixed cells
+  if {$x > $last_x + 1e-6} {
+    set x $start
+    set clear 0
+    while {!$clear} {
+      set clear 1
+      foreach span $spans {
+        lassign $span x0 x1
+        if {$x < $x1 - 1e-6 && $x + $width > $x0 + 1e-6} {
+          set x [expr {$row_x + floor(($x0 - $width - $row_x) / $site + 1e-6) * $site}]
+          set clear 0
+        }
+      }
+    }
+  }
+  if {$x > $last_x + 1e-6 || $x < $row_x - 1e-6} {
+    utl::error FLW 67 "no room for the revision pair of [$high getName] in the row at [ord::dbu_to_microns $row_y]"
   }
   foreach cell [list $high $low] {
     $cell setOrient [$row getOrient]

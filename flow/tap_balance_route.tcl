@@ -2,10 +2,14 @@
 # tap_balance_route.tcl    tap delays corrected on the global routes
 # ----------------------------------------------------------------------------
 
-# The hook after the tree balances the taps on placement estimates of the
-# built tree, and the routed trunks come out up to 15 ps apart. After global
-# routing the tap delays are corrected once more on the routed estimates,
-# and the paths are repaired again on the result.
+# The hook after the tree balances the taps on the built tree, and repair
+# then moves and adds cells around it. After global routing the tap delays
+# are corrected once more, and the paths are repaired again on the result.
+# The correction takes the placement's estimate of the clock wires. With one
+# shared trunk, the global routes' estimate of a branch missed its extracted
+# delay by up to 25 ps either way, and a balance on it left the branches
+# 50 ps apart after extraction, where the placement's estimate of the same
+# routed branches came within 3 ps of extraction (runs/power_recovery.rst).
 source [file join [file dirname [info script]] clock_balance.tcl]
 set block [ord::get_db_block]
 
@@ -57,6 +61,36 @@ foreach name $::clock_balanced {
   }
   dict set ::clock_sizes $name [list $first $size]
 }
+
+# Every register and macro below a tap or macro clock found by name, since
+# one under a tap of another name would be left out of the balance
+set registers 0
+set macros 0
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  } elseif {[is_register_clock $clock]} {
+    incr registers
+  }
+}
+set below 0
+foreach name $::clock_tap_nets {
+  incr below [llength [tree_sinks [$block findNet $name]]]
+}
+set clocked 0
+foreach name $::clock_macro_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr clocked
+    }
+  }
+}
+if {$below != $registers || $clocked != $macros} {
+  utl::error FLW 59 "route tap balance: $below of $registers registers below the taps, $clocked of $macros macros below the macro clocks"
+}
+
 utl::info FLW 50 [format "route tap balance: %d taps, %d macro clocks, %d delays" \
   [llength $::clock_tap_nets] [llength $::clock_macro_nets] [tcl::mathop::+ 0 {*}[dict values $::clock_delays]]]
 
@@ -68,10 +102,10 @@ foreach inst [$block getInsts] {
     lappend trunk_cells $inst
   }
 }
-set ::clock_balance_estimate -global_routing
+set ::clock_balance_estimate -placement
 global_route -start_incremental
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 balance_taps $block
 global_route -end_incremental
 foreach inst [$block getInsts] {
