@@ -7,7 +7,9 @@
 # trunk's cells are found by the names that flow/clock_trunk.tcl gives
 # them. Per tap, the arrival at the root's output, at the domain's gate or
 # stage, the trunk driver, the split, the tap's input after its delays,
-# its output, and the registers' mean below it, all rising, in ps.
+# its output, and the registers' mean below it, all rising, in ps. On the
+# grade's shared trunk the gate and split columns both give the clone or
+# stage, after the root, driver, split and avenue tap.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs     $platform/lib/NLDM
 set corner   [dict get {slow SS fast FF} $::env(CORNER)]
@@ -20,6 +22,11 @@ foreach flavour {LVT SLVT} {
 read_liberty $libs/fakeram_256x64.lib
 read_db $::env(ODB_FILE)
 source $platform/setRC.tcl
+
+# Every clock pin below a tap through the trunk's names, so that no tap or
+# stage is left out of the split
+source [file join [file dirname [info script]] clock_names.tcl]
+stop_on_name_faults [clock_name_faults [ord::get_db_block]]
 
 set ::clock_tree_built 1
 # The grade's constraints carry a suffix (_1g6).
@@ -108,6 +115,9 @@ foreach net [$block getNets] {
   set path [path_up $net]
   set delays [llength [lsearch -all $path *_delay_*]]
   set times [lmap pin $path {arrival $pin}]
+  # The grade's shared trunk: root, driver, split, avenue tap, then the
+  # clone or stage, or the macro tap
+  set shared [string match clock_trunk_shared_buffer/* [lindex $path 1]]
   if {$macro} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -119,12 +129,21 @@ foreach net [$block getNets] {
     set gate   [lindex $times 0]
     set driver [lindex $times 1]
     set split  [lindex $times 2]
+  } elseif {$shared} {
+    set sinks [sinks_below $net]
+    # Stages: root, driver, split, avenue tap, clone or stage, [delays], tap
+    set driver [lindex $times 1]
+    set gate   [lindex $times 4]
+    set split  [lindex $times 4]
   } else {
     set sinks [sinks_below $net]
     # Stages: root, gate or stage, driver, split, [delays], tap
     set gate   [lindex $times 1]
     set driver [lindex $times 2]
     set split  [lindex $times 3]
+  }
+  if {$shared && ![string match clock_trunk_av* [lindex $path 3]]} {
+    error "no avenue tap above $name"
   }
   if {![llength $sinks]} {
     error "no clock sinks below $name"
