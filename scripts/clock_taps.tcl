@@ -4,16 +4,18 @@
 
 # Environment: ODB_FILE and TAPS_FILE. Each clock pin gives one line with
 # the first net above it, through the tree's buffers, that the trunk named
-# clock_tap_* or clock_macro_* (a tap's delay chain counts as the tap).
+# clock_tap_* or clock_macro_*, and the kind of its cell (register, gate or
+# macro). The file is written in full before the names are checked.
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_names.tcl]
 
 proc tap_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
     set name [$net getName]
     if {[regexp {^clock_(tap|macro)_} $name]} {
-      return [regsub {_delay_[0-9]+$} $name {}]
+      return $name
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -34,16 +36,18 @@ proc tap_of {iterm} {
 }
 
 set file [open $::env(TAPS_FILE) w]
-puts $file "pin,tap"
+puts $file "pin,tap,kind"
 set count 0
 foreach inst [$block getInsts] {
+  set kind [expr {[$inst findITerm GCLK] ne "NULL" ? "gate" : ([[$inst getMaster] isBlock] ? "macro" : "register")}]
   foreach name {CLK clk} {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      puts $file "[$inst getName]/$name,[tap_of $iterm]"
+      puts $file "[$inst getName]/$name,[tap_of $iterm],$kind"
       incr count
     }
   }
 }
 close $file
 puts "clock_taps: $count clock pins"
+stop_on_name_faults [clock_name_faults $block]

@@ -17,6 +17,9 @@ from collections import Counter, defaultdict
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_names import path_kind  # noqa: E402
+
 def_path   = sys.argv[1]
 image_path = sys.argv[2]
 width      = int(sys.argv[3]) if len(sys.argv) > 3 else 900
@@ -151,7 +154,7 @@ UNIT_OF_PREFIX = [
     (r"g_(sample|retry|good)_bank\[\d+\]\.u_collar\.", "collars"),
     (r"(g_bist\[\d+\]\.|u_bist_start_sync\.|bist_)",   "BIST"),
 ]
-CLOCK_NAME = re.compile(r"^(clkbuf_|clock_trunk_|clock_tap_|macro_clock_buffer_|.*clock_gate\.)")
+CLOCK_NAME = re.compile(r"^(clkbuf_|clock_|.*clock_gate\.)")
 PHYSICAL   = re.compile(r"^(FILLER_|PHY_EDGE_|TAP_)")
 BUFFER     = re.compile(r"^(BUF|INV|HB)")
 
@@ -169,6 +172,28 @@ for net, connections in nets.items():
         else:
             inputs[instance].append((pin, net))
             loads[net].append(instance)
+
+# Clock cells are drawn by name, so every clock pin must lie below a tap or
+# macro clock buffer through the trunk's names
+faults = defaultdict(list)
+for name, (master, *_) in instances.items():
+    if master.startswith("ICG") or not ({"CLK", "clk"} & master_pins[master]):
+        continue
+    net = next((net for pin, net in inputs[name] if pin in ("CLK", "clk")), None)
+    if net is None:
+        continue
+    path = []
+    while net in drivers and len(path) < 64:
+        driver = drivers[net]
+        path.insert(0, driver)
+        net = next((net for pin, net in inputs[driver] if pin == ("CLK" if instances[driver][0].startswith("ICG") else "A")), None)
+    kind, detail = path_kind(path, master in master_block)
+    if kind == "fault":
+        faults[detail].append(name)
+for detail, names in list(faults.items())[:20]:
+    print(f"FAIL  {detail} ({len(names)} clock pins, such as {names[0]})")
+if faults:
+    sys.exit(f"floorplan_picture: {len(faults)} faults in the names of the clock tree")
 
 # Registers and macros keep the RTL's instance path, so they are named by
 # it. The flat netlist gives the logic between them synthesized names.

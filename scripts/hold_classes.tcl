@@ -17,6 +17,11 @@ read_liberty $libs/fakeram_256x64.lib
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 
+# Every buffer under a known name, so that no hold buffer goes uncounted,
+# and every clock pin below its tap, which the clock relations follow
+source [file join [file dirname [info script]] clock_names.tcl]
+stop_on_name_faults [concat [repair_name_faults $block] [clock_name_faults $block]]
+
 proc is_hold {inst} {
   string match hold* [$inst getName]
 }
@@ -124,8 +129,8 @@ proc relation {launch capture} {
   if {$launch_tap eq $capture_tap} {
     return "same tap"
   }
-  regsub {_av[0-9]+$|_[0-9]+$} $launch_tap {} launch_domain
-  regsub {_av[0-9]+$|_[0-9]+$} $capture_tap {} capture_domain
+  regsub {_av[0-9]+[ns]?$|_[0-9]+$} $launch_tap {} launch_domain
+  regsub {_av[0-9]+[ns]?$|_[0-9]+$} $capture_tap {} capture_domain
   if {$launch_domain eq $capture_domain} {
     return "same domain"
   }
