@@ -17,14 +17,17 @@ MACRO_AREA     = 16.72 * 42.00      # fakeram_256x64 outline, um2
 
 netlist_path, usage_path = sys.argv[1], sys.argv[2]
 
-# Library cell areas
+# Library cell areas, and the report's own cell count
 cell_area = {}
+reported = None
 for line in open(usage_path):
     fields = line.split()
     if len(fields) == 3 and fields[2].endswith(("_L", "_SL", "_R")) or \
        len(fields) == 3 and fields[2].startswith("fakeram"):
         count, area, name = int(fields[0]), float(fields[1]), fields[2]
         cell_area[name] = area / count
+    elif len(fields) == 3 and fields[2] == "cells" and reported is None:
+        reported = int(fields[0])
 
 # Modules and their instances
 modules = {}
@@ -43,6 +46,9 @@ def macro_count(module):
                for master, _ in modules[module])
 
 
+unknown = set()
+
+
 def totals(module):
     cells = area = flops = 0
     for master, _ in modules[module]:
@@ -51,6 +57,8 @@ def totals(module):
         elif master in cell_area and not master.startswith("fakeram"):
             c, a, f = 1, cell_area[master], int(master.startswith("DFF"))
         else:
+            if master not in cell_area:
+                unknown.add(master)
             continue
         cells += c
         area += a
@@ -78,6 +86,7 @@ for master, instance in modules[top]:
         c, a, f = 1, cell_area[master], int(master.startswith("DFF"))
         unit = "top level"
     else:
+        unknown.add(master)
         continue
     units[unit][0] += c
     units[unit][1] += a
@@ -91,3 +100,9 @@ for unit, (c, a, f) in sorted(units.items(), key=lambda item: -item[1][0]):
 print(f"{'Total, standard cells':<26}{grand[0]:>8}{grand[2]:>8}{grand[1]:>11.1f}{grand[1] + grand[2] * SCAN_AREA_STEP:>11.1f}")
 macros = macro_count(top)
 print(f"{'Macros':<26}{macros:>8}{0:>8}{macros * MACRO_AREA:>11.1f}")
+
+# A cell that the report does not list would drop out of the counts
+if unknown:
+    sys.exit(f"FAIL  cells of the netlist that {usage_path} does not list: {', '.join(sorted(unknown))}")
+if reported != grand[0] + macros:
+    sys.exit(f"FAIL  {grand[0] + macros} cells counted, {reported} in {usage_path}")
