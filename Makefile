@@ -45,6 +45,7 @@ GRADE_FLOW_ARGS =
 SYNTH_DEFINES   =
 SDC_SUFFIX      =
 SIGNOFF_CONFIG  = signoff/mainmast_wsr.toml
+CLOCK_GATES     = cells
 
 ifeq ($(GRADE),1g6)
 RTL_FILELIST    = $(ECO_FILELIST)
@@ -56,6 +57,7 @@ GRADE_FLOW_ARGS = FLOW_VARIANT=1g6
 SYNTH_DEFINES   = WSR_METAL_REVISION=1 WSR_GRADE_1G6
 SDC_SUFFIX      = _1g6
 SIGNOFF_CONFIG  = signoff/mainmast_wsr_1g6.toml
+CLOCK_GATES     = enables_cloned
 EXPECTED_REVISION = 1
 VIEWS           = $(BUILD)/views_1g6
 endif
@@ -470,7 +472,7 @@ check-scan: netlist
 
 check-equivalence: netlist
 	FILE_LIST=$(RTL_FILELIST) SYNTH_DEFINES="$(SYNTH_DEFINES)" CHECK_DIR=build/checks/equivalence$(SDC_SUFFIX) \
-	  tools/equivalence $(CHECK_NETLIST)
+	  CLOCK_GATES=$(CLOCK_GATES) tools/equivalence $(CHECK_NETLIST)
 
 check-vt: netlist
 	scripts/check_vt $(CHECK_NETLIST)
@@ -555,6 +557,34 @@ GATING_RUNS ?= workload bist
 
 check-gating:
 	tools/gating_sim $(RTL_FILELIST) $(GATING_RUNS)
+
+# The probe on the grade's sources with its define, at 625 ps. Each bank
+# gate of the grade is also held, cycle by cycle, to its registers' load
+# condition. The modes run never writes the fourth queue entry, so it is
+# left out: a bank that is never loaded fails.
+GRADE_GATING_RUNS ?= workload stalls config resets limits splice bist datapath
+GRADE_GATING_ENV   = GATING_SOURCES=$(ECO_SOURCES) GATING_DEFINES="WSR_METAL_REVISION=1 WSR_GRADE_1G6" \
+  GATING_ARGS="+cases=$(ECO_SOURCES)/tests/cases +period_ns=0.625"
+
+.PHONY: check-grade-gating check-grade-gating-faults
+check-grade-gating: eco-sources
+	$(GRADE_GATING_ENV) GATING_FOLDER=build/checks/gating_1g6 tools/gating_sim $(ECO_FILELIST) $(GRADE_GATING_RUNS)
+
+# The same probe on a copy of the grade's RTL whose result gate is held
+# open, which must fail on that gate's edges with its load condition low
+GATING_FAULTS = build/checks/gating_faults
+
+check-grade-gating-faults: eco-sources
+	rm -rf $(GATING_FAULTS)
+	mkdir -p $(GATING_FAULTS)
+	cp -r $(ECO_SOURCES)/rtl $(GATING_FAULTS)/
+	patch -p1 -s -d $(GATING_FAULTS) < tests/gating/result_open.patch
+	sed 's|^rtl/|$(GATING_FAULTS)/rtl/|' $(GATING_FAULTS)/rtl/files.f > $(GATING_FAULTS)/files.f
+	$(GRADE_GATING_ENV) GATING_FOLDER=$(GATING_FAULTS)/runs tools/gating_sim $(GATING_FAULTS)/files.f workload \
+	  > $(GATING_FAULTS)/gating.log 2>&1; status=$$?; \
+	grep 'u_result_clock_gate\|^GATING' $(GATING_FAULTS)/gating.log; \
+	if [ $$status -ne 0 ] && grep -q '^  u_result_clock_gate: edge at cycle [0-9]* with its load condition low$$' $(GATING_FAULTS)/gating.log; then \
+	  echo "GATING FAULT result_open SEEN"; else echo "GATING FAULT result_open MISSED"; exit 1; fi
 
 # The routed design against the pending list: unconstrained endpoints,
 # constraints that match nothing, placement, supplies, unrouted nets, the
@@ -661,11 +691,13 @@ ci-eco-bench: macro-view eco-sources
 	signoff run signoff/mainmast_wsr_$(ECO_VARIANT).toml --out build/signoff/ci_$(ECO_VARIANT) --only lock,design,bench
 	$(MAKE) --no-print-directory check-eco-bench-faults
 
-# The grade's bench at 625 ps with its faults, and its layout through
-# detailed routing with its flow check, early sign-off and equivalence
+# The grade's bench at 625 ps with its faults and its clock gate probe, and
+# its layout through detailed routing with its flow check, early sign-off
+# and equivalence
 ci-grade-bench: macro-view eco-sources
 	signoff run signoff/mainmast_wsr_1g6.toml --out build/signoff/ci_1g6 --only lock,design,bench
 	$(MAKE) --no-print-directory check-grade-bench-faults
+	$(MAKE) --no-print-directory check-grade-gating check-grade-gating-faults
 
 ci-grade-route: eco-sources
 	$(MAKE) --no-print-directory route GRADE=1g6 BUILD=$(CI_BUILD) > $(CI_BUILD).grade.log 2>&1 \
@@ -718,16 +750,34 @@ grade-signoff: grade macro-view
 # The own checks on the grade's final layout: the four-state reset and the
 # scan flush of its netlist, equivalence with its RTL and defines, the Vt
 # share, the clock report, the collars, the spares and revision cells at
-# revision 1, and the routed design against the pending list
+# revision 1, the routed design against the pending list, the function
+# against revision 1's RTL, the trunks, the identity, the clock gate probe
+# and the scripts that follow cells by name
 grade-checks:
 	$(MAKE) --no-print-directory GRADE=1g6 netlist
 	tools/x_reset_check $(GRADE_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory GRADE=1g6 check-scan check-equivalence check-vt check-clock check-collar \
 	  check-spares check-flow
-	$(MAKE) --no-print-directory check-grade-function check-grade-trunks check-grade-identity
+	$(MAKE) --no-print-directory check-grade-trunks check-grade-identity check-grade-gating check-grade-names \
+	  check-grade-equivalence-faults check-grade-function
 
-# The grade's layout against release 1.3's, as the base's against 1.1's
-GRADE_RELEASED = eco/grade_1_3.txt
+# The grade's proof on a copy of its final netlist with one clone's enable
+# tied high, which must fail
+.PHONY: check-grade-equivalence-faults
+check-grade-equivalence-faults: eco-sources
+	FILE_LIST=$(ECO_FILELIST) SYNTH_DEFINES="$(ECO_DEFINES) WSR_GRADE_1G6" CLOCK_GATES=enables_cloned \
+	  bash tests/equivalence/clone_fault.sh $(GRADE_RESULTS)/6_final.v
+
+# The scripts that follow cells by name, on copies of the grade's layout
+# with a hold buffer or clone renamed, or a branch tap or clone removed
+.PHONY: check-grade-names
+check-grade-names:
+	LAYOUT_EXE=$(LAYOUT_EXE) PYTHON_EXE=$(PYTHON_EXE) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	  tests/names/name_faults.sh $(GRADE_RESULTS)/6_final.odb
+
+# The grade's layout against release 1.4's, as the base's against 1.1's.
+# Release 1.3's grade is built from its own commit against eco/grade_1_3.txt.
+GRADE_RELEASED = eco/grade_1_4.txt
 
 check-grade-identity:
 	scripts/base_identity $(GRADE_RELEASED) $(GRADE_RESULTS)
@@ -737,7 +787,7 @@ check-grade-identity:
 # cycle count, are release 1.2's
 check-grade-function: eco-sources
 	FILE_LIST=$(ECO_FILELIST) SYNTH_DEFINES="$(ECO_DEFINES)" CHECK_DIR=build/checks/equivalence_1g6_function \
-	  tools/equivalence $(GRADE_RESULTS)/6_final.v
+	  CLOCK_GATES=enables_cloned tools/equivalence $(GRADE_RESULTS)/6_final.v
 
 # Each routed clock trunk of the grade within 10% of its span. TRUNK_ODB
 # names another database, such as release 1.2's revision, on which the
@@ -763,6 +813,27 @@ check-grade-views:
 	  echo "LEF equal to release 1.1's"; else echo "FAIL  LEF differs from release 1.1's"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "GRADE VIEWS CHECK PASS"; else echo "GRADE VIEWS CHECK FAIL"; fi; \
 	exit $$status
+
+# Typical-corner power of a stage of the grade's layout (the built tree by
+# default), from the workload simulated on the netlist of that same stage.
+# SPEF_FILE, if given, replaces the estimated wires.
+STAGE          ?= 4_cts
+POWER_ESTIMATE ?= $(BUILD)/power_estimate
+POWER_STAGE     = $(abspath $(POWER_ESTIMATE))/$(STAGE)
+
+.PHONY: grade-power-estimate
+grade-power-estimate: macro-view eco-sources
+	test -f $(GRADE_RESULTS)/$(STAGE).odb
+	rm -rf $(POWER_STAGE)
+	mkdir -p $(POWER_STAGE)
+	ODB_FILE=$(GRADE_RESULTS)/$(STAGE).odb VERILOG_FILE=$(POWER_STAGE)/$(STAGE).v \
+	  $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_verilog.tcl > $(POWER_STAGE)/netlist.log
+	ACTIVITY_FOLDER=$(POWER_STAGE)/simulation tools/power_activity $(POWER_STAGE)/$(STAGE).v $(POWER_STAGE)/workload.saif
+	ODB_FILE=$(GRADE_RESULTS)/$(STAGE).odb ACTIVITY_FILE=$(POWER_STAGE)/workload.saif REPORT_FILE=$(POWER_STAGE)/power.txt \
+	  SDC_SUFFIX=_1g6 MACRO_VIEW=$(abspath $(MACRO_VIEW)) FLOW_HOME=$(FLOW_HOME) $(if $(SPEF_FILE),SPEF_FILE=$(SPEF_FILE)) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/power_estimate.tcl > $(POWER_STAGE)/power.log 2>&1; \
+	  status=$$?; cat $(POWER_STAGE)/power.txt; \
+	  test $$status -eq 0 && grep -q '^POWER ESTIMATE PASS' $(POWER_STAGE)/power.txt
 
 # Failing endpoints of a sign-off run by path family, with the taps of
 # their registers: FAMILY_RUN names the run's folder, FAMILY_ODB its

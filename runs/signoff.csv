@@ -22,19 +22,20 @@ mainmast_wsr_1g6,bench_bist_stop_latency,3
 mainmast_wsr_1g6,bench_lanes,24
 mainmast_wsr_1g6,bench_readout_cycles,1152
 mainmast_wsr_1g6,bench_scan_cycles,1565
-mainmast_wsr_1g6,cell_area_um2,12224.4
+mainmast_wsr_1g6,cell_area_um2,11888.4
 mainmast_wsr_1g6,core_area_um2,43006.7
 mainmast_wsr_1g6,die_area_um2,43956
 mainmast_wsr_1g6,excepted_endpoints,0
 mainmast_wsr_1g6,exceptions,8
-mainmast_wsr_1g6,hold_slack_ns,0.009078
+mainmast_wsr_1g6,hold_slack_ns,0.008793
+mainmast_wsr_1g6,logic_power_mw,12.8922
 mainmast_wsr_1g6,period_ns,0.625
-mainmast_wsr_1g6,power_mw,150.887
+mainmast_wsr_1g6,power_mw,147.532
 mainmast_wsr_1g6,scan_lag_rate,36024
-mainmast_wsr_1g6,setup_slack_ns,0.021278
-mainmast_wsr_1g6,synth_cells,68394
-mainmast_wsr_1g6,timed_endpoints,76270
-mainmast_wsr_1g6,wire_length_um,785116
+mainmast_wsr_1g6,setup_slack_ns,0.019396
+mainmast_wsr_1g6,synth_cells,65145
+mainmast_wsr_1g6,timed_endpoints,76444
+mainmast_wsr_1g6,wire_length_um,787970
 mainmast_wsr_metal1,bench_bist_cycles,5126
 mainmast_wsr_metal1,bench_bist_stop_latency,3
 mainmast_wsr_metal1,bench_lanes,24
