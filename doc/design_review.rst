@@ -395,3 +395,86 @@ findings are given in the following table.
        names the views and the grade's identity record.
      - signoff slack at FF in every mode; ``make grade-views
        check-grade-views``
+
+4 Release 1.4 Power Recovery
+============================
+
+The power recovery of the 1.6 GHz grade (mainmast_wsr Specification and Plan,
+section 13.5) was examined before its layout, from the requirements, the plan,
+the grade's limits and the repository at release 1.3. The findings were
+checked against the equivalence program's options, the clock scripts, the
+sign-off's power settings and the run records. Runs are named as in
+runs/power_recovery.rst. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 35 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 34
+     - The project's equivalence jobs compare clock gates as cells and refuse
+       copies of them, so a gated register of the grade fails against
+       revision 1's enabled one, and the clones at the taps are refused in
+       CI's grade route step, where every next state is the same.
+     - high
+     - The grade's jobs alone take gates as enables and allow cloned gates;
+       the base and revision jobs stay as they are, and tools/README.rst
+       says what a pass then claims. The clock gate probe covers the new
+       gates (section 13.5.2).
+     - ``make check-grade-equivalence-faults`` (fails with one clone's
+       enable tied high, passes on the true netlist); ``make
+       check-grade-function``; ``make check-grade-gating``; signoff equiv
+       and rtl of the record run
+   * - 35
+     - Only the tap nets reach the tree builder, and a gate cell counts as a
+       register, so a bank gate below a tap gets no tree and one on the
+       ungated clock is taken for a domain gate at the root. Built as a
+       sink, its 32 to 50 ps at SS would make the registers that it clocks
+       launch late.
+     - high
+     - Bank gates are part of the clock structure: each is cloned at the
+       avenue taps of its registers, its branch is listed for the tree
+       builder, and the balance counts its delay against the other branches
+       of the tap, so no bank is gated without the balance covering it
+       (section 13.5.2).
+     - signoff slack and clocks of the record run; the clock split by branch
+       (``scripts/clock_split.tcl``) in the run record
+   * - 36
+     - Sharing the trunk adds only 8 to 12 ps of credit to a path between
+       domains, register-to-macro pairs gain nothing while the macro trunk
+       leaves the root alone, and a shared tap cannot balance branches of
+       different size, so a fixed target of half the hold buffers is not
+       reached by the common path alone.
+     - medium
+     - The hold aim is derived by domain pair from measured common paths,
+       with macro pairs apart; the macro taps hang on the avenue taps; delays
+       below each clone even out the branches, and the form's common path is
+       stated (sections 13.5.1 and 13.5.3).
+     - ``scripts/hold_pairs.tcl`` on run g7 and on the record run; hold
+       buffers by domain pair and the clock split in runs/power_recovery.rst
+   * - 37
+     - The sign-off's power needs the routed layout, the flow's own power
+       step loads two corners, and ``scripts/power_modes.tcl`` takes every
+       gate as open, so no change could be judged before routing.
+     - medium
+     - A power estimate at the typical corner with the workload simulated on
+       the netlist after the tree, calibrated against run g7's sign-off
+       within 3% and seen to fail without activity (section 13.5.4). Routed
+       trials confirm it with the sign-off's power.
+     - ``make grade-power-estimate`` on run g7 and on each build; signoff
+       power of the routed trials and the record run
+   * - 38
+     - Release 1.4 reuses the grade's define, configuration and variant, so
+       the grade identity check against ``eco/grade_1_3.txt`` fails, and
+       release 1.3's base, which carries spares for metal revisions, can no
+       longer be rebuilt from the current checkout.
+     - medium
+     - The grade of release 1.4 replaces that of release 1.3 in the build;
+       release 1.3 stays buildable from its commit with its identity record,
+       and release 1.4 has its own (sections 10.7 and 13.4).
+     - README build steps; ``make signoff`` at release 1.4 with
+       ``eco/grade_1_4.txt``

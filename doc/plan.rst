@@ -894,7 +894,17 @@ Revision Release Made in                    Change
 1        1.2     metal, on the 1.1 base     DISAGREE in decision record bit 23 (section 4.6)
 1        1.3     base layers, 1.6 GHz grade the function of release 1.2, bit 0 on its tie-high
                                             cell
+1        1.4     base layers, 1.6 GHz grade the function of release 1.2, with the power
+                                            recovery of section 13.5
 ======== ======= ========================== ====================================================
+
+The 1.6 GHz grade of release 1.4 replaces that of release 1.3 in the build: it
+keeps the grade's define, configuration and flow variant, so the checkout of
+release 1.4 no longer rebuilds release 1.3's grade. Release 1.3 stays
+buildable from its own commit, and a metal revision of a release 1.3 part is
+made from that commit, on release 1.3's base, with its identity record
+``eco/grade_1_3.txt``. A metal revision of a release 1.4 grade part is made on
+release 1.4's base with ``eco/grade_1_4.txt``.
 
 A revision is made on the routed database of its base in the following steps
 (``make eco``).
@@ -1041,6 +1051,10 @@ address and select stages outside a readout. Every gate is open while reset is
 asserted, and ``test_mode`` opens every gate. The east port register, the skid
 buffer, the response queue and ``e_valid`` run on the ungated clock.
 
+The 1.6 GHz grade of release 1.4 shares one trunk between all domains, clones
+each gate at the avenue taps of its registers and gates the holding banks of
+the ungated clock (section 13.5).
+
 11.2 Read-cycle budget
 ----------------------
 
@@ -1073,7 +1087,10 @@ of 16 scan chains. Flops are replaced by SDFH cells after the floorplan, and the
 stitched by placement after global placement, 706 or 707 flops each. Each chain
 takes a band of the die, and within it the flops of one clock gate after
 another, each group in a round trip from the north edge, so that few links
-join two clock domains. SDFH cells have only an inverted output, so each chain
+join two clock domains. In the 1.6 GHz grade of release 1.4 a chain takes one
+avenue after another within its band, and the gates' groups within each
+avenue, since each avenue has clock branches of its own (section 13.5.1).
+SDFH cells have only an inverted output, so each chain
 inverts, which the scan shift simulation allows for. ``scan_en`` reaches the
 flops through a buffer tree. The 75 spare flops of section 10.6 are placed after
 the chains are stitched and are on no chain. They hold a tied 0 and drive
@@ -1260,7 +1277,7 @@ grade's suffix from SDC_SUFFIX.
 Each part is built as given in the following table.
 
 ================== ============================================ ============================================
-Item               1.5 GHz, release 1.2                         1.6 GHz grade, release 1.3
+Item               1.5 GHz, release 1.2                         1.6 GHz grade, releases 1.3 and 1.4
 ================== ============================================ ============================================
 Sources            base from ``rtl/``, revision 1 from the      the revision 1 sources in
                    patched copy in ``build/eco/metal1``         ``build/eco/metal1`` (``make eco-sources``)
@@ -1281,8 +1298,9 @@ Build              ``make gds`` for the base, then ``make eco`` ``make grade``, 
 Sign-off run       ``make signoff``, base and revision 1        ``make grade-signoff``; ``make signoff``
                                                                 runs it after release 1.2
 Views              ``make views``, ``make eco-views``           ``make grade-views check-grade-views``
-Identity record    ``eco/base_1_1.txt``,                        ``eco/grade_1_3.txt``
-                   ``eco/revision_1_2.txt``
+Identity record    ``eco/base_1_1.txt``,                        ``eco/grade_1_4.txt`` (release 1.4);
+                   ``eco/revision_1_2.txt``                     ``eco/grade_1_3.txt`` for release 1.3,
+                                                                from its commit
 ================== ============================================ ============================================
 
 The testbench runs its clock at 0.6667 ns unless it is given ``+period_ns``.
@@ -1290,3 +1308,228 @@ The sign-off holds the bench's clock and the activity of the sustained workload,
 from which power is taken, to the stated period, so the grade's design file
 gives ``+period_ns=0.625`` in every run, and make and CI run the grade's bench
 with the same argument.
+
+13.5 Power Recovery
+-------------------
+
+Release 1.4 of the grade recovers logic power at its causes and keeps the
+function, the cycle counts, the outline, the pins and every limit of release
+1.3. Only the grade changes. The 1.5 GHz base and revision 1 stay byte for
+byte as they are, and the grade of release 1.4 replaces that of release 1.3 in
+the build (section 13.4). Run g7, release 1.3's record run, spends 16.25 mW in
+logic beside the 36 macros' 134.64 mW: 5.65 mW in the clock tree, 6.46 mW in
+the registers and 4.08 mW in combinational cells and hold buffers. Its
+measurement is given in runs/power_recovery.rst, section 1.
+
+The targets are given in the following table with their sources.
+
+============================ ============================================ =============================
+Target                       Value                                        Source
+============================ ============================================ =============================
+Logic power                  power less 134.64 mW at most 14.62 mW, 90%   grade limits
+                             of run g7's 16.25 mW, func mode, typical
+                             corner, whole sustained workload at 625 ps
+Cell area                    at most 12,224 um2, release 1.3's            grade limits
+Setup and hold               +15 ps and +8 ps or more in every mode at    power recovery, so that no
+                             sign-off                                     margin is spent on power
+Hold buffers                 aimed at 1,900 or fewer, half of run g7's    power recovery
+                             3,801, derived by domain pair
+SLVT share                   at most 35% of the cells                     as at 1.5 GHz
+Static drop                  at most 3% per rail                          grade limits
+Port registers               within 31 ps of the mean clock arrival,      sign-off bars, section 11.1
+                             30 ps by the own clock check
+Macro clock lead             40 ps slow and 30 ps fast ahead of the       section 11.1
+                             registers' mean
+============================ ============================================ =============================
+
+13.5.1 Clock structure
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has one trunk for every domain. The root buffer under the ``clk``
+pin drives a trunk driver, which feeds a west and an east split in the north
+strip, and each split feeds a tap above each avenue of its half (seven avenue
+taps). At each avenue tap, every clock gate whose registers lie in that avenue
+has a clone, and the ungated registers have a stage buffer. Each clone or
+stage drives a branch tap, below which the tree builder builds the branch to
+the registers. An avenue with more than 450 registers of one domain has two
+branches for it, a north and a south half, whose clones stand at the same
+avenue tap. Registers of different domains in one avenue therefore share the
+root, the trunk driver, the split and the avenue tap, and part only at the
+clone. Registers in different avenues of one half share the root, the driver
+and the split. In release 1.3 registers of different domains shared only the
+root buffer (section 11.1).
+
+The taps are balanced as in section 11.1, with delay buffers between each
+clone or stage and its branch tap, found on a trial tree and corrected on the
+built tree and again after global routing. A branch of a few registers and one
+of several hundred below the same avenue tap are thus evened out by delays
+below the clone, and such a pair of domains keeps the avenue tap as its common
+path. Taps of their own on the shared trunk for each domain would even them
+out as well, but would leave only the root, the driver and the split in
+common. Measured on run g7's stages, the clone form gives two domains in one
+avenue 14.1 ps more reconvergence credit at SS and 8.7 ps at FF than release
+1.3, against 10.5 ps and 6.3 ps for taps of their own (runs/power_recovery.rst,
+section 1.7). The correction after global routing takes the placement's
+estimate of the clock wires, because that estimate of the routed branches
+came within 3 ps of extraction, where the global routes' missed by up to 25 ps
+(section 13.5.5).
+
+The macro taps hang on the avenue taps, so that register-to-macro paths share
+the avenue tap as well. Each macro keeps a buffer of its own beside its clock
+pin, and the balance aims each macro clock 40 ps ahead of the registers' mean
+at the slow corner and 30 ps at the fast one, as in section 11.1. The port
+registers at the west and east edges are ungated registers on the stage
+branches of AV0 and AV6, balanced with every other branch, and the own clock
+check holds them within 30 ps of the mean.
+
+Within each band, the scan chains take one avenue after another and, within an
+avenue, the registers of one gate after another (section 11.3). A band that
+straddles a seam would otherwise cross it at most links, and each such link
+joins two branches that share only the trunk.
+
+13.5.2 Clock gates
+~~~~~~~~~~~~~~~~~~
+
+The kit has no flop with a load enable, so a register that loads on a
+condition is clocked in every cycle and holds through a feedback mux. In run
+g7, an ungated register took 2.0 uW at its clock pin and about 1.4 uW of its
+branch, against 0.1 to 0.3 uW for a register behind a domain gate, whose
+enable is high in 5.7% of cycles at most. The grade therefore gates the banks
+of ungated registers that hold most of the time with clock gates of their own
+(``wsr_clock_gate``, behind WSR_GRADE_1G6). The gates of the grade are given
+in the following table. Each bank gate's enable is its registers' load
+condition in the RTL of revision 1, and the load share is the fraction of the
+workload's cycles in which the gate opens (``make check-grade-gating``).
+
+========================== ========= ======= ================================= ========= ===========
+Gate                       Unit      Flops   Enable, stops the clock when low  Reset     Load share
+========================== ========= ======= ================================= ========= ===========
+scan_read, correlator,     top       8,548   ``scan_clock_enable``: scan side  opens     5.7%
+peak, energy, decision                       outside the scan and decision
+readout                    top       473     ``read_clock_enable``: address    opens     4.2%
+                                             and select stages
+bist_0 to bist_3           top       212     ``bist_clock_enable``: BIST       opens     0.02%
+                                             controllers outside a test
+skid_0 to skid_5           readout   6 x 130 ``station_valid`` and             none      0.7% each
+                                             ``skid_tail`` at the place
+settings                   config    54      ``rst | config_write``            opens     0.02%
+template                   config    96      ``rst | template_write``          opens     0.01%
+active                     config    142     ``rst | retry_end``               opens     0.01%
+identifier                 config    16      ``rst | retry_start | lgr_start`` opens     0.01%
+counter                    config    32      ``rst | sector_dropped |          opens     0.004%
+                                             capture_cut``
+last_decision              config    32      ``rst | decision_done``           opens     0.01%
+result                     config    24      ``read_accepted``                 none      0.01%
+queue_0 to queue_3         config    4 x 24  ``result_valid`` and              none      0.004% each
+                                             ``queue_tail`` at the entry
+sector                     capture   18      ``rst | retry_last``              opens     0.01%
+sample_write               capture   72      ``sample_request``                none      16.8%
+soft_write                 capture   72      ``soft_request``                  none      11.2%
+========================== ========= ======= ================================= ========= ===========
+
+Every gate opens while ``test_mode`` is high. A bank with a synchronous reset
+takes ``rst`` into its enable and keeps its reset term, so the gate opens in
+reset. A bank without a reset holds through a reset in the RTL unless it is
+loaded, so its gate does not take ``rst``. Where the registers of one bank
+have different load conditions, the gate opens on any of them and each
+register keeps its own condition in front of its D input. Every register
+keeps its name and its next state, so a gated register is the same function
+as revision 1's enabled one, and the grade's final netlist is proved equal to
+revision 1's RTL without the define with the gates taken as enables (``make
+check-grade-function``). The registers left on the ungated clock load in
+nearly every cycle (the east port register, the station register, the
+capture's word assembly) or are a few flops to a condition.
+
+A bank gate is part of the clock structure in the same way as a domain gate.
+The layout clones it at the avenue taps of its registers, where it stands in
+the avenue that holds them, and its branch is listed for the tree builder and
+balanced against the other branches of that avenue tap, so the balance covers
+the gate's delay (32 to 50 ps at SS and 17 to 25 ps at FF). Banks whose
+registers launch paths with little slack, such as the active configuration
+(+37.5 ps) and the capture's write registers (+52.6 ps), are therefore gated
+with no loss of slack. A clone takes its gate's enable and test enable, so
+each clone opens in reset and under ``test_mode`` exactly as its gate does.
+The enable of a gate now reaches every clone of that gate, up to 11 for the
+correlator's, along the north strip. The clones carry no dont_touch, so
+that repair buffers the enable net as any other, and its setup at 625 ps at
+SS and its hold at FF are timed by the flow and at sign-off. The clone's
+clock arrives at the avenue tap, about 100 ps after the root, which leaves
+the enable more of the cycle than the gate beside the root had.
+
+13.5.3 Expected savings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The saving of each change is derived from run g7's tables before the change
+is laid out, as given in the following table (power at the typical corner in
+the sustained workload, section 1 of the run record).
+
+================================ ============================================ ============ ============ =============
+Change                           Derivation                                   Logic power  Hold buffers Cell area
+================================ ============================================ ============ ============ =============
+Bank gates                       1,408 flops at full clock (1,434 less their  -4.7 mW      none         -131 um2
+                                 load shares) x 3.4 uW (2.0 uW clock pin,
+                                 1.4 uW branch), less 30 clones' clock pins
+                                 (about 0.03 mW); 1,235 feedback muxes
+                                 removed (units kept apart)
+Clones at the avenue taps        gated trunks of run g7 (0.19 mW at 5.7%)     about 0      -308 on the  +18 um2 for 66
+                                 and the macro trunk's driver and splits                   inserted     more gates,
+                                 (0.11 mW) give way to one shared trunk                    basis, -57   less about
+                                 (0.48 mW, as the ungated one) and the                     on the       20 trunk
+                                 clones' clock pins                                        sign-off     buffers
+                                                                                           basis
+Scan chains by avenue            scan links within one domain that change                  most of 651
+                                 taps need 544 buffers on the sign-off                     on the
+                                 basis, 651 with the clones, which chains                  sign-off
+                                 that keep to one avenue do not cross                      basis
+Hold repair on the new clocks    fewer buffers at 0.07 um2 and 0.04 uW each   -0.08 mW     see above    -130 um2
+================================ ============================================ ============ ============ =============
+
+The credit of the shared common path alone, set against each hold buffer's
+delay of 14 ps at FF, removes about 300 of run g7's buffers on the basis of
+every buffer inserted and about 60 on the basis of what the final extraction
+needs (run record, section 1.7). The derivation therefore does not reach
+1,900 by the common path alone. The larger parts are the scan links that
+change taps and the buffers of repairs made before the clocks were final,
+and the run record compares the built layouts with this derivation. The logic power expected is about
+11.5 mW, under the 14.62 mW target, and the cell area about 11,980 um2.
+
+13.5.4 Power estimate after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power needs the routed and extracted layout. The flow's own
+power step loads two corners, and ``scripts/power_modes.tcl`` takes every
+clock net at the full clock, so neither judges gating. ``make
+grade-power-estimate`` simulates the sustained workload on the netlist of a
+stage of the grade (``STAGE=4_cts`` by default, ``tools/power_activity``) and
+reports its power at the typical corner alone with that activity
+(``scripts/power_estimate.tcl``). On run g7's routed database it came within
+0.2% of the sign-off's logic power with placement-estimated wires and within
+0.1% with the sign-off's extraction, and it fails without its activity
+(runs/power_recovery.rst, section 2).
+
+13.5.5 Grade-only changes of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes keep the rules of section 13.3 and are given in the following
+table.
+
+=================================== ================================================ ==================
+Change                              Where                                            Serves
+=================================== ================================================ ==================
+Register bank gates                 ``rtl/wsr_readout.sv``, ``wsr_config.sv``,       register clock
+                                    ``wsr_capture.sv``, ``mainmast_wsr.sv``,         power
+                                    behind WSR_GRADE_1G6
+Shared trunk, clones at the avenue  ``flow/clock_gate_taps.tcl``, from               hold buffers,
+taps, macro taps on the avenue taps ``flow/clock_trunk.tcl`` with                    common path
+                                    CLOCK_GATES_AT_TAPS in ``flow/config_1g6.mk``
+Scan chains by avenue               ``flow/scan_stitch.tcl`` with SCAN_BY_AVENUE     scan hold buffers
+Tap correction after global routing ``flow/tap_balance_route.tcl``                   skew between
+on the placement's wire estimate                                                     branches
+Equivalence with gates as enables   ``tools/equivalence`` with                       function proof
+and cloned gates                    CLOCK_GATES=enables_cloned, grade jobs only
+=================================== ================================================ ==================
+
+The revision cells' placement (``flow/spare_cells.tcl``) now keeps the pair
+inside the row piece that it chooses, which the grade's readers, placed over a
+macro column, needed. The base's pairs lie inside their pieces, so its
+database is unchanged, as the identity checks show.
