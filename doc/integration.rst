@@ -382,19 +382,22 @@ Plan, section 13.2). This is an estimate, as the 3.5 mW is.
 
 The whole sign-off gives one mode and corner, func at the typical corner
 with the activity of the testbench's sustained workload, run at the part's own
-clock. Its figures are given in the following table (run records release_1_1
-and release_1_3).
+clock. Its figures are given in the following table (run records release_1_1,
+release_1_3 and power_recovery). Release 1.4 of the grade gates the clock of
+its holding register banks and clones its clock gates at the avenue taps
+(mainmast_wsr Specification and Plan, section 13.5).
 
-=================================== ============ ============ =====================
-Part                                1.5 GHz, mW  1.6 GHz, mW  Source
-=================================== ============ ============ =====================
-Logic, clock tree                   5.3          5.7          signoff, runs w and g7
-Logic, registers                    6.0          6.5          signoff, runs w and g7
-Logic, combinational                3.6          4.1          signoff, runs w and g7
-Logic, of that leakage              0.4          0.5          signoff, runs w and g7
-Macros, 36 x 3.5 mW or 3.74 mW      126.0        134.7        signoff, runs w and g7
-Total                               141.0        150.9        signoff, runs w and g7
-=================================== ============ ============ =====================
+=================================== ============ ============= ============= ==========================
+Part                                1.5 GHz, mW  1.6 GHz, 1.3, 1.6 GHz, 1.4, Source
+                                                 mW            mW
+=================================== ============ ============= ============= ==========================
+Logic, clock tree                   5.3          5.7           5.2           signoff, runs w, g7, g8f
+Logic, registers                    6.0          6.5           3.7           signoff, runs w, g7, g8f
+Logic, combinational                3.6          4.1           3.9           signoff, runs w, g7, g8f
+Logic, of that leakage              0.4          0.5           0.5           signoff, runs w, g7, g8f
+Macros, 36 x 3.5 mW or 3.74 mW      126.0        134.7         134.7         signoff, runs w, g7, g8f
+Total                               141.0        150.9         147.5         signoff, runs w, g7, g8f
+=================================== ============ ============= ============= ==========================
 
 ``make power-modes`` runs ``scripts/power_modes.tcl`` on the final layout
 with its own extraction, once for each mode at the slow, typical and fast

@@ -490,6 +490,17 @@ the ``mainmast_wsr_scan_chains`` files of section 2.2, in
 ``build/flow/views_1g6``. ATPG patterns are not delivered for the grade
 either (section 2.6).
 
+Release 1.4 of the grade stitches each band's chain one avenue after
+another, and within an avenue one clock gate's flops after another, since
+each avenue has clock branches of its own (mainmast_wsr Specification and
+Plan, section 13.5.1). The chain lengths stay 706 and 707 flops, and the
+order is release 1.4's own, so its chain description replaces release 1.3's.
+The scan shift simulation of run g8f's final netlist found the 16 chains
+with 11,308 scan flops and the 75 spare flops apart. ``test_mode`` opens
+every clock gate, the 20 register bank gates of release 1.4 and every clone
+included, so shift and capture clock every flop as before. BIST keeps its
+5,126 cycles (3.2 us) at 625 ps in run g8f.
+
 3 Mutants
 =========
 

@@ -32,7 +32,10 @@ z is release 1.2's release run. Runs g0 to g7 belong to the 1.6 GHz grade
 (release_1_3): g0 times release 1.2's revision at 625 ps, g1 to g6 are clean
 builds of the grade's scripts as they grew, g5 was signed off whole, and g7
 is the grade's record run; run r13 is release 1.3's release
-run. The grade's slack is taken over all modes, setup at SS and hold at FF.
+run. Runs g8a to g8f belong to release 1.4's power recovery of the grade
+(power_recovery): layout trials of one change each, g8a and g8f signed off in
+part and g8f whole as the record run; run r14 is release 1.4's release run
+of the grade. The grade's slack is taken over all modes, setup at SS and hold at FF.
 
 The releases are given in the following table.
 
@@ -47,6 +50,8 @@ Release Commit       Verdict                    Runs         Record
                                                 z (release)
 1.3     e4582c0      SIGNOFF PASS, release      g7 record,   release_1_3,
         (1.6 GHz)                               r13 release  release_1_3_views
+1.4     4e84f8f      grade SIGNOFF PASS,        g8f record,  power_recovery
+        (1.6 GHz)    record                     r14 release
 ======= ============ ========================== ============ ============================
 
 ============================ ============ ========== ========== ========= ========== ========= ===========
@@ -99,4 +104,6 @@ release_1_3, run g3          sign-off     +22.4      0          +9.0      0     
 release_1_3, run g4          sign-off     +21.3      0          +9.1      0          0         --
 release_1_3 (run g7)         sign-off     +21.3      0          +9.1      0          0         12,224
 release_1_3 (run r13, 1.3)   sign-off     +21.3      0          +9.1      --         0         12,224
+power_recovery, run g8a      sign-off     +21.8      0          +8.0      0          --        12,052
+power_recovery (run g8f)     sign-off     +19.4      0          +8.8      0          0         11,888
 ============================ ============ ========== ========== ========= ========== ========= ===========

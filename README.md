@@ -13,7 +13,9 @@ ASAP7 at 1.5 GHz with memory BIST and full scan, built with LANES = 24
 correlator lanes. The SoC carries two instances, one per actuator's read
 channel (doc/integration.rst). A speed grade at 1.6 GHz with the same
 function, outline and pins, release 1.3, serves a read channel of 3.2 GS/s
-(doc/plan.rst, section 13).
+(doc/plan.rst, section 13), and release 1.4 recovers a fifth of its logic
+power with clock gates at the avenue taps and on the holding register banks
+(section 13.5).
 
 ![Floorplan of the routed layout](runs/floorplan.png)
 
@@ -40,6 +42,7 @@ table.
 | 1.1 | 1.5 GHz | `c220982` | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS with `--release` | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst, runs/release_1_1_views.rst) |
 | 1.2 | 1.5 GHz | `9f1781e` | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS with `--release` | y (record), z (release) | metal revision 1 on release 1.1's base layers: DISAGREE in decision record bit 23 (runs/release_1_2.rst, runs/release_1_2_views.rst) |
 | 1.3 | 1.6 GHz | `e4582c0` | VERSION 2, METAL_REVISION 1 | base, revision and grade SIGNOFF PASS with `--release` | g7 (record), r13 (release) | new base layers at 625 ps from revision 1's sources, with release 1.1's outline and pins (runs/release_1_3.rst) |
+| 1.4 | 1.6 GHz | `4e84f8f` | VERSION 2, METAL_REVISION 1 | grade SIGNOFF PASS with `--record` (run g8f); the release run is listed below | g8f (record), r14 (release) | power recovery of the grade: one shared trunk with the clock gates cloned at the avenue taps, 20 register bank gates, scan chains by avenue (runs/power_recovery.rst) |
 
 Release 1.2 keeps release 1.1's base layers, and its RTL, model, bench,
 cases and layout scripts are release 1.1's. The change is a patch
@@ -49,16 +52,18 @@ from spare gates. A release is built from a fresh clone at its commit, with
 an empty build folder, by the command that made its release run:
 
     git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
-    git checkout e4582c0          # release 1.3, 9f1781e for 1.2, c220982 for 1.1, 32508aa for 1.0
+    git checkout 4e84f8f          # release 1.4, e4582c0 for 1.3, 9f1781e for 1.2, c220982 for 1.1, 32508aa for 1.0
     make signoff SIGNOFF_FLAGS=--release THREADS=8
     make views-only check-views view-record
-    make grade-views check-grade-views    # release 1.3 only
+    make grade-views check-grade-views    # releases 1.3 and 1.4
 
 Each release was signed off beside the lock of its day. Releases 1.0 to 1.2
 were signed off against `signoff/mainmast_wsr.limits.toml`; release 1.3 also
-against `signoff/mainmast_wsr_1g6.limits.toml` and the locked testbench
-(`tb/`, `model/`, `tests/gen_cases.py`, `tests/run_bench.sh`,
-`eco/disagree.patch`). Rebuilt beside a later lock, an earlier release's lock
+against `signoff/mainmast_wsr_1g6.limits.toml` as it stood at its commit and
+the locked testbench (`tb/`, `model/`, `tests/gen_cases.py`,
+`tests/run_bench.sh`, `eco/disagree.patch`); release 1.4 against the same
+files with the grade's limits of commit e44da11, which add the logic power
+and cell area goals and fix the power's mode as func. Rebuilt beside a later lock, an earlier release's lock
 check reports the files that were locked after it (for release 1.2, the
 grade's limits), and its other checks stand.
 
@@ -69,6 +74,14 @@ on it (`make eco`), signs that off with signoff/mainmast_wsr_metal1.toml and
 runs every own check on both. `make eco-views check-eco-views` then writes
 the revision's hand-off views and holds them to the base's. Release 1.1's
 commit still builds release 1.1 alone.
+
+The grade of release 1.4 replaces release 1.3's in the build: it keeps the
+grade's define, configuration and flow variant, so the checkout at 1.4 builds
+the 1.4 grade and checks it against `eco/grade_1_4.txt`. Release 1.3 stays
+buildable from commit e4582c0, and a metal revision of a release 1.3 part is
+made from that commit, on release 1.3's base, with `eco/grade_1_3.txt`
+(doc/plan.rst, section 10.7). The 1.5 GHz base and revision 1 are unchanged,
+and their identity checks hold in `make signoff` and CI.
 
 At release 1.3, `make signoff` does all of that and then builds the
 1.6 GHz grade from revision 1's patched sources with the grade's define
@@ -144,7 +157,71 @@ assumed 3.5 mW a macro. Sign-off reads a copy of the kit's macro view without
 its placeholder power (scripts/macro_power_view), so that the 3.5 mW is
 counted once; figures on macro paths, power and IR drop are estimates.
 
-## Targets and results of the 1.6 GHz grade
+## Release 1.4: power recovery of the 1.6 GHz grade
+
+![Routed layout of the 1.6 GHz grade, release 1.4](runs/grade_layout.png)
+
+The picture shows the grade's routed layout of run g8f (`make
+floorplan-picture GRADE=1g6`). The white lines are the clock: the root under
+the `clk` pin, the one shared trunk along the north strip with its split,
+the avenue taps above AV0 to AV6 with the clusters of gate clones and stage
+buffers beside each (the white squares), and each avenue tap's leg south to
+its macro tap in the middle row, which feeds the macros' own buffers. The
+branches below the clones are the tree builder's and are drawn with the
+cells.
+
+The grade's targets are the specification's (doc/plan.rst, sections 13 and
+13.5). Its figures come from run g8f, the record run of release 1.4's
+design (`make grade THREADS=8` and `signoff run
+signoff/mainmast_wsr_1g6.toml --record`: SIGNOFF PASS, 28 checks), and the
+own checks on that layout (runs/power_recovery.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Logic power | power less 134.64 mW at most 14.62 mW | 12.89 mW (147.53 mW in all) | signoff power and goals, run g8f |
+| Cell area | at most 12,224 um2 | 11,888 um2 | signoff goals, run g8f |
+| Setup, every mode | +15 ps or more at sign-off | +19.4 ps func and bist, +2,231.5 ps shift | signoff slack, run g8f |
+| Hold, every mode | +8 ps or more at sign-off | +8.8 ps | signoff slack, run g8f |
+| Hold buffers | aimed at 1,900 or fewer | 1,850 | cells named hold*, run g8f |
+| SLVT share | at most 35% | 30.8% | scripts/check_vt, run g8f |
+| Static drop | 3% per rail | VDD 1.51%, VSS 1.98%; north strip, where the clones stand, 8.1 and 9.4 mV worst, as in run g7 | signoff ir, run g8f |
+| Port registers from the mean | 31 ps (own check 30 ps) | 9.7 ps (own report 6.4 ps) | signoff clocks, scripts/clock_report.tcl, run g8f |
+| Macro clock lead | 40 ps slow, 30 ps fast | 27.8 to 47.0 ps slow, 22.8 to 33.0 ps fast | scripts/clock_report.tcl, run g8f |
+| Clock trunks | each within 10% of its span | 10 trunks within 1.09 | scripts/clock_trunks.tcl, run g8f |
+| Function | release 1.2's | equal to the grade's RTL (own proof, clones merged after their enables are proved equal); against revision 1's RTL without the define no answer, open | make check-equivalence GRADE=1g6, make check-grade-function, run g8f |
+| Own checks | every one passes | reset, scan flush, Vt, clock report, collars, spares, flow check in every mode, trunks, identity, gating probe, name faults, clone enable fault, views pass | make grade-checks, grade-views, check-grade-views, run g8f |
+
+The figures that moved from release 1.3 are given in the following table.
+
+| Figure | Release 1.3 (run g7) | Release 1.4 (run g8f) |
+|---|---|---|
+| Logic power: clock, registers, combinational with hold buffers | 5.65, 6.46, 4.08 mW | 5.17, 3.75, 3.91 mW |
+| Logic power, leakage | 16.25 mW, 0.49 mW | 12.89 mW, 0.48 mW |
+| Hold buffers | 3,801 | 1,850 |
+| Hold buffers: register to register, scan input, macro input, port register, output port | 1,537, 1,226, 714, 115, 206 | 916, 507, 294, 129, 4 |
+| Clock buffers (clock cells without gates), clock gates | 1,061, 10 | 1,732, 69 clones of 30 gates |
+| Clock wire length | 28,422 um | 30,454 um |
+| Setup slack, func / bist / shift | +21.3 / +21.3 / +2,233.8 ps | +19.4 / +19.4 / +2,231.5 ps |
+| Hold slack, every mode (FF) | +9.1 ps | +8.8 ps |
+| Clock skew, insertion (sign-off, SS) | 31.1 ps, 292.5 ps | 30.2 ps, 306.5 ps |
+| Port registers from the mean | 12.8 ps | 9.7 ps |
+| SLVT share | 32.7% | 30.8% |
+| Cells synthesized / placed | 68,394 / 81,653 | 65,145 / 76,540 |
+| Cell area | 12,224 um2 | 11,888 um2 |
+| Static drop VDD, VSS | 2.08%, 2.69% | 1.51%, 1.98% |
+| Utilization, placed, whole | 66.2% | 64.7% |
+| Utilization, placed, AV0 to AV6 | 63.6, 70.1, 70.1, 72.3, 67.3, 66.8, 52.9% | 61.9, 68.4, 69.3, 70.7, 65.7, 65.1, 51.9% |
+| Utilization, placed, south and north | 75.2%, 74.0% | 73.6%, 72.2% |
+| Utilization, routed | 69.0% | 68.3% (north strip 79.0%) |
+
+Clock wire and hold buffer classes come from scripts/hold_classes.tcl and a
+wire sum of the clock nets on the final databases; utilization from
+scripts/check_floorplan.tcl on the placed and final DEFs. The hold buffers
+by domain pair are in runs/power_recovery.rst. The bank gates saved 3.4 mW
+of the 4.7 mW derived, because part of an ungated branch is its trunk and
+first level, which still run (runs/power_recovery.rst, section 3).
+
+## Targets and results of the 1.6 GHz grade, release 1.3
 
 The grade's targets are the specification's (doc/plan.rst, section 13).
 Its figures come from run g7, the record run of release 1.3's design, and
@@ -247,6 +324,44 @@ its own spacing, which brought the skew from 40.3 ps back to 26.2 ps
 BIST collar flop.
 
 ## What is closed and what is open
+
+Release 1.4 closed: the grade's limits with the logic power and cell area
+goals copied in; run g7 measured by group, domain, clock level, bank, hold
+pair, common path and Vt (runs/power_recovery.rst, section 1, with
+scripts/power_groups and scripts/hold_pairs.tcl); the power recovery
+specified with its targets, clock structure, gates, derivation and power
+estimate (doc/plan.rst, section 13.5); the power estimate after the tree
+(`make grade-power-estimate`, within 0.2% of run g7's sign-off and seen to
+fail without activity); one shared trunk with every gate cloned at the
+avenue taps and the macro taps on them, 20 register bank gates behind the
+grade's define, chains by avenue and the tap correction on the placement's
+estimate; the record run g8f with SIGNOFF PASS (logic power 12.89 mW, cell
+area 11,888 um2, setup +19.4 ps, hold +8.8 ps, 1,850 hold buffers, SLVT
+30.8%, drop 1.51% and 1.98%); every own check of the grade but one (below);
+the grade's equivalence with its gates merged after their enables are
+proved equal, seen failing with one clone's enable tied high; the scripts
+that follow cells by name, each seen failing on a renamed or missing cell
+(`make check-grade-names`); the gate probe on the new gates
+(`make check-grade-gating`, seen failing with a gate held open); the new
+identity record `eco/grade_1_4.txt`; the review findings 34 to 38
+(doc/design_review.rst); the picture of the grade's layout.
+
+Release 1.4 leaves open: `make check-grade-function`, the proof of the
+grade's final netlist against revision 1's RTL without the define, ended
+without an answer (exit 2, "no relation between the registers was found")
+and fails, so `make grade-checks` and `make signoff` end with that failure
+after every other check has run; the grade's packed skid and queue arrays
+give their registers other names than revision 1's, and eqcheck could not
+pair copied or renamed clock gates at all (tools/README.rst, section 4.3).
+The sign-off's own RTL check against the grade's RTL passes. A whole
+`make signoff` on a clean clone of release 1.4 (base, revision 1 and grade,
+with the time of each part) was not run for this release; the grade's part
+was run on a fresh clone with `--release` (run r14, below), and CI built the
+base and revision 1 and held them to their identity records. The bank gates
+saved 3.4 mW of the 4.7 mW derived (runs/power_recovery.rst, section 3), the
+hold repair still keeps buffers of its earlier rounds (about 605 of 1,850
+are needed at the final extraction), and the routed north strip is 79.0%
+full with the clones and delays. The release 1.3 list below stands.
 
 Release 1.3 closed: the 1.6 GHz grade, specified in doc/plan.rst (section 13,
 with CAPABILITY naming the function and one revision sequence for both
@@ -380,7 +495,7 @@ and the steps each one runs.
 | sim/ | simulation models of the SRAM macro, the clock gate cell and the tie cells |
 | tb/ | the self-checking testbench and its run list (tb/README.rst) |
 | tests/ | case generator, generated cases, the clock gate probe, the spare check's fault scripts, and the revision's fault patches |
-| eco/ | the change of release 1.2 as a patch, and the checksums of release 1.1's base, release 1.2's revision and release 1.3's grade |
+| eco/ | the change of release 1.2 as a patch, and the checksums of release 1.1's base, release 1.2's revision and the grade of releases 1.3 and 1.4 |
 | model/ | bit-exact reference model and channel model |
 | constraints/ | SDC by mode |
 | flow/ | layout flow configuration and hooks |
