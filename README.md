@@ -42,7 +42,7 @@ table.
 | 1.1 | 1.5 GHz | `c220982` | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS with `--release` | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst, runs/release_1_1_views.rst) |
 | 1.2 | 1.5 GHz | `9f1781e` | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS with `--release` | y (record), z (release) | metal revision 1 on release 1.1's base layers: DISAGREE in decision record bit 23 (runs/release_1_2.rst, runs/release_1_2_views.rst) |
 | 1.3 | 1.6 GHz | `e4582c0` | VERSION 2, METAL_REVISION 1 | base, revision and grade SIGNOFF PASS with `--release` | g7 (record), r13 (release) | new base layers at 625 ps from revision 1's sources, with release 1.1's outline and pins (runs/release_1_3.rst) |
-| 1.4 | 1.6 GHz | `4e84f8f` | VERSION 2, METAL_REVISION 1 | grade SIGNOFF PASS with `--record` (run g8f); the release run is listed below | g8f (record), r14 (release) | power recovery of the grade: one shared trunk with the clock gates cloned at the avenue taps, 20 register bank gates, scan chains by avenue (runs/power_recovery.rst) |
+| 1.4 | 1.6 GHz | `4e84f8f` | VERSION 2, METAL_REVISION 1 | grade SIGNOFF PASS with `--record` and with `--release`; one own check open | g8f (record), r14 (release) | power recovery of the grade: one shared trunk with the clock gates cloned at the avenue taps, 20 register bank gates, scan chains by avenue (runs/power_recovery.rst) |
 
 Release 1.2 keeps release 1.1's base layers, and its RTL, model, bench,
 cases and layout scripts are release 1.1's. The change is a patch
@@ -356,8 +356,13 @@ pair copied or renamed clock gates at all (tools/README.rst, section 4.3).
 The sign-off's own RTL check against the grade's RTL passes. A whole
 `make signoff` on a clean clone of release 1.4 (base, revision 1 and grade,
 with the time of each part) was not run for this release; the grade's part
-was run on a fresh clone with `--release` (run r14, below), and CI built the
-base and revision 1 and held them to their identity records. The bank gates
+was run on a fresh clone of 4e84f8f with `--release` (run r14, `make
+grade-signoff SIGNOFF_FLAGS=--release THREADS=8`, 65 minutes beside CI:
+SIGNOFF PASS with 29 checks, the lock and the record among them; every own
+check passed but `check-grade-function`, and its database, DEF and GDS equal
+`eco/grade_1_4.txt`), and CI built the base and revision 1 and held them to
+their identity records. CI passed 13 of 13 steps on a fresh clone of 4e84f8f
+with an empty HOME in 38 minutes, beside run r14, over the 30-minute aim. The bank gates
 saved 3.4 mW of the 4.7 mW derived (runs/power_recovery.rst, section 3), the
 hold repair still keeps buffers of its earlier rounds (about 605 of 1,850
 are needed at the final extraction), and the routed north strip is 79.0%
