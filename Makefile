@@ -636,23 +636,39 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Every step runs, and the verdict counts them. The layout starts from a
-# clean folder of its own and goes through detailed routing.
-CI_BUILD = build/ci
-CI_STEPS = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-spares ci-gating \
-  ci-eco-bench ci-eco ci-grade-bench ci-grade-route
+# Every step runs, and the verdict counts them. The steps run in two lanes
+# side by side, each in order: the base with its revision, and the grade
+# with the benches. Each layout starts from a clean folder of its own and
+# goes through detailed routing; the macro view and the revision's sources
+# are made once, ahead of both lanes. Each lane's log is printed when both
+# have ended, with the time of each step.
+CI_BUILD       = build/ci
+CI_GRADE_BUILD = build/ci_grade
+CI_BASE_STEPS  = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-spares ci-eco
+CI_GRADE_STEPS = ci-gating ci-eco-bench ci-grade-bench ci-grade-route
+CI_STEPS       = $(CI_BASE_STEPS) $(CI_GRADE_STEPS)
 
+.PHONY: ci ci-lane
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "PASS  $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
+	@mkdir -p build; rm -f build/ci_lane_*.txt build/ci_lane_*.log
+	@$(MAKE) --no-print-directory macro-view eco-sources || { echo "FAIL  ci: macro view or revision sources"; exit 1; }
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-lane LANE=base STEPS="$(CI_BASE_STEPS)" > build/ci_lane_base.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane LANE=grade STEPS="$(CI_GRADE_STEPS)" > build/ci_lane_grade.log 2>&1 & \
+	wait; \
+	for lane in base grade; do echo "==== lane $$lane"; cat build/ci_lane_$$lane.log; done; \
+	echo "==== steps"; cat build/ci_lane_base.txt build/ci_lane_grade.txt 2> /dev/null; \
+	passed=$$(cat build/ci_lane_*.txt 2> /dev/null | grep -c '^PASS'); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "$$passed passed, $$failed failed, $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test $$failed -eq 0
+
+ci-lane:
+	@for step in $(STEPS); do \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict  $$step  $$(( $$(date +%s) - begin )) s" | tee -a build/ci_lane_$(LANE).txt; \
+	done
 
 # The outline goal is measured on the layout that CI has just built
 ci-signoff: macro-view
@@ -700,11 +716,13 @@ ci-grade-bench: macro-view eco-sources
 	$(MAKE) --no-print-directory check-grade-gating check-grade-gating-faults
 
 ci-grade-route: eco-sources
-	$(MAKE) --no-print-directory route GRADE=1g6 BUILD=$(CI_BUILD) > $(CI_BUILD).grade.log 2>&1 \
-	  || (tail -40 $(CI_BUILD).grade.log; exit 1)
-	$(MAKE) --no-print-directory check-flow GRADE=1g6 BUILD=$(CI_BUILD)
-	$(MAKE) --no-print-directory early GRADE=1g6 BUILD=$(CI_BUILD)
-	$(MAKE) --no-print-directory check-equivalence GRADE=1g6 BUILD=$(CI_BUILD) NETLIST_STAGE=5_route
+	rm -rf $(CI_GRADE_BUILD)
+	mkdir -p $(CI_GRADE_BUILD)
+	$(MAKE) --no-print-directory route GRADE=1g6 BUILD=$(CI_GRADE_BUILD) > $(CI_GRADE_BUILD).route.log 2>&1 \
+	  || (tail -40 $(CI_GRADE_BUILD).route.log; exit 1)
+	$(MAKE) --no-print-directory check-flow GRADE=1g6 BUILD=$(CI_GRADE_BUILD)
+	$(MAKE) --no-print-directory early GRADE=1g6 BUILD=$(CI_GRADE_BUILD)
+	$(MAKE) --no-print-directory check-equivalence GRADE=1g6 BUILD=$(CI_GRADE_BUILD) NETLIST_STAGE=5_route
 
 # The revision made on the base that CI has just built, which must be
 # release 1.1's, its result against release 1.2's, and its spares with the
