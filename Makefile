@@ -713,7 +713,7 @@ ci-eco-bench: macro-view eco-sources
 ci-grade-bench: macro-view eco-sources
 	signoff run signoff/mainmast_wsr_1g6.toml --out build/signoff/ci_1g6 --only lock,design,bench
 	$(MAKE) --no-print-directory check-grade-bench-faults
-	$(MAKE) --no-print-directory check-grade-gating check-grade-gating-faults
+	$(MAKE) --no-print-directory check-grade-gating check-grade-gating-faults check-grade-pack-faults
 
 ci-grade-route: eco-sources
 	rm -rf $(CI_GRADE_BUILD)
@@ -743,7 +743,8 @@ ci-eco:
 GRADE_RESULTS = $(FLOW_WORK)/results/asap7/mainmast_wsr/1g6
 
 .PHONY: grade grade-signoff grade-checks grade-views check-grade-views grade-families check-grade-bench-faults \
-  check-grade-function check-grade-trunks check-grade-identity
+  check-grade-function check-grade-trunks check-grade-identity check-grade-pack-faults \
+  check-grade-function-faults
 
 grade: eco-sources
 	$(MAKE) --no-print-directory gds GRADE=1g6
@@ -777,7 +778,7 @@ grade-checks:
 	$(MAKE) --no-print-directory GRADE=1g6 check-scan check-equivalence check-vt check-clock check-collar \
 	  check-spares check-flow
 	$(MAKE) --no-print-directory check-grade-trunks check-grade-identity check-grade-gating check-grade-names \
-	  check-grade-equivalence-faults check-grade-function
+	  check-grade-equivalence-faults check-grade-pack-faults check-grade-function check-grade-function-faults
 
 # The grade's proof on a copy of its final netlist with one clone's enable
 # tied high, which must fail
@@ -785,6 +786,18 @@ grade-checks:
 check-grade-equivalence-faults: eco-sources
 	FILE_LIST=$(ECO_FILELIST) SYNTH_DEFINES="$(ECO_DEFINES) WSR_GRADE_1G6" CLOCK_GATES=enables_cloned \
 	  bash tests/equivalence/clone_fault.sh $(GRADE_RESULTS)/6_final.v
+
+# The proof against revision 1's RTL on a copy of the final netlist with the
+# enable of the last decision's bank gate tied high, which must fail
+.PHONY: check-grade-function-faults
+check-grade-function-faults: eco-sources
+	$(GRADE_FUNCTION_JOB) bash tests/equivalence/clone_fault.sh $(GRADE_RESULTS)/6_final.v clock_gate_last_decision_av5
+
+# The joining of packed arrays in the reference, on a small reference as it
+# is and with a wrong depth, a wrong width, a part-select and a taken name
+.PHONY: check-grade-pack-faults
+check-grade-pack-faults:
+	bash tests/equivalence/pack_faults.sh
 
 # The scripts that follow cells by name, on copies of the grade's layout
 # with a hold buffer or clone renamed, or a branch tap or clone removed
@@ -802,10 +815,17 @@ check-grade-identity:
 
 # The grade's final netlist against revision 1's RTL without the grade's
 # define, so that its registers and their next states, and with them every
-# cycle count, are release 1.2's
+# cycle count, are release 1.2's. The two arrays that the grade packs are
+# joined in the reference under their packed names, and the bank gates,
+# which revision 1's RTL lacks, are written as the enables that they stand
+# for, so that every register pairs by name; the proof runs unguided.
+GRADE_PACKED_ARRAYS = u_config.queue_data:4x24 u_readout.skid_soft:6x128
+GRADE_FUNCTION_JOB  = FILE_LIST=$(ECO_FILELIST) SYNTH_DEFINES="$(ECO_DEFINES)" CLOCK_GATES=enables_cloned \
+  PACKED_ARRAYS="$(GRADE_PACKED_ARRAYS)" UNPAIRED_GATES=enables STAGES=none
+
 check-grade-function: eco-sources
-	FILE_LIST=$(ECO_FILELIST) SYNTH_DEFINES="$(ECO_DEFINES)" CHECK_DIR=build/checks/equivalence_1g6_function \
-	  CLOCK_GATES=enables_cloned tools/equivalence $(GRADE_RESULTS)/6_final.v
+	$(GRADE_FUNCTION_JOB) CHECK_DIR=build/checks/equivalence_1g6_function \
+	  tools/equivalence $(GRADE_RESULTS)/6_final.v
 
 # Each routed clock trunk of the grade within 10% of its span. TRUNK_ODB
 # names another database, such as release 1.2's revision, on which the
