@@ -788,10 +788,11 @@ check-grade-equivalence-faults: eco-sources
 	  bash tests/equivalence/clone_fault.sh $(GRADE_RESULTS)/6_final.v
 
 # The proof against revision 1's RTL on a copy of the final netlist with the
-# enable of the last decision's bank gate tied high, which must fail
+# enables of both clones of the settings bank gate tied high, which must fail
 .PHONY: check-grade-function-faults
 check-grade-function-faults: eco-sources
-	$(GRADE_FUNCTION_JOB) bash tests/equivalence/clone_fault.sh $(GRADE_RESULTS)/6_final.v clock_gate_last_decision_av5
+	$(GRADE_FUNCTION_JOB) bash tests/equivalence/clone_fault.sh $(GRADE_RESULTS)/6_final.v \
+	  clock_gate_settings_av4,clock_gate_settings_av5
 
 # The joining of packed arrays in the reference, on a small reference as it
 # is and with a wrong depth, a wrong width, a part-select and a taken name

@@ -3,15 +3,16 @@
 # clone_fault.sh    the grade's proof on a clock gate clone with a bad enable
 # ----------------------------------------------------------------------------
 #
-# Usage: tests/equivalence/clone_fault.sh NETLIST.v [CLONE]   (from the repository root)
+# Usage: tests/equivalence/clone_fault.sh NETLIST.v [CLONE[,CLONE...]]   (from the repository root)
 # Writes a copy of the grade's layout netlist with the enable of one clone
-# (clock_gate_peak_av4 by default) tied high, and runs tools/equivalence on
-# it with the caller's FILE_LIST, SYNTH_DEFINES and CLOCK_GATES. The check
-# passes only if that proof fails.
+# (clock_gate_peak_av4 by default), or of each clone listed, tied high, and
+# runs tools/equivalence on it with the caller's FILE_LIST, SYNTH_DEFINES,
+# CLOCK_GATES and other settings of the job. The check passes only if that
+# proof fails.
 
 set -u
 
-netlist=${1:?usage: tests/equivalence/clone_fault.sh NETLIST.v [CLONE]}
+netlist=${1:?usage: tests/equivalence/clone_fault.sh NETLIST.v [CLONE[,CLONE...]]}
 clone=${2:-clock_gate_peak_av4}
 work=build/gate_clones
 
@@ -26,12 +27,13 @@ python3 - "$netlist" "$work/results/6_final.v" "$clone" <<'PYTHON' || { echo "GA
 import re
 import sys
 
-source, target, clone = sys.argv[1:]
+source, target, clones = sys.argv[1:]
 text = open(source).read()
-pattern = re.compile(r"(ICG\w+\s+" + re.escape(clone) + r"\s+\([^;]*?\.ENA\()\s*[^()]*?\s*(\))", re.S)
-text, count = pattern.subn(r"\g<1>1'b1\g<2>", text)
-if count != 1:
-    sys.exit(1)
+for clone in clones.split(","):
+    pattern = re.compile(r"(ICG\w+\s+" + re.escape(clone) + r"\s+\([^;]*?\.ENA\()\s*[^()]*?\s*(\))", re.S)
+    text, count = pattern.subn(r"\g<1>1'b1\g<2>", text)
+    if count != 1:
+        sys.exit(1)
 open(target, "w").write(text)
 PYTHON
 
@@ -41,8 +43,8 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 grep -E '^(FOLD|clone enables|Verdict|EQUIVALENCE)' "$work/enable_high.log" | sed 's/^/  enable_high: /'
 if [ $status -ne 0 ] && grep -q '^EQUIVALENCE FAIL' "$work/enable_high.log"; then
-  echo "GATE CLONE CHECK PASS: the proof fails with $clone's enable tied high (${seconds} s)"
+  echo "GATE CLONE CHECK PASS: the proof fails with the enable of $clone tied high (${seconds} s)"
 else
-  echo "GATE CLONE CHECK FAIL: the proof passes with $clone's enable tied high"
+  echo "GATE CLONE CHECK FAIL: the proof passes with the enable of $clone tied high"
   exit 1
 fi
