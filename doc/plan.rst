@@ -1435,7 +1435,8 @@ have different load conditions, the gate opens on any of them and each
 register keeps its own condition in front of its D input. Every register
 keeps its name and its next state, so a gated register is the same function
 as revision 1's enabled one, and the grade's final netlist is proved equal to
-revision 1's RTL without the define with the gates taken as enables (``make
+revision 1's RTL without the define with the gates taken as enables and
+the words of the two packed arrays joined under their packed names (``make
 check-grade-function``). The registers left on the ungated clock load in
 nearly every cycle (the east port register, the station register, the
 capture's word assembly) or are a few flops to a condition.
