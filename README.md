@@ -42,7 +42,7 @@ table.
 | 1.1 | 1.5 GHz | `c220982` | VERSION 2, METAL_REVISION 0 | SIGNOFF PASS with `--release` | w (record), x (release) | 75 spare cell clusters, revision cells for METAL_REVISION, a rehearsed metal revision, trunk spacing on M6 (runs/release_1_1.rst, runs/release_1_1_views.rst) |
 | 1.2 | 1.5 GHz | `9f1781e` | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS with `--release` | y (record), z (release) | metal revision 1 on release 1.1's base layers: DISAGREE in decision record bit 23 (runs/release_1_2.rst, runs/release_1_2_views.rst) |
 | 1.3 | 1.6 GHz | `e4582c0` | VERSION 2, METAL_REVISION 1 | base, revision and grade SIGNOFF PASS with `--release` | g7 (record), r13 (release) | new base layers at 625 ps from revision 1's sources, with release 1.1's outline and pins (runs/release_1_3.rst) |
-| 1.4 | 1.6 GHz | `4e84f8f` | VERSION 2, METAL_REVISION 1 | grade SIGNOFF PASS with `--record` and with `--release`; one own check open | g8f (record), r14 (release) | power recovery of the grade: one shared trunk with the clock gates cloned at the avenue taps, 20 register bank gates, scan chains by avenue (runs/power_recovery.rst) |
+| 1.4 | 1.6 GHz | `dbfa78f` | VERSION 2, METAL_REVISION 1 | base, revision and grade SIGNOFF PASS with `--release`; every own check passes | g8f (record), r14 and s14 (release) | power recovery of the grade: one shared trunk with the clock gates cloned at the avenue taps, 20 register bank gates, scan chains by avenue (runs/power_recovery.rst) |
 
 Release 1.2 keeps release 1.1's base layers, and its RTL, model, bench,
 cases and layout scripts are release 1.1's. The change is a patch
@@ -52,7 +52,7 @@ from spare gates. A release is built from a fresh clone at its commit, with
 an empty build folder, by the command that made its release run:
 
     git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
-    git checkout 4e84f8f          # release 1.4, e4582c0 for 1.3, 9f1781e for 1.2, c220982 for 1.1, 32508aa for 1.0
+    git checkout dbfa78f          # release 1.4, e4582c0 for 1.3, 9f1781e for 1.2, c220982 for 1.1, 32508aa for 1.0
     make signoff SIGNOFF_FLAGS=--release THREADS=8
     make views-only check-views view-record
     make grade-views check-grade-views    # releases 1.3 and 1.4
@@ -176,6 +176,17 @@ design (`make grade THREADS=8` and `signoff run
 signoff/mainmast_wsr_1g6.toml --record`: SIGNOFF PASS, 28 checks), and the
 own checks on that layout (runs/power_recovery.rst).
 
+**Release 1.4** is commit `dbfa78f`: the design, layout and identity record
+of commit 4e84f8f, with the grade's proof against revision 1's RTL closed.
+`make signoff SIGNOFF_FLAGS=--release THREADS=8` on a fresh clone of it (run
+s14, 141 minutes, its first 25 beside CI) gives **SIGNOFF PASS** with the
+release bars for release 1.2's base (29 checks, 30 minutes after a 6-minute
+layout), its revision 1 (30 checks, 30 minutes with the change) and the 1.4
+grade (29 checks, the lock and the record among them; layout 5 minutes,
+sign-off and own checks 64 minutes). Every own check passes,
+and the base, revision and grade equal their identity records
+(runs/power_recovery.rst, section 6).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Logic power | power less 134.64 mW at most 14.62 mW | 12.89 mW (147.53 mW in all) | signoff power and goals, run g8f |
@@ -188,8 +199,8 @@ own checks on that layout (runs/power_recovery.rst).
 | Port registers from the mean | 31 ps (own check 30 ps) | 9.7 ps (own report 6.4 ps) | signoff clocks, scripts/clock_report.tcl, run g8f |
 | Macro clock lead | 40 ps slow, 30 ps fast | 27.8 to 47.0 ps slow, 22.8 to 33.0 ps fast | scripts/clock_report.tcl, run g8f |
 | Clock trunks | each within 10% of its span | 10 trunks within 1.09 | scripts/clock_trunks.tcl, run g8f |
-| Function | release 1.2's | equal to the grade's RTL (own proof, clones merged after their enables are proved equal); against revision 1's RTL without the define no answer, open | make check-equivalence GRADE=1g6, make check-grade-function, run g8f |
-| Own checks | every one passes | reset, scan flush, Vt, clock report, collars, spares, flow check in every mode, trunks, identity, gating probe, name faults, clone enable fault, views pass | make grade-checks, grade-views, check-grade-views, run g8f |
+| Function | release 1.2's | equal to the grade's RTL (own proof, clones merged after their enables are proved equal) and to revision 1's RTL without the define (packed arrays joined in the reference, bank gates written as their enables) | make check-equivalence GRADE=1g6, make check-grade-function, run g8f's netlist |
+| Own checks | every one passes | reset, scan flush, Vt, clock report, collars, spares, flow check in every mode, trunks, identity, gating probe, name faults, clone enable fault, function against revision 1 with its fault, packing faults, views pass | make grade-checks, grade-views, check-grade-views, run g8f |
 
 The figures that moved from release 1.3 are given in the following table.
 
@@ -337,32 +348,30 @@ avenue taps and the macro taps on them, 20 register bank gates behind the
 grade's define, chains by avenue and the tap correction on the placement's
 estimate; the record run g8f with SIGNOFF PASS (logic power 12.89 mW, cell
 area 11,888 um2, setup +19.4 ps, hold +8.8 ps, 1,850 hold buffers, SLVT
-30.8%, drop 1.51% and 1.98%); every own check of the grade but one (below);
+30.8%, drop 1.51% and 1.98%); every own check of the grade;
 the grade's equivalence with its gates merged after their enables are
-proved equal, seen failing with one clone's enable tied high; the scripts
-that follow cells by name, each seen failing on a renamed or missing cell
-(`make check-grade-names`); the gate probe on the new gates
+proved equal, seen failing with one clone's enable tied high; the grade's
+final netlist proved equal to revision 1's RTL without the define
+(`make check-grade-function`: the words of the two packed arrays joined in
+the reference under their packed names, and the 20 bank gates, which
+revision 1's RTL lacks, written as the enables that the proof reads them as;
+seen failing with both clones of the settings gate tied high, and the
+joining seen failing on four bad inputs; tools/README.rst, section 4.3); the
+scripts that follow cells by name, each seen failing on a renamed or missing
+cell (`make check-grade-names`); the gate probe on the new gates
 (`make check-grade-gating`, seen failing with a gate held open); the new
 identity record `eco/grade_1_4.txt`; the review findings 34 to 38
-(doc/design_review.rst); the picture of the grade's layout.
+(doc/design_review.rst); the picture of the grade's layout; the whole
+`make signoff SIGNOFF_FLAGS=--release THREADS=8` on a fresh clone of commit
+dbfa78f (run s14: base, revision 1 and grade SIGNOFF PASS with the release
+bars, every own check passing, the time of each part printed); CI in two lanes side by side, 15 minutes
+alone on this machine (commit a99088f) and 25 minutes beside run s14
+(commit dbfa78f), within the 30-minute aim.
 
-Release 1.4 leaves open: `make check-grade-function`, the proof of the
-grade's final netlist against revision 1's RTL without the define, ended
-without an answer (exit 2, "no relation between the registers was found")
-and fails, so `make grade-checks` and `make signoff` end with that failure
-after every other check has run; the grade's packed skid and queue arrays
-give their registers other names than revision 1's, and eqcheck could not
-pair copied or renamed clock gates at all (tools/README.rst, section 4.3).
-The sign-off's own RTL check against the grade's RTL passes. A whole
-`make signoff` on a clean clone of release 1.4 (base, revision 1 and grade,
-with the time of each part) was not run for this release; the grade's part
-was run on a fresh clone of 4e84f8f with `--release` (run r14, `make
-grade-signoff SIGNOFF_FLAGS=--release THREADS=8`, 65 minutes beside CI:
-SIGNOFF PASS with 29 checks, the lock and the record among them; every own
-check passed but `check-grade-function`, and its database, DEF and GDS equal
-`eco/grade_1_4.txt`), and CI built the base and revision 1 and held them to
-their identity records. CI passed 13 of 13 steps on a fresh clone of 4e84f8f
-with an empty HOME in 38 minutes, beside run r14, over the 30-minute aim. The bank gates
+Release 1.4 leaves open: the function proof's fault in its final form (both
+clones of the settings gate, commit 2efb9ec) was run on run g8f's netlist,
+not inside a whole `make signoff`, which ran its earlier form (the last
+decision's gate, which the proof left without an answer and so failed); the bank gates
 saved 3.4 mW of the 4.7 mW derived (runs/power_recovery.rst, section 3), the
 hold repair still keeps buffers of its earlier rounds (about 605 of 1,850
 are needed at the final extraction), and the routed north strip is 79.0%
@@ -453,9 +462,16 @@ the collar check (scripts/check_collar), the spare and revision cell check
 (tests/gating), the revision's bench with its faults, revision 1 made on
 the base it has built, with the base identity, the revision's identity
 against release 1.2 and the spare checks, the 1.6 GHz grade's bench at
-625 ps with its faults (`make ci-grade-bench`), and the grade's layout
+625 ps with its faults, its clock gate probe and the packing's faults
+(`make ci-grade-bench`), and the grade's layout
 through detailed routing with its flow check, early sign-off and
-equivalence (`make ci-grade-route`). It took 25 minutes on this machine for its 13 steps (commit e4582c0, beside a sign-off run). `make signoff`
+equivalence (`make ci-grade-route`). The steps run in two lanes side by
+side, the base with its revision (`CI_BASE_STEPS`) and the grade with the
+benches (`CI_GRADE_STEPS`), each in order and each layout in a build folder
+of its own (`build/ci`, `build/ci_grade`); each lane's log is printed when
+both have ended, with the time of each step. CI passed its 13 steps in 15 minutes on this
+machine alone (commit a99088f, the grade's layout the longest step at 12
+minutes) and in 25 minutes beside a whole sign-off run (commit dbfa78f). `make signoff`
 rebuilds everything to GDS from a clean checkout and runs the whole sign-off
 and the own checks (`make checks check-flow`) for release 1.2, then the
 grade's (`make grade-signoff`), and prints the time of each part;
