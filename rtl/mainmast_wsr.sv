@@ -2,6 +2,13 @@
 // mainmast_wsr.sv    write-splice recovery engine top level
 // ----------------------------------------------------------------------------
 
+// Register bank gates, which the 1.6 GHz grade's define also sets
+`ifdef WSR_GRADE_1G6
+`ifndef WSR_BANK_GATES
+`define WSR_BANK_GATES
+`endif
+`endif
+
 module mainmast_wsr #(
   parameter int LANES = 24
 ) (
@@ -105,7 +112,7 @@ module mainmast_wsr #(
 
   wsr_capture u_capture (
     .clk                 (clk),
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
     .test_mode           (test_mode),
 `endif
     .rst                 (capture_reset),
@@ -164,7 +171,7 @@ module mainmast_wsr #(
     .LANES (LANES)
   ) u_config (
     .clk                     (clk),
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
     .test_mode               (test_mode),
 `endif
     .rst                     (reset_first),
@@ -410,7 +417,7 @@ module mainmast_wsr #(
   wsr_readout u_readout (
     .clk                 (clk),
     .read_clk            (read_clk),
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
     .test_mode           (test_mode),
 `endif
     .rst                 (engine_reset),

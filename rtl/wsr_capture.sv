@@ -2,9 +2,16 @@
 // wsr_capture.sv    west stream capture and write pipeline
 // ----------------------------------------------------------------------------
 
+// Register bank gates, which the 1.6 GHz grade's define also sets
+`ifdef WSR_GRADE_1G6
+`ifndef WSR_BANK_GATES
+`define WSR_BANK_GATES
+`endif
+`endif
+
 module wsr_capture (
   input  logic               clk,
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   input  logic               test_mode,
 `endif
   input  logic               rst,
@@ -143,7 +150,7 @@ module wsr_capture (
   end
 
   // Sector length and limit flags
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   logic               sector_clk;
 
   wsr_clock_gate u_sector_clock_gate (
@@ -345,7 +352,7 @@ module wsr_capture (
     end
   end
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   logic               sample_write_clk;
   logic               soft_write_clk;
 

@@ -2,6 +2,13 @@
 // wsr_config.sv    register file, active copies and response queue
 // ----------------------------------------------------------------------------
 
+// Register bank gates, which the 1.6 GHz grade's define also sets
+`ifdef WSR_GRADE_1G6
+`ifndef WSR_BANK_GATES
+`define WSR_BANK_GATES
+`endif
+`endif
+
 // The metal revision that the layout wires into CAPABILITY[15:12]: 0 in the
 // base layers, set higher by the design file of a metal-only revision
 `ifndef WSR_METAL_REVISION
@@ -12,7 +19,7 @@ module wsr_config #(
   parameter int LANES = 16
 ) (
   input  logic               clk,
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   input  logic               test_mode,
 `endif
   input  logic               rst,
@@ -130,7 +137,7 @@ module wsr_config #(
   assign template_write = config_write & (config_address[7:3] == 5'b00001);
   assign template_index = config_address[2:0];
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   logic               settings_clk;
 
   wsr_clock_gate u_settings_clock_gate (
@@ -195,7 +202,7 @@ module wsr_config #(
   endfunction
 
   // Constant part-selects only, as in the capture's word assembly
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   logic               template_clk;
 
   wsr_clock_gate u_template_clock_gate (
@@ -236,7 +243,7 @@ module wsr_config #(
   // Active copies
   // --------------------------------------------------------------------------
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   logic               active_clk;
 
   wsr_clock_gate u_active_clock_gate (
@@ -287,7 +294,7 @@ module wsr_config #(
   // Sector identifiers
   // --------------------------------------------------------------------------
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   // Both identifiers share one gate, and each keeps its own load condition.
   logic               identifier_clk;
 
@@ -332,7 +339,7 @@ module wsr_config #(
       response_dropped <= 1'b0;
   end
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   // Both counters share one gate, and each keeps its own increment
   // condition and saturation.
   logic               counter_clk;
@@ -359,7 +366,7 @@ module wsr_config #(
     end
   end
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   logic               last_decision_clk;
 
   wsr_clock_gate u_last_decision_clock_gate (
@@ -431,7 +438,7 @@ module wsr_config #(
   // late, so the pointers are corrected here before use.
   logic               result_valid;
   logic [23:0]        result_data;
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   // Each entry is written on its gate's clock. The array is packed, so that
   // it stays registers and does not become one memory with a write clock for
   // each entry. Verilator reports the writes as multiple drivers.
@@ -472,7 +479,7 @@ module wsr_config #(
       result_valid <= read_accepted;
   end
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   logic               result_clk;
 
   wsr_clock_gate u_result_clock_gate (
@@ -507,7 +514,7 @@ module wsr_config #(
     end
   end
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   // An entry is clocked only in the cycle that writes a result to it
   for (genvar entry = 0; entry < 4; entry++) begin : g_queue
     logic queue_write;

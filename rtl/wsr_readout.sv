@@ -2,10 +2,17 @@
 // wsr_readout.sv    soft-value readout, skid buffer and east port
 // ----------------------------------------------------------------------------
 
+// Register bank gates, which the 1.6 GHz grade's define also sets
+`ifdef WSR_GRADE_1G6
+`ifndef WSR_BANK_GATES
+`define WSR_BANK_GATES
+`endif
+`endif
+
 module wsr_readout (
   input  logic               clk,
   input  logic               read_clk,
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   input  logic               test_mode,
 `endif
   input  logic               rst,
@@ -337,7 +344,7 @@ module wsr_readout (
 
   // Every station beat is written, also when the east port takes it in the
   // same cycle. The port's load then removes it one cycle later.
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   // Each place is written on its gate's clock. The array is packed, so that
   // it stays registers and does not become one memory with a write clock for
   // each place. Verilator reports the writes as multiple drivers.
@@ -369,7 +376,7 @@ module wsr_readout (
     end
   end
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   // A place is clocked only in the cycle that writes a beat to it
   for (genvar place = 0; place < SKID_DEPTH; place++) begin : g_skid
     logic skid_write;

@@ -2,6 +2,13 @@
 // gating_probe.sv    gated clock edges against the specified stop windows
 // ----------------------------------------------------------------------------
 
+// Register bank gates, which the 1.6 GHz grade's define also sets
+`ifdef WSR_GRADE_1G6
+`ifndef WSR_BANK_GATES
+`define WSR_BANK_GATES
+`endif
+`endif
+
 module gating_probe;
 
   timeunit 1ns;
@@ -204,9 +211,9 @@ module gating_probe;
     end
   end
 
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
   // ==========================================================================
-  // Bank gates of the 1.6 GHz grade
+  // Register bank gates
   // ==========================================================================
 
   // Each bank's clock is judged in every cycle after the first reset against
@@ -368,7 +375,7 @@ module gating_probe;
     int    judged;
     int    failures;
     int    unseen;
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
     int    bank_failures;
     int    bank_unloaded;
 `endif
@@ -406,7 +413,7 @@ module gating_probe;
         unseen++;
     end
     $display("GATING * marks a phase in which the gate must be stopped; judged counts its clk edges");
-`ifdef WSR_GRADE_1G6
+`ifdef WSR_BANK_GATES
     report_banks(bank_failures, bank_unloaded);
     failures += bank_failures;
     unseen   += bank_unloaded;
