@@ -18,7 +18,8 @@ set pair_width     [expr {2 * $macro_width}]
 # one lay closer than M4 spacing, and the router left violations there.
 set macro_gap      2.16
 set macro_pitch    [expr {$macro_height + $macro_gap}]
-set stack_height   [expr {3 * $macro_height + 2 * $macro_gap}]
+set column_rows    3
+set stack_height   [expr {$column_rows * $macro_height + ($column_rows - 1) * $macro_gap}]
 
 # Rows are 0.27 um and the M4 tracks 0.048 um. The margin, the strips and
 # the macro rows fall on both grids (2.16 um steps), so that the macros'
@@ -89,6 +90,35 @@ set core_y1 [expr {$macro_y0 + $stack_height + $strip_north}]
 set core_y1 [expr {$core_y0 + ceil(($core_y1 - $core_y0) / $row_height - 1e-6) * $row_height}]
 set die_x1  [expr {$core_x1 + $core_margin}]
 set die_y1  [expr {$core_y1 + $core_margin}]
+
+# Each macro's site, by store and bank: a column holds consecutive banks of
+# one store, the lowest number at the north
+set macro_sites [dict create]
+foreach column $column_origin {
+  lassign $column store first x orientation
+  for {set row 0} {$row < $column_rows} {incr row} {
+    set y [expr {$macro_y0 + ($column_rows - 1 - $row) * $macro_pitch}]
+    dict set macro_sites [list $store [expr {$first + $row}]] [list $x $y $orientation]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+# Clusters by region: avenues from west to east, then the south and north
+# strips. A region's clusters stand at equal steps along its middle line.
+set ::spare_clusters {
+  av0   7
+  av1   7
+  av2   7
+  av3   8
+  av4   7
+  av5   7
+  av6   7
+  south 12
+  north 13
+}
 
 set die_area  [format "0 0 %.3f %.3f" $die_x1 $die_y1]
 set core_area [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]

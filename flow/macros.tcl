@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# macros.tcl    36 SRAM macros in twelve columns of three
+# macros.tcl    36 SRAM macros in their columns
 # ----------------------------------------------------------------------------
 
 source $::env(FLOORPLAN_GEOMETRY)
@@ -19,18 +19,14 @@ foreach inst [$block getInsts] {
 }
 
 # Columns
-# Each column holds three consecutive banks of one store, the lowest number
-# at the north, so that macro numbers read west to east and north to south.
+# Macro numbers read west to east and north to south (flow/floorplan.tcl).
 set placed 0
-foreach column $column_origin {
-  lassign $column store first x orientation
-  for {set row 0} {$row < 3} {incr row} {
-    set bank [expr {$first + $row}]
-    set y [expr {$macro_y0 + (2 - $row) * $macro_pitch}]
-    place_macro -macro_name [dict get $bank_macro $store $bank] \
-      -location [list $x $y] -orientation $orientation -exact
-    incr placed
-  }
+dict for {key site} $macro_sites {
+  lassign $key store bank
+  lassign $site x y orientation
+  place_macro -macro_name [dict get $bank_macro $store $bank] \
+    -location [list $x $y] -orientation $orientation -exact
+  incr placed
 }
 
 if {$placed != 36 || [dict size [dict get $bank_macro sample]] != 18 ||

@@ -27,19 +27,8 @@ set ::spare_mix {
 set ::spare_tied_high {inverter buffer nand2 aoi21}
 
 # Clusters by region
-# Avenues from west to east, then the south and north strips. A region's
-# clusters stand at equal steps along its middle line.
-set ::spare_clusters {
-  av0   7
-  av1   7
-  av2   7
-  av3   8
-  av4   7
-  av5   7
-  av6   7
-  south 12
-  north 13
-}
+# The outline's own list (::spare_clusters in flow/floorplan.tcl and its
+# derivatives), since the regions follow the floorplan.
 
 # Reach
 # Every register lies within this distance of a cluster's centre, um.

@@ -3,10 +3,15 @@
 # ----------------------------------------------------------------------------
 
 # openroad -exit scripts/check_floorplan.tcl, with DEF_FILE (a placed DEF),
-# MAX_ROUTING_LAYER (the flow's setting) and FLOW_HOME. Prints each check and
-# exits 1 on the first run that finds a fault.
+# MAX_ROUTING_LAYER (the flow's setting), FLOW_HOME and FLOORPLAN_GEOMETRY
+# (flow/floorplan.tcl unless given). Prints each check and exits 1 on the
+# first run that finds a fault.
 
-source flow/floorplan.tcl
+if {[info exists ::env(FLOORPLAN_GEOMETRY)]} {
+  source $::env(FLOORPLAN_GEOMETRY)
+} else {
+  source flow/floorplan.tcl
+}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -44,6 +49,22 @@ if {$core_text ne $core_area} {
   fault "core $core_text, the floorplan gives $core_area"
 }
 
+# A square outline (outline_square in the geometry) keeps its width and
+# height within 1% of each other. The sides are read from the DEF.
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+if {[info exists outline_square] && $outline_square} {
+  if {$aspect > 1.01} {
+    fault [format "die %.2f x %.2f um is no square: the sides differ by %.1f%%, over 1%%" \
+      $die_width $die_height [expr {100.0 * ($aspect - 1.0)}]]
+  }
+  puts [format "outline     %.2f x %.2f um, %.0f um2, sides within %.2f%%" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {100.0 * ($aspect - 1.0)}]]
+} else {
+  puts [format "outline     %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -62,31 +83,26 @@ foreach inst [$block getInsts] {
     fault "macro $name has no store and bank"
     continue
   }
-  set found 0
-  foreach column $column_origin {
-    lassign $column column_store first x orientation
-    if {$column_store ne $store || $bank < $first || $bank >= $first + 3} continue
-    set found 1
-    set y [expr {$macro_y0 + (2 - ($bank - $first)) * $macro_pitch}]
-    set at [list [microns [$box xMin]] [microns [$box yMin]]]
-    if {abs([lindex $at 0] - $x) > 0.001 || abs([lindex $at 1] - $y) > 0.001} {
-      fault "macro $name at $at, its column puts it at $x $y"
-    }
-    if {[$inst getOrient] ne $orientation} {
-      fault "macro $name is [$inst getOrient], its column faces its avenue with $orientation"
-    }
-    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
-      fault "macro $name is [$inst getPlacementStatus], not fixed"
-    }
-  }
-  if {!$found} {
+  if {![dict exists $macro_sites [list $store $bank]]} {
     fault "macro $name belongs to no column"
+    continue
+  }
+  lassign [dict get $macro_sites [list $store $bank]] x y orientation
+  set at [list [microns [$box xMin]] [microns [$box yMin]]]
+  if {abs([lindex $at 0] - $x) > 0.001 || abs([lindex $at 1] - $y) > 0.001} {
+    fault "macro $name at $at, its column puts it at $x $y"
+  }
+  if {[$inst getOrient] ne $orientation} {
+    fault "macro $name is [$inst getOrient], its column faces its avenue with $orientation"
+  }
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    fault "macro $name is [$inst getPlacementStatus], not fixed"
   }
 }
 if {$macro_count != 36} {
   fault "$macro_count macros, 36 planned"
 }
-puts "macros      $macro_count in 12 columns checked"
+puts "macros      $macro_count in [llength $column_origin] columns of $column_rows checked"
 
 # ----------------------------------------------------------------------------
 # Keep-outs
