@@ -62,6 +62,27 @@ EXPECTED_REVISION = 1
 VIEWS           = $(BUILD)/views_1g6
 endif
 
+# The square derivative (GRADE=square) is a base-layer build of revision
+# 1's patched sources with the register bank gates, at 1.5 GHz, in a square
+# outline of the 2:1 part's area.
+FLOORPLAN_GEOMETRY = flow/floorplan.tcl
+EQUIVALENCE_DIR    = equivalence$(SDC_SUFFIX)
+
+ifeq ($(GRADE),square)
+RTL_FILELIST    = $(ECO_FILELIST)
+SYNTH_DIR       = $(BUILD)/synth_square
+FLOW_CONFIG     = flow/config_square.mk
+FLOW_VARIANT    = square
+GRADE_FLOW_ARGS = FLOW_VARIANT=square
+SYNTH_DEFINES   = WSR_METAL_REVISION=1 WSR_BANK_GATES
+SIGNOFF_CONFIG  = signoff/mainmast_wsr_square.toml
+CLOCK_GATES     = enables_cloned
+EXPECTED_REVISION = 1
+VIEWS           = $(BUILD)/views_square
+FLOORPLAN_GEOMETRY = flow/floorplan_square.tcl
+EQUIVALENCE_DIR    = equivalence_square
+endif
+
 RESULTS = $(FLOW_WORK)/results/asap7/mainmast_wsr/$(FLOW_VARIANT)
 export SDC_SUFFIX
 
@@ -399,7 +420,7 @@ early: place
 # The placed design against the floorplan and scan targets, with the top
 # routing layer that the flow takes
 check-floorplan: place
-	DEF_FILE=$(RESULTS)/3_place.def FLOW_HOME=$(FLOW_HOME) \
+	DEF_FILE=$(RESULTS)/3_place.def FLOW_HOME=$(FLOW_HOME) FLOORPLAN_GEOMETRY=$(FLOORPLAN_GEOMETRY) \
 	MAX_ROUTING_LAYER=$$($(FLOW) -s print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
 	  $(PICTURE_EXE) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO\|^read\|^OpenROAD\|^Features\|^This\|^Components' $(BUILD)/check_floorplan.log; exit $$status
@@ -471,7 +492,7 @@ check-scan: netlist
 	tools/scan_flush $(CHECK_NETLIST)
 
 check-equivalence: netlist
-	FILE_LIST=$(RTL_FILELIST) SYNTH_DEFINES="$(SYNTH_DEFINES)" CHECK_DIR=build/checks/equivalence$(SDC_SUFFIX) \
+	FILE_LIST=$(RTL_FILELIST) SYNTH_DEFINES="$(SYNTH_DEFINES)" CHECK_DIR=build/checks/$(EQUIVALENCE_DIR) \
 	  CLOCK_GATES=$(CLOCK_GATES) tools/equivalence $(CHECK_NETLIST)
 
 check-vt: netlist
@@ -509,6 +530,7 @@ SPARES_FAULTS      = $(BUILD)/check_spares_faults
 
 check-spares: $(netlist_after_$(NETLIST_STAGE))
 	ODB_FILE=$(RESULTS)/$(NETLIST_STAGE).odb REPORT_DIR=$(BUILD)/check_spares EXPECTED_REVISION=$(EXPECTED_REVISION) \
+	FLOORPLAN_GEOMETRY=$(FLOORPLAN_GEOMETRY) \
 	FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_spares \
 	  > $(BUILD)/check_spares.log 2>&1; \
 	  grep -v '^\[INFO\|^read /\|generated-by' $(BUILD)/check_spares.log; \
@@ -522,6 +544,7 @@ define spares_fault
 	  $(LAYOUT_EXE) -exit -no_init tests/spares/break_$(1).tcl > $(SPARES_FAULTS)/break_$(1).log 2>&1 \
 	  || { tail -5 $(SPARES_FAULTS)/break_$(1).log; exit 1; }
 	ODB_FILE=$(SPARES_FAULTS)/$(1).odb REPORT_DIR=$(SPARES_FAULTS)/$(1) EXPECTED_REVISION=$(EXPECTED_REVISION) \
+	FLOORPLAN_GEOMETRY=$(FLOORPLAN_GEOMETRY) \
 	FLOW_HOME=$(FLOW_HOME) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_spares \
 	  > $(SPARES_FAULTS)/$(1).log 2>&1; \
 	  status=$$?; grep '^FAIL\|^SPARES CHECK' $(SPARES_FAULTS)/$(1).log; \
@@ -636,17 +659,20 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Every step runs, and the verdict counts them. The steps run in two lanes
-# side by side, each in order: the base with its revision, and the grade
-# with the benches. Each layout starts from a clean folder of its own and
-# goes through detailed routing; the macro view and the revision's sources
-# are made once, ahead of both lanes. Each lane's log is printed when both
-# have ended, with the time of each step.
-CI_BUILD       = build/ci
-CI_GRADE_BUILD = build/ci_grade
-CI_BASE_STEPS  = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-spares ci-eco
-CI_GRADE_STEPS = ci-gating ci-eco-bench ci-grade-bench ci-grade-route
-CI_STEPS       = $(CI_BASE_STEPS) $(CI_GRADE_STEPS)
+# Every step runs, and the verdict counts them. The steps run in three
+# lanes side by side, each in order: the base with its revision, the grade
+# with the benches, and the square. Each layout starts from a clean folder
+# of its own; the base and grade go through the final stage and are held
+# to their identity records, the square through detailed routing. The
+# macro view and the revision's sources are made once, ahead of the lanes.
+# Each lane's log is printed when all have ended, with each step's time.
+CI_BUILD        = build/ci
+CI_GRADE_BUILD  = build/ci_grade
+CI_SQUARE_BUILD = build/ci_square
+CI_BASE_STEPS   = ci-route ci-signoff ci-early ci-floorplan ci-flow ci-equivalence ci-collar ci-spares ci-eco
+CI_GRADE_STEPS  = ci-gating ci-eco-bench ci-grade-bench ci-grade-route
+CI_SQUARE_STEPS = ci-square-route
+CI_STEPS        = $(CI_BASE_STEPS) $(CI_GRADE_STEPS) $(CI_SQUARE_STEPS)
 
 .PHONY: ci ci-lane
 ci:
@@ -655,9 +681,10 @@ ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-lane LANE=base STEPS="$(CI_BASE_STEPS)" > build/ci_lane_base.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane LANE=grade STEPS="$(CI_GRADE_STEPS)" > build/ci_lane_grade.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane LANE=square STEPS="$(CI_SQUARE_STEPS)" > build/ci_lane_square.log 2>&1 & \
 	wait; \
-	for lane in base grade; do echo "==== lane $$lane"; cat build/ci_lane_$$lane.log; done; \
-	echo "==== steps"; cat build/ci_lane_base.txt build/ci_lane_grade.txt 2> /dev/null; \
+	for lane in base grade square; do echo "==== lane $$lane"; cat build/ci_lane_$$lane.log; done; \
+	echo "==== steps"; cat build/ci_lane_base.txt build/ci_lane_grade.txt build/ci_lane_square.txt 2> /dev/null; \
 	passed=$$(cat build/ci_lane_*.txt 2> /dev/null | grep -c '^PASS'); \
 	failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	echo "$$passed passed, $$failed failed, $$(( ($$(date +%s) - start) / 60 )) min"; \
@@ -718,11 +745,23 @@ ci-grade-bench: macro-view eco-sources
 ci-grade-route: eco-sources
 	rm -rf $(CI_GRADE_BUILD)
 	mkdir -p $(CI_GRADE_BUILD)
-	$(MAKE) --no-print-directory route GRADE=1g6 BUILD=$(CI_GRADE_BUILD) > $(CI_GRADE_BUILD).route.log 2>&1 \
+	$(MAKE) --no-print-directory gds GRADE=1g6 BUILD=$(CI_GRADE_BUILD) > $(CI_GRADE_BUILD).route.log 2>&1 \
 	  || (tail -40 $(CI_GRADE_BUILD).route.log; exit 1)
+	$(MAKE) --no-print-directory check-grade-identity BUILD=$(CI_GRADE_BUILD)
 	$(MAKE) --no-print-directory check-flow GRADE=1g6 BUILD=$(CI_GRADE_BUILD)
 	$(MAKE) --no-print-directory early GRADE=1g6 BUILD=$(CI_GRADE_BUILD)
 	$(MAKE) --no-print-directory check-equivalence GRADE=1g6 BUILD=$(CI_GRADE_BUILD) NETLIST_STAGE=5_route
+
+# The square's layout through detailed routing, with its floorplan check,
+# early sign-off and equivalence
+ci-square-route: eco-sources
+	rm -rf $(CI_SQUARE_BUILD)
+	mkdir -p $(CI_SQUARE_BUILD)
+	$(MAKE) --no-print-directory route GRADE=square BUILD=$(CI_SQUARE_BUILD) > $(CI_SQUARE_BUILD).route.log 2>&1 \
+	  || (tail -40 $(CI_SQUARE_BUILD).route.log; exit 1)
+	$(MAKE) --no-print-directory check-floorplan GRADE=square BUILD=$(CI_SQUARE_BUILD)
+	$(MAKE) --no-print-directory early GRADE=square BUILD=$(CI_SQUARE_BUILD)
+	$(MAKE) --no-print-directory check-equivalence GRADE=square BUILD=$(CI_SQUARE_BUILD) NETLIST_STAGE=5_route
 
 # The revision made on the base that CI has just built, which must be
 # release 1.1's, its result against release 1.2's, and its spares with the
@@ -859,6 +898,8 @@ check-grade-views:
 STAGE          ?= 4_cts
 POWER_ESTIMATE ?= $(BUILD)/power_estimate
 POWER_STAGE     = $(abspath $(POWER_ESTIMATE))/$(STAGE)
+POWER_SDC_SUFFIX ?= _1g6
+POWER_BENCH_ENV  ?=
 
 .PHONY: grade-power-estimate
 grade-power-estimate: macro-view eco-sources
@@ -867,9 +908,9 @@ grade-power-estimate: macro-view eco-sources
 	mkdir -p $(POWER_STAGE)
 	ODB_FILE=$(GRADE_RESULTS)/$(STAGE).odb VERILOG_FILE=$(POWER_STAGE)/$(STAGE).v \
 	  $(LAYOUT_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_verilog.tcl > $(POWER_STAGE)/netlist.log
-	ACTIVITY_FOLDER=$(POWER_STAGE)/simulation tools/power_activity $(POWER_STAGE)/$(STAGE).v $(POWER_STAGE)/workload.saif
+	ACTIVITY_FOLDER=$(POWER_STAGE)/simulation $(POWER_BENCH_ENV) tools/power_activity $(POWER_STAGE)/$(STAGE).v $(POWER_STAGE)/workload.saif
 	ODB_FILE=$(GRADE_RESULTS)/$(STAGE).odb ACTIVITY_FILE=$(POWER_STAGE)/workload.saif REPORT_FILE=$(POWER_STAGE)/power.txt \
-	  SDC_SUFFIX=_1g6 MACRO_VIEW=$(abspath $(MACRO_VIEW)) FLOW_HOME=$(FLOW_HOME) $(if $(SPEF_FILE),SPEF_FILE=$(SPEF_FILE)) \
+	  SDC_SUFFIX=$(POWER_SDC_SUFFIX) MACRO_VIEW=$(abspath $(MACRO_VIEW)) FLOW_HOME=$(FLOW_HOME) $(if $(SPEF_FILE),SPEF_FILE=$(SPEF_FILE)) \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/power_estimate.tcl > $(POWER_STAGE)/power.log 2>&1; \
 	  status=$$?; cat $(POWER_STAGE)/power.txt; \
 	  test $$status -eq 0 && grep -q '^POWER ESTIMATE PASS' $(POWER_STAGE)/power.txt
@@ -899,6 +940,94 @@ check-grade-bench-faults: eco-sources
 	echo '`define WSR_GRADE_1G6' > $(GRADE_SOURCES)/rtl/wsr_grade_1g6.svh
 	(echo rtl/wsr_grade_1g6.svh; cat $(ECO_SOURCES)/rtl/files.f) > $(GRADE_SOURCES)/rtl/files.f
 	BENCH_ARGS=+period_ns=0.625 bash tests/eco/bench_faults.sh $(GRADE_SOURCES)
+
+# ----------------------------------------------------------------------------
+# Square derivative
+# ----------------------------------------------------------------------------
+
+# Revision 1's patched sources with the bank gates, laid out anew in a
+# square outline at 1.5 GHz, in a flow variant of its own
+SQUARE_RESULTS  = $(FLOW_WORK)/results/asap7/mainmast_wsr/square
+SQUARE_RELEASED = eco/square_1_5.txt
+
+.PHONY: square square-signoff square-checks square-views check-square-views check-square-identity \
+  check-square-gating check-square-function check-square-function-faults check-square-floorplan-faults \
+  check-square-trunks square-power-estimate
+
+square: eco-sources
+	$(MAKE) --no-print-directory gds GRADE=square
+
+# Sign-off of the square with its own configuration, then its own checks
+square-signoff: square macro-view
+	signoff run signoff/mainmast_wsr_square.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory square-checks
+
+# The own checks on the square's final layout: the four-state reset and the
+# scan flush of its netlist, equivalence with its RTL and defines, the Vt
+# share, the clock report, the collars, the spares and revision cells at
+# revision 1, the floorplan with its square, the routed design against the
+# pending list, the trunks, the function against revision 1's RTL with its
+# fault, the clock gate probe and the views
+square-checks:
+	$(MAKE) --no-print-directory GRADE=square netlist
+	tools/x_reset_check $(SQUARE_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory GRADE=square check-scan check-equivalence check-vt check-clock check-collar \
+	  check-spares check-floorplan check-flow
+	$(MAKE) --no-print-directory check-square-trunks check-square-gating check-square-function \
+	  check-square-function-faults check-square-floorplan-faults
+	$(MAKE) --no-print-directory square-views check-square-views
+
+# The square's layout against its release record
+check-square-identity:
+	scripts/base_identity $(SQUARE_RELEASED) $(SQUARE_RESULTS)
+
+# Each routed clock trunk of the square within 10% of its span
+check-square-trunks:
+	$(MAKE) --no-print-directory check-grade-trunks TRUNK_ODB=$(SQUARE_RESULTS)/6_final.odb
+
+# The clock gate probe on the square's sources with the bank gates, at
+# 1.5 GHz, each bank gate held to its registers' load condition
+SQUARE_GATING_ENV = GATING_SOURCES=$(ECO_SOURCES) GATING_DEFINES="WSR_METAL_REVISION=1 WSR_BANK_GATES" \
+  GATING_ARGS="+cases=$(ECO_SOURCES)/tests/cases"
+
+check-square-gating: eco-sources
+	$(SQUARE_GATING_ENV) GATING_FOLDER=build/checks/gating_square tools/gating_sim $(ECO_FILELIST) $(GRADE_GATING_RUNS)
+
+# The square's final netlist against revision 1's RTL without its define,
+# as the grade's function proof, and on a copy with the enables of every
+# clone of the settings bank gate tied high, which must fail
+check-square-function: eco-sources
+	$(GRADE_FUNCTION_JOB) CHECK_DIR=build/checks/equivalence_square_function \
+	  tools/equivalence $(SQUARE_RESULTS)/6_final.v
+
+check-square-function-faults: eco-sources
+	clones=$$(grep -o 'clock_gate_settings_av[0-9a-z]*' $(SQUARE_RESULTS)/6_final.v | sort -u | paste -sd,); \
+	  test -n "$$clones" || { echo "GATE CLONE CHECK FAIL: no clone of the settings gate"; exit 1; }; \
+	  $(GRADE_FUNCTION_JOB) bash tests/equivalence/clone_fault.sh $(SQUARE_RESULTS)/6_final.v $$clones
+
+# The floorplan check with the square's geometry on the 2:1 part's placed
+# layout, which must fail on its outline
+SQUARE_FLOORPLAN_FAULT = $(BUILD)/check_floorplan_square_fault.log
+
+check-square-floorplan-faults:
+	test -f $(RESULTS)/3_place.def || $(MAKE) --no-print-directory place
+	DEF_FILE=$(RESULTS)/3_place.def FLOW_HOME=$(FLOW_HOME) FLOORPLAN_GEOMETRY=flow/floorplan_square.tcl MAX_ROUTING_LAYER=M7 \
+	  $(PICTURE_EXE) -exit -no_init scripts/check_floorplan.tcl > $(SQUARE_FLOORPLAN_FAULT) 2>&1; \
+	  status=$$?; grep '^FAIL  die\|^outline\|^FLOORPLAN' $(SQUARE_FLOORPLAN_FAULT); \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  die [0-9.]* x [0-9.]* um is no square' $(SQUARE_FLOORPLAN_FAULT); then \
+	    echo "FLOORPLAN FAULT two_to_one SEEN"; else echo "FLOORPLAN FAULT two_to_one MISSED"; exit 1; fi
+
+# The square's views, checked as the base's are, with its own LEF
+square-views:
+	$(MAKE) --no-print-directory GRADE=square views-only
+
+check-square-views:
+	$(MAKE) --no-print-directory GRADE=square check-views
+
+# Typical-corner power of a stage of the square's layout, as the grade's
+square-power-estimate:
+	$(MAKE) --no-print-directory grade-power-estimate GRADE_RESULTS=$(SQUARE_RESULTS) POWER_SDC_SUFFIX= \
+	  POWER_BENCH_ENV='BENCH_DEFINES="WSR_METAL_REVISION=1 WSR_BANK_GATES" PERIOD_NS=0.6667'
 
 cases:
 	python3 tests/gen_cases.py

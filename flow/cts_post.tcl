@@ -25,8 +25,14 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# A layout that repairs hold once, on the clock corrected after global
+# routing (HOLD_REPAIR_AT_ROUTE), repairs only setup here.
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(HOLD_REPAIR_AT_ROUTE)] && $::env(HOLD_REPAIR_AT_ROUTE)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 
 set ::port_buffer_cell BUFx4_ASAP7_75t_L
 source [file join [file dirname [info script]] port_buffers.tcl]

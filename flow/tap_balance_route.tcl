@@ -115,9 +115,19 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the moved clocks
+# With HOLD_REPAIR_AT_ROUTE the flow's own repair after global routing is
+# skipped, so the design's slew and load repair runs here too, and hold is
+# repaired once, after setup, on the final clock.
+set hold_at_route [expr {[info exists ::env(HOLD_REPAIR_AT_ROUTE)] && $::env(HOLD_REPAIR_AT_ROUTE)}]
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing_helper
+if {$hold_at_route} {
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# config_square.mk    layout flow settings of the square derivative
+# ----------------------------------------------------------------------------
+
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Nine columns of four macros in a square of the 2:1 part's area
+export FLOORPLAN_GEOMETRY      = $(FLOW_DIR)/floorplan_square.tcl
+export POST_MACRO_PLACE_TCL    = $(FLOW_DIR)/regions_square.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Each avenue has a tap of its own for every gate, so a chain takes one
+# avenue after another within its band (flow/scan_stitch.tcl).
+export SCAN_BY_AVENUE          = 1
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_square.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One trunk for every domain, with each clock gate cloned at the avenue taps
+# of its registers (flow/clock_gate_taps.tcl)
+export CLOCK_GATES_AT_TAPS     = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# After global routing, the tap delays are corrected on the global routes of
+# the built tree, and the paths are repaired on the result.
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_square.tcl
+
+# Hold is repaired once, on the clock corrected after global routing, so
+# that no buffer is kept for a clock that has since moved. The tree's hook
+# repairs setup only, and the flow's own repair after global routing gives
+# way to the hook's (flow/tap_balance_route.tcl).
+export HOLD_REPAIR_AT_ROUTE    = 1
+export SKIP_INCREMENTAL_REPAIR = 1
