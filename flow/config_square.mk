@@ -42,4 +42,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_square.tcl
 # repairs setup only, and the flow's own repair after global routing gives
 # way to the hook's (flow/tap_balance_route.tcl).
 export HOLD_REPAIR_AT_ROUTE    = 1
+
+# Setup is aimed 25 ps past zero, where the 2:1 part aims 15: run sq5 met
+# +19.7 ps at global route and +17.9 ps at sign-off, under the square's aim
+# of +20 ps. Hold is aimed 15 ps past zero, where the 2:1 part aims 10: with
+# one repair on the global routes' estimate, run sq6 met +9.9 ps there and
+# +2.9 ps at sign-off, under the aim of +6 ps.
+export SETUP_SLACK_MARGIN      = 25
+export HOLD_SLACK_MARGIN       = 15
 export SKIP_INCREMENTAL_REPAIR = 1

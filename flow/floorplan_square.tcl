@@ -40,7 +40,7 @@ set avenue_width [dict create \
   AV2   9.72 \
   AV3  11.34 \
   AV4   9.18 \
-  AV5   7.02 ]
+  AV5   7.56 ]
 
 # Column groups between the avenues, west to east. Each column lists its
 # macros north to south and its orientation: R0 puts the pins on the west
@@ -130,6 +130,13 @@ set ::spare_clusters {
   south 13
   north 14
 }
+
+# The east port fence takes AV5's east 3.24 um over the port's span, and the
+# pin keep-out of the G4 to G7 column its west 1 um, so AV5's clusters stand
+# in the middle of the 3.32 um between them. At the avenue's middle line
+# they overlapped the fence and spread over 35 um.
+lassign [dict get $avenue_range AV5] west east
+set spare_site_x [dict create av5 [expr {($west + 1.0 + $east - 3.24) / 2.0}]]
 
 # Run alone, print the outline that the flow's configuration asks for
 if {[info exists argv0] && [file tail $argv0] eq "floorplan_square.tcl"} {

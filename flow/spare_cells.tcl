@@ -24,10 +24,14 @@ dict for {region count} $::spare_clusters {
   switch -glob $region {
     av* {
       lassign [dict get $avenue_range [string toupper $region]] x0 x1
+      set x [expr {($x0 + $x1) / 2.0}]
+      if {[info exists spare_site_x] && [dict exists $spare_site_x $region]} {
+        set x [dict get $spare_site_x $region]
+      }
       set y0 $macro_y0
       set y1 [expr {$macro_y0 + $stack_height}]
       for {set index 0} {$index < $count} {incr index} {
-        lappend sites $region $index [expr {($x0 + $x1) / 2.0}] \
+        lappend sites $region $index $x \
           [expr {$y0 + ($index + 0.5) * ($y1 - $y0) / $count}]
       }
     }
