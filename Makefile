@@ -140,6 +140,7 @@ cts: place
 route: cts
 	$(FLOW) route
 	$(if $(filter 1g6,$(GRADE)),$(MAKE) --no-print-directory GRADE=1g6 grade-bist-eco)
+	$(if $(filter square,$(GRADE)),$(MAKE) --no-print-directory GRADE=square square-hold-eco)
 	$(call write_def,5_route)
 
 gds: route
@@ -631,9 +632,9 @@ check-flow: route
 checks: check-reset check-scan check-equivalence check-vt check-clock check-collar check-spares check-gating \
   check-eco-spares check-eco-equivalence check-eco-scan eco-paths
 
-# The base and then revision 1, each signed off with its own configuration.
-# SIGNOFF_FLAGS takes --record after a change that moves the main figures,
-# and --release for a release.
+# The base with revision 1, the grade and the square, each signed off with
+# its own configuration. SIGNOFF_FLAGS takes --record after a change that
+# moves the main figures, and --release for a release.
 SIGNOFF_FLAGS ?=
 
 # Each part's time goes to $(BUILD)/signoff_times.txt and is printed at
@@ -645,14 +646,39 @@ define timed
 	echo "$(1): $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_TIMES); exit $$status
 endef
 
+# Parts side by side: the three layouts, each at THREADS, and then each
+# part's own checks beside the next sign-off. Sign-offs run one at a time,
+# since one takes most of the memory. Each background part writes its log
+# to $(BUILD) and is waited for before the verdict.
+define beside
+	@start=$$(date +%s); \
+	( $(2) ) > $(BUILD)/$(3).log 2>&1 & side=$$!; \
+	$(4); status=$$?; \
+	wait $$side; side_status=$$?; tail -5 $(BUILD)/$(3).log; \
+	echo "$(1): $$(( ($$(date +%s) - start) / 60 )) min" | tee -a $(SIGNOFF_TIMES); \
+	test $$status -eq 0 -a $$side_status -eq 0
+endef
+
+.PHONY: signoff-layouts
+signoff-layouts:
+	( $(MAKE) --no-print-directory gds eco-synth ) > $(BUILD)/layout_base.log 2>&1 & base=$$!; \
+	( $(MAKE) --no-print-directory grade ) > $(BUILD)/layout_grade.log 2>&1 & grade=$$!; \
+	( $(MAKE) --no-print-directory square ) > $(BUILD)/layout_square.log 2>&1 & square=$$!; \
+	status=0; \
+	for job in base:$$base grade:$$grade square:$$square; do \
+	  wait $${job#*:} || { echo "FAIL  layout of the $${job%%:*}"; tail -20 $(BUILD)/layout_$${job%%:*}.log; status=1; }; \
+	done; \
+	exit $$status
+
 signoff:
 	@mkdir -p $(BUILD); rm -f $(SIGNOFF_TIMES)
-	$(call timed,release 1.2 base layout,$(MAKE) --no-print-directory gds macro-view)
+	$(call timed,sources and macro view,$(MAKE) --no-print-directory eco-sources macro-view)
+	$(call timed,layouts of the base and grade and square side by side,$(MAKE) --no-print-directory signoff-layouts)
 	$(call timed,release 1.2 base sign-off,signoff run signoff/mainmast_wsr.toml -j $(THREADS) $(SIGNOFF_FLAGS))
 	$(call timed,release 1.2 revision 1 layout and sign-off,$(MAKE) --no-print-directory eco-signoff)
-	$(call timed,release 1.2 own checks,$(MAKE) --no-print-directory checks check-flow)
-	$(call timed,1.6 GHz grade layout,$(MAKE) --no-print-directory grade)
-	$(call timed,1.6 GHz grade sign-off and own checks,$(MAKE) --no-print-directory grade-signoff)
+	$(call beside,1.6 GHz grade sign-off beside release 1.2's own checks,$(MAKE) --no-print-directory checks check-flow,checks_release_1_2,signoff run signoff/mainmast_wsr_1g6.toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call beside,square sign-off beside the grade's own checks,$(MAKE) --no-print-directory grade-checks,checks_grade,signoff run signoff/mainmast_wsr_square.toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call timed,square own checks,$(MAKE) --no-print-directory square-checks check-square-identity)
 	@cat $(SIGNOFF_TIMES)
 
 # ----------------------------------------------------------------------------
@@ -662,10 +688,10 @@ signoff:
 # Every step runs, and the verdict counts them. The steps run in three
 # lanes side by side, each in order: the base with its revision, the grade
 # with the benches, and the square. Each layout starts from a clean folder
-# of its own; the base and grade go through the final stage and are held
-# to their identity records, the square through detailed routing. The
-# macro view and the revision's sources are made once, ahead of the lanes.
-# Each lane's log is printed when all have ended, with each step's time.
+# of its own, goes through the final stage and is held to its identity
+# record. The macro view and the revision's sources are made once, ahead of
+# the lanes. Each lane's log is printed when all have ended, with each
+# step's time.
 CI_BUILD        = build/ci
 CI_GRADE_BUILD  = build/ci_grade
 CI_SQUARE_BUILD = build/ci_square
@@ -752,13 +778,14 @@ ci-grade-route: eco-sources
 	$(MAKE) --no-print-directory early GRADE=1g6 BUILD=$(CI_GRADE_BUILD)
 	$(MAKE) --no-print-directory check-equivalence GRADE=1g6 BUILD=$(CI_GRADE_BUILD) NETLIST_STAGE=5_route
 
-# The square's layout through detailed routing, with its floorplan check,
-# early sign-off and equivalence
+# The square's layout through the final stage, held to its identity record,
+# with its floorplan check, early sign-off and equivalence
 ci-square-route: eco-sources
 	rm -rf $(CI_SQUARE_BUILD)
 	mkdir -p $(CI_SQUARE_BUILD)
-	$(MAKE) --no-print-directory route GRADE=square BUILD=$(CI_SQUARE_BUILD) > $(CI_SQUARE_BUILD).route.log 2>&1 \
+	$(MAKE) --no-print-directory gds GRADE=square BUILD=$(CI_SQUARE_BUILD) > $(CI_SQUARE_BUILD).route.log 2>&1 \
 	  || (tail -40 $(CI_SQUARE_BUILD).route.log; exit 1)
+	$(MAKE) --no-print-directory check-square-identity BUILD=$(CI_SQUARE_BUILD)
 	$(MAKE) --no-print-directory check-floorplan GRADE=square BUILD=$(CI_SQUARE_BUILD)
 	$(MAKE) --no-print-directory early GRADE=square BUILD=$(CI_SQUARE_BUILD)
 	$(MAKE) --no-print-directory check-equivalence GRADE=square BUILD=$(CI_SQUARE_BUILD) NETLIST_STAGE=5_route
@@ -956,6 +983,25 @@ SQUARE_RELEASED = eco/square_1_5.txt
 
 square: eco-sources
 	$(MAKE) --no-print-directory gds GRADE=square
+
+# Hold repair of the routed square on its own extraction
+# (flow/eco_hold_square.tcl), once for each routing, ahead of the final
+# stage. The flow's extraction gave the worst hold path 3 ps more than
+# sign-off's in run sq10, so the repair aims 4 ps past the square's aim of
+# +6 ps, and keeps setup 20 ps past zero at the slow corner.
+SQUARE_ECO_HOLD_MARGIN  = 10
+SQUARE_ECO_SETUP_MARGIN = 20
+
+.PHONY: square-hold-eco
+square-hold-eco: $(SQUARE_RESULTS)/5_route_hold_eco.log
+
+$(SQUARE_RESULTS)/5_route_hold_eco.log: $(SQUARE_RESULTS)/5_3_fillcell.odb
+	ODB_FILE=$(SQUARE_RESULTS)/5_route.odb REPORT_DIR=$(SQUARE_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	  DONT_USE_CELLS="$(DONT_USE)" ECO_HOLD_MARGIN=$(SQUARE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(SQUARE_ECO_SETUP_MARGIN) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/eco_hold_square.tcl > $@.partial 2>&1 \
+	  || { tail -20 $@.partial; exit 1; }
+	mv $@.partial $@
+	grep 'FLW-008[03]' $@
 
 # Sign-off of the square with its own configuration, then its own checks
 square-signoff: square macro-view

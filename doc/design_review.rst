@@ -478,3 +478,72 @@ runs/power_recovery.rst. The findings are given in the following table.
        and release 1.4 has its own (sections 10.7 and 13.4).
      - README build steps; ``make signoff`` at release 1.4 with
        ``eco/grade_1_4.txt``
+
+5 Release 1.5 Square Derivative
+===============================
+
+The plan for the square derivative (mainmast_wsr Specification and Plan,
+section 14) was examined before its layout, from the requirements, the plan,
+the derivative's limits and the repository at release 1.4. The findings were
+checked against the power grid script, the sign-off's supply sources, the
+power recovery record and the Makefile's CI targets. Runs are named as in
+runs/square_derivative.rst. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 35 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 39
+     - Two bump rows a quarter in from the north and south edges stand
+       about 105 um apart, against 73.44 um over the 2:1 part. The grid
+       drop midway between them grows from about 6 mV to about 15 mV, and
+       the clock buffer of the second macro of each column, near that
+       point, adds about 10 mV, so the drop passes 3% (21 mV).
+     - high
+     - The bump rows keep their pitch of 73.44 um, so three rows fall on
+       the square, centred on it. The drop is derived from the straps and
+       rows before the floorplan is fixed, and the sign-off's supply
+       sources follow the three rows (section 14.5,
+       ``scripts/bump_sources``).
+     - signoff irdrop of runs sq10 and s15, with the worst point and the
+       cells beside it in the run record
+   * - 40
+     - The 2:1 part's logic power is 3 uW inside the 15.0 mW goal, and
+       release 1.4's trunk and clones raised the grade's by about 0.05 mW
+       on unchanged RTL. Without bank gates the square would miss the goal,
+       and the estimate after the tree reads up to 3.2% low.
+     - high
+     - The derivative carries release 1.4's bank gates and packed arrays
+       under ``WSR_BANK_GATES``, which the grade's define also sets, with
+       the grade's identity held. Its function proof against revision 1's
+       RTL is release 1.4's, with its fault, and the estimate after the
+       tree is judged against about 14.5 mW (section 14.1).
+     - signoff power and goals of runs sq10 and s15; ``make
+       check-square-function`` and ``check-square-function-faults``;
+       ``make check-square-gating``; ``make check-grade-identity`` in
+       ``make signoff`` and CI; ``make square-power-estimate``
+   * - 41
+     - CI's grade lane stopped at detailed routing and never compared the
+       grade with its identity record, so a change to the shared clock
+       scripts or defines that moved the grade passed CI.
+     - medium
+     - CI's grade lane builds the final stage and checks the grade's
+       identity, as the base lane does for the base and revision. The
+       README gives CI's time.
+     - CI on a fresh clone (``ci-grade-route``, with the identity step in
+       its log)
+   * - 42
+     - With every correlator lane group in the strips, the strips would be
+       about 79% full, above the 65% sizing rule and the floorplan check's
+       78% placed limit, while the avenues are about half full.
+     - medium
+     - Lane groups also stand in the sample store's avenues until no
+       region is above about 65% after scan, and the strips hold a 70%
+       density bound during global placement (section 14.2).
+     - the region table of section 14.2; ``make check-floorplan
+       GRADE=square`` on the placed square of runs sq10 and s15

@@ -368,8 +368,12 @@ foreach net $trunk_nets {
 
 # Clock nets that reach no register, the trunk and the tree's upper levels,
 # run on M6 across the die and M7 down the avenues, the layers over the
-# macro columns.
-set_routing_layers -clock M6-M7
+# macro columns. CLOCK_ROUTING_LAYERS gives another range.
+set clock_layers M6-M7
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+  set clock_layers $::env(CLOCK_ROUTING_LAYERS)
+}
+set_routing_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
 # Tap balance

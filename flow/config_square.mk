@@ -29,9 +29,19 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_square.tcl
 # of its registers (flow/clock_gate_taps.tcl)
 export CLOCK_GATES_AT_TAPS     = 1
 
+# The spare clusters keep their placed sites from the tree on: in run sq10
+# the hold buffers of AV4 pushed a cluster's cells 5.4 um from its centre,
+# past the spares check's 5 um (flow/cts_pre.tcl).
+export SPARE_CELLS_FIRM        = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# The clock trunks are routed first, each within 5% of its span, in both
+# routers (tools/trunk_routing.tcl).
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route_pre_square.tcl
+export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/../tools/trunk_routing.tcl
 
 # After global routing, the tap delays are corrected on the global routes of
 # the built tree, and the paths are repaired on the result.

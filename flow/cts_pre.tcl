@@ -18,6 +18,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: $detached macro clock pins detached"
 
+# Spare clusters
+# Where the flow settings ask (SPARE_CELLS_FIRM), the clusters keep the
+# places that detailed placement gave them. Hold buffers inserted after
+# global routing in a full avenue otherwise push a cluster's cells apart.
+if {[info exists ::env(SPARE_CELLS_FIRM)] && $::env(SPARE_CELLS_FIRM)} {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "cts_pre: $held spare cells held where they were placed"
+}
+
 # Clock wires
 # Clock nets are routed on M6 and M7 (flow/clock_trunk.tcl), whose
 # resistance is a quarter of the platform's estimate for clock wires.

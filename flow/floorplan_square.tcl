@@ -132,11 +132,15 @@ set ::spare_clusters {
 }
 
 # The east port fence takes AV5's east 3.24 um over the port's span, and the
-# pin keep-out of the G4 to G7 column its west 1 um, so AV5's clusters stand
-# in the middle of the 3.32 um between them. At the avenue's middle line
-# they overlapped the fence and spread over 35 um.
+# pin keep-out of the G4 to G7 column its west 1 um. Between them the
+# readout's cells leave no room for a cluster: at the avenue's middle line,
+# or in the 3.32 um between, in two rows or four, the detailed placer spread
+# AV5's clusters over 35 um. The fence itself is about 15% full, so the
+# clusters stand in it, in four rows, and join its group
+# (flow/spare_cells.tcl).
 lassign [dict get $avenue_range AV5] west east
-set spare_site_x [dict create av5 [expr {($west + 1.0 + $east - 3.24) / 2.0}]]
+set spare_site_x       [dict create av5 [expr {$east - 1.62}]]
+set spare_cluster_rows [dict create av5 4]
 
 # Run alone, print the outline that the flow's configuration asks for
 if {[info exists argv0] && [file tail $argv0] eq "floorplan_square.tcl"} {

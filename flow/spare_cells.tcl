@@ -56,8 +56,8 @@ dict for {region count} $::spare_clusters {
 # Clusters
 # ----------------------------------------------------------------------------
 
-# A cluster's cells are laid out in two rows about its site, for the
-# detailed placer to legalize. Gates and tie cells are dont_touch, and so
+# A cluster's cells are laid out in two rows about its site (more where the
+# floorplan asks), for the detailed placer to legalize. Gates and tie cells are dont_touch, and so
 # are the tie nets. Flops stay free, since the tree builder stops on a
 # dont_touch sink, and their clock pins join the clock port's net, so that
 # the tree clocks them from the ungated tap of their avenue.
@@ -110,7 +110,27 @@ foreach {region index x y} $sites {
   foreach inst $cells {
     set width [expr {$width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
   }
-  set row_width [expr {$width / 2.0}]
+  set rows 2
+  if {[info exists spare_cluster_rows] && [dict exists $spare_cluster_rows $region]} {
+    set rows [dict get $spare_cluster_rows $region]
+  }
+  set row_width [expr {$width / $rows}]
+
+  # A cluster whose site lies in a fence joins the fence's group, so that
+  # the detailed placer keeps it there
+  set site_x [ord::microns_to_dbu $x]
+  set site_y [ord::microns_to_dbu $y]
+  foreach fence [$block getRegions] {
+    foreach box [$fence getBoundaries] {
+      if {$site_x >= [$box xMin] && $site_x < [$box xMax] && $site_y >= [$box yMin] && $site_y < [$box yMax]} {
+        foreach group [$fence getGroups] {
+          foreach inst $cells {
+            $group addInst $inst
+          }
+        }
+      }
+    }
+  }
   set cell_x [expr {$x - $row_width / 2.0}]
   set cell_y $y
   foreach inst $cells {

@@ -408,9 +408,13 @@ y = die[1] - 8.0
 text(text_layer, "MACROS", die[0], y)
 x = die[0] + indent
 for store, _, description, _ in STORES:
+    advance = 7.0 + text_width(description) + 8.0
+    if x + advance > die[2] + 8.0:
+        y -= line_step
+        x = die[0] + indent
     box(store_layer[store], x, y - 0.3, x + 5.0, y + text_height)
     text(text_layer, description, x + 7.0, y)
-    x += 7.0 + text_width(description) + 8.0
+    x += advance
 
 y -= line_step
 text(text_layer, "CELLS", die[0], y)
