@@ -54,3 +54,22 @@ mainmast_wsr_metal1,setup_slack_ns,0.026784
 mainmast_wsr_metal1,synth_cells,66244
 mainmast_wsr_metal1,timed_endpoints,76270
 mainmast_wsr_metal1,wire_length_um,776539
+mainmast_wsr_square,bench_bist_cycles,5126
+mainmast_wsr_square,bench_bist_stop_latency,3
+mainmast_wsr_square,bench_lanes,24
+mainmast_wsr_square,bench_readout_cycles,1152
+mainmast_wsr_square,bench_scan_cycles,1565
+mainmast_wsr_square,cell_area_um2,11738.8
+mainmast_wsr_square,core_area_um2,43009.3
+mainmast_wsr_square,die_area_um2,43909.9
+mainmast_wsr_square,excepted_endpoints,0
+mainmast_wsr_square,exceptions,8
+mainmast_wsr_square,hold_slack_ns,0.007641
+mainmast_wsr_square,logic_power_mw,12.1692
+mainmast_wsr_square,period_ns,0.6667
+mainmast_wsr_square,power_mw,138.169
+mainmast_wsr_square,scan_lag_rate,36024
+mainmast_wsr_square,setup_slack_ns,0.026272
+mainmast_wsr_square,synth_cells,63047
+mainmast_wsr_square,timed_endpoints,76456
+mainmast_wsr_square,wire_length_um,866725
