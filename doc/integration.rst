@@ -25,7 +25,9 @@ one of 3.2 GS/s. Both parts have the outline of 290.20 x 151.47 um, the same
 pins in the same order, and the same orientations, halo, layers, grid straps
 and bump pattern, so one SoC floorplan takes either of them. The grade's LEF
 abstract is that of release 1.1, and ``make check-grade-views`` holds the two
-equal.
+equal. For an SoC floorplan that gives each instance a square slot, the
+square derivative of release 1.5 has release 1.2's function, ports and clock
+in a square outline of about the same area (section 8).
 
 ``make views`` writes the hand-off views from the final layout: the GDS, the
 LEF abstract, Liberty timing views at the slow and fast corners, the SPEF,
@@ -565,3 +567,278 @@ Timing in the SoC                  Only the block's own views were timed. Flat t
                                    +6.4 ps (+6.2 ps in release 1.2, +9.1 ps in the grade) is its
                                    margin there.
 ================================== =============================================================
+
+8 Square Derivative
+===================
+
+The square derivative, release 1.5, serves an SoC floorplan that gives each
+instance a square slot beside its read channel (mainmast_wsr Specification
+and Plan, section 14). It is built on new base layers from the sources of
+revision 1, so it has release 1.2's function and registers and reads the same
+CAPABILITY, VERSION 2 and METAL_REVISION 1. Its ports, their edges, the
+1.5 GHz clock, the modes and the port budgets are those of the 2:1 part. The
+36 macros stand in nine columns of four, with the sample store in the western
+columns and the soft stores in the eastern ones, so the west port still faces
+the capture and the east port the readout.
+
+``make square-views`` writes the square's hand-off views from its final
+layout into ``build/flow/views_square``, the same set of files as
+``make views`` (section 1), and ``make check-square-views`` checks them as
+``make check-views`` checks the 2:1 part's. The cell in the LEF abstract and
+in the Liberty views, and the netlist's module, are named ``mainmast_wsr``,
+as in the 2:1 part, so a chip takes one part or the other under that name,
+and both of its instances are the same part. The file names are also the
+same, so the square's views must be kept apart from those of the 2:1 part.
+
+The outline, pins, supply straps and clock figures in this section come
+from run sq15, the final layout of the derivative, built with the geometry
+of ``flow/floorplan_square.tcl``, ``flow/pins.tcl`` and ``flow/pdn.tcl`` and
+the post-route hold repair of ``flow/eco_hold_square.tcl``. Power, static
+drop and slack are given in run record square_derivative, not here.
+
+8.1 Outline
+-----------
+
+The outline is given in the following table, in um from the lower left
+corner of the die in orientation R0.
+
+================= ========================= ============ =========================
+Figure            Value                     Area, um2    Source
+================= ========================= ============ =========================
+Die               209.844 x 209.250         43,910       DEF DIEAREA, run sq15
+Core              207.684 x 207.090         43,009       flow/floorplan_square.tcl
+Core origin       (1.080, 1.080)            --           flow/floorplan_square.tcl
+Margin            1.080 on every side       --           flow/floorplan_square.tcl
+Rows              767 rows of 0.270, sites  --           DEF ROW, run sq15
+                  of 0.054 (3,846 to a
+                  full row)
+================= ========================= ============ =========================
+
+The die is 46 um2 smaller than the 2:1 part's 43,956 um2, and its sides are
+0.28% apart. The halo, the routing channels in front of the pin edges and the
+layers inside the outline are those of section 2.3. The east port again needs
+the widest channel, 165 pins over 126 um.
+
+The M8 and M9 straps keep the SoC's pitch of 21.6 um for each supply, and an
+instance joins the grid where its VSS strap centres fall on the SoC's VSS
+straps, as in section 2.2. The die is 9 pitches and 15.444 um wide and
+9 pitches and 14.850 um tall, so a mirror moves the straps against the edges
+by other amounts than in the 2:1 part. The orientations are given in the
+following table, with the VSS strap centres, modulo 21.6 um, from the west and
+south edges of the placed instance.
+
+=========== ================ =============== ================ ==============================
+Orientation West port on     M9 VSS, from    M8 VSS, from     Use
+                             the west edge   the south edge
+=========== ================ =============== ================ ==============================
+R0          west edge        5.080           5.080            recommended for both instances
+MY          east edge        10.364          5.080            allowed, west edge 5.284 um
+                                                              west of an R0 position
+MX          west edge        5.080           9.770            allowed, south edge 4.690 um
+                                                              south of an R0 position
+R180        east edge        10.364          9.770            allowed, both offsets
+Rotated     --               --              --               R90, R270, MXR90 and MYR90 not
+                                                              allowed, M8 and M9 straps would
+                                                              run across the SoC's
+=========== ================ =============== ================ ==============================
+
+The signal pins lie on the block's M4 and M5 tracks at 0.012 um plus
+multiples of 0.048 um from the die origin, and each VSS strap centre lies
+0.028 um beyond a track, as in the 2:1 part. A mirror changes that distance
+to 0.020 um, so only R0 puts both the straps and the pins on the SoC's grids,
+and both instances are best placed in R0.
+
+8.2 Pins
+--------
+
+The square has the 239 signal pins of the 2:1 part, with the same names,
+directions, edges, layers and shapes, in the same order along each edge, and
+the same pitch within each group on the west and east edges and in the north
+group of BIST, clock and control pins. The pins of run sq15 are given in the
+following table, written by ``scripts/pin_table`` from its routed DEF, with
+the centres of their shapes along the edge (y on the west and east edges, x
+on the north edge and for the straps).
+
+.. The table below is generated by scripts/pin_table from 6_final.def of run
+.. sq15. Regenerate it rather than editing it.
+
+==================== ====== ===== ====== ===== ================== ================
+Pins                 Edge   Layer Dir.   Count Centres, um        Pitch, um
+==================== ====== ===== ====== ===== ================== ================
+w_soft1[3:0]         west   M4    input  4     77.628 to 83.388   1.920
+w_soft0[3:0]         west   M4    input  4     85.308 to 91.068   1.920
+w_sample1[7:0]       west   M4    input  8     92.988 to 106.428  1.920
+w_sample0[7:0]       west   M4    input  8     108.348 to 121.788 1.920
+w_tag[1:0]           west   M4    input  2     123.708 to 125.628 1.920
+w_eos                west   M4    input  1     127.548            --
+w_sos                west   M4    input  1     129.468            --
+w_valid              west   M4    input  1     131.388            --
+e_decision[31:0]     east   M4    output 32    41.532 to 65.340   0.768
+e_data[127:0]        east   M4    output 128   66.108 to 163.644  0.768
+e_resp               east   M4    output 1     164.412            --
+e_eop                east   M4    output 1     165.180            --
+e_sop                east   M4    output 1     165.948            --
+e_valid              east   M4    output 1     166.716            --
+e_ready              east   M4    input  1     167.484            --
+scan_in[15:0]        north  M5    input  16    6.588 to 201.276   12.960 to 13.008
+scan_out[15:0]       north  M5    output 16    8.556 to 203.292   12.960 to 13.008
+bist_start           north  M5    input  1     98.700             --
+bist_done            north  M5    output 1     99.660             --
+bist_fail            north  M5    output 1     100.620            --
+bist_fail_macro[5:0] north  M5    output 6     101.580 to 106.380 0.960
+clk                  north  M5    input  1     107.340            --
+rst_n                north  M5    input  1     108.300            --
+test_mode            north  M5    input  1     109.260            --
+scan_en              north  M5    input  1     110.220            --
+VSS                  straps M9    inout  10    5.080 to 199.480   21.600
+VDD                  straps M9    inout  9     15.880 to 188.680  21.600
+==================== ====== ===== ====== ===== ================== ================
+
+The west and east pins are centred on the macro rows (y = 104.52 um), and
+the north group stands near the middle of the core. Against the 2:1 part's
+pins of section 3.1 the groups have moved as the following table gives.
+
+=============================== ====================== ====================== ==================
+Pins                            2:1 part, um           Square, um             Move
+=============================== ====================== ====================== ==================
+West, y                         49.068 to 102.828      77.628 to 131.388      28.560 um north
+East, y                         12.972 to 138.924      41.532 to 167.484      28.560 um north
+North group, ``bist_start`` to  138.876 to 150.396     98.700 to 110.220      40.176 um west
+``scan_en``, x
+``clk``, x                      147.516                107.340                40.176 um west
+``scan_in``, x                  9.084 to 279.132       6.588 to 201.276       chains 12.960 to
+                                                                              13.008 um apart,
+                                                                              not 18.000 to
+                                                                              18.048 um
+``scan_out``, x                 11.100 to 281.100      8.556 to 203.292       as ``scan_in``
+=============================== ====================== ====================== ==================
+
+Each chain's pins stand together above the middle of its sixteenth of the
+core's width, ``scan_in[k]`` 1.968 to 2.016 um west of ``scan_out[k]``. The
+pins of chains 7 and 8 fall into the north group, where the 2:1 part's stand
+clear of it. From west to east the north edge runs ``scan_in[7]`` (97.452 um),
+``bist_start``, ``scan_out[7]`` (99.420 um), ``bist_done`` and on to
+``scan_en``, then ``scan_in[8]`` (110.412 um) and ``scan_out[8]``
+(112.428 um). ``scan_out[7]`` lies 0.240 um from ``bist_done`` and
+``scan_in[8]`` 0.192 um from ``scan_en``, so the SoC's wires to these pins
+must keep that order. A list with one row a pin comes from the LEF abstract
+or from ``scripts/pin_table -full``.
+
+8.3 Supply pins and bump rows
+-----------------------------
+
+The power grid is that of the 2:1 part (``flow/pdn.tcl``, section 5.1), over
+the square's core. The M9 straps are the supply pins, and the M8 straps lie at
+the same offsets in y. The straps of run sq15 are given in the following
+table, from the special nets of its routed DEF.
+
+====== ====== ======= ========== ============================ ============================
+Layer  Supply Straps  Width, um  Centres, um                  Extent, um
+====== ====== ======= ========== ============================ ============================
+M9     VSS    10      1.600      x = 5.080 to 199.480         y = 1.071 to 208.179
+M9     VDD    9       1.600      x = 15.880 to 188.680        y = 1.071 to 208.179
+M8     VSS    10      1.600      y = 5.080 to 199.480         x = 2.808 to 208.552
+M8     VDD    9       1.600      y = 15.880 to 188.680        x = 3.768 to 198.712
+====== ====== ======= ========== ============================ ============================
+
+The straps of each supply repeat every 21.6 um, and VDD lies 10.8 um east of
+VSS. The 2:1 part has 14 VSS and 13 VDD straps on M9.
+
+The SoC's bumps land on the M9 straps in three rows 73.44 um apart, at the
+2:1 part's spacing, centred on the die, with one bump on every strap of each
+supply in each row: 19 bumps a row and 57 in all, 27 on VDD and 30 on VSS.
+``scripts/bump_sources`` writes them into ``signoff/mainmast_wsr_square.toml``
+([power] sources), each as five points 4 um apart for a pad that covers about
+16 um of the strap, as in section 5.2. Run on the routed DEF of run sq15,
+the script gives the same 285 points as the configuration holds. The rows are
+given in the following table.
+
+=========== =========== ===================== ================================
+Row         Centre, um  Points, y in um       Straps
+=========== =========== ===================== ================================
+South       31.19       23.19 to 39.19        every VSS and every VDD strap
+Middle      104.62      96.62 to 112.62       every VSS and every VDD strap
+North       178.06      170.06 to 186.06      every VSS and every VDD strap
+=========== =========== ===================== ================================
+
+The rows are symmetric about the die's middle, so a mirrored instance keeps
+them at the same heights. The SoC must feed every M9 strap at these rows, or
+repeat the analysis with its own bumps. Two rows would stand about 105 um
+apart in the square and roughly double the straps' drop between them
+(mainmast_wsr Specification and Plan, section 14.5). The block's share of the
+static drop is 3% per rail, as in section 5.4. The square's power and drop
+are given in run record square_derivative.
+
+8.4 Clock, port budgets and test pins
+-------------------------------------
+
+``clk`` runs at 666.7 ps in func and bist and at 5.0 ns in shift, with the
+uncertainties of the 2:1 part. The square takes the 1.5 GHz part's mode
+files, so the port budgets are those of section 3.3 and the reset and test
+pins behave as section 4 gives. ``clk`` enters at the north edge
+(x = 107.340 um, M5) and drives the clock structure of release 1.4, one trunk
+with a tap above each avenue (mainmast_wsr Specification and Plan, sections
+13.5.1 and 14.6). Its branches run from the north strip to the south strip,
+which is farther than in the 2:1 part, and the plan derives a mean insertion
+delay of about 310 ps at the slow corner, against the 2:1 part's 276.7 ps
+(section 3.2). The square's own figures are given in the following table,
+measured as in section 3.2 over the same 11,383 registers, on the final
+layout of run sq15 by its own clock check (``make square-checks``) and its
+sign-off. The SoC's tree must be balanced against them and not against the
+2:1 part's.
+
+================================= ========== ========== =====================================
+Figure                            Slow       Fast       Source
+================================= ========== ========== =====================================
+Insertion delay, mean             319.4 ps   199.7 ps   clock_report, run sq15
+Insertion delay, latest           332.6 ps   213.2 ps   clock_report, run sq15
+Spread over all registers         23.9 ps    21.0 ps    clock_report, run sq15
+Port registers from the mean      -3.2 ps    -5.6 ps    clock_report, run sq15 (limit 30 ps)
+Mean arrival, sign-off            322.0 ps   202.4 ps   signoff, run sq15 (typical 244.8 ps)
+================================= ========== ========== =====================================
+
+The sign-off's mean arrival at the slow corner is 45.3 ps later than the 2:1
+part's and 12 ps later than the plan's estimate. The sign-off also gives a
+spread of 23.4 ps and port registers within 8.2 ps of the mean over all
+corners, against its bar of 33 ps (5% of 666.7 ps). The port registers are
+held within 30 ps of the mean by the block's own clock check, as in the 2:1
+part.
+
+The square's Liberty views are its own, written from its final layout at the
+slow and fast corners, and the SoC must time the square with them.
+
+8.5 Parts by slot
+-----------------
+
+A chip takes one part for its two instances, by the shape of the slots that
+its floorplan gives and the sample rate of its read channels, as the
+following table gives. Each part's views are written by the command in the
+last column at that release's commit (mainmast_wsr Release History,
+section 1.1).
+
+=========== ============ ======== ========================================= ================== ==================================
+Slot        Read channel ``clk``  Part                                      Outline, um        Views
+=========== ============ ======== ========================================= ================== ==================================
+2:1         3.0 GS/s     1.5 GHz  release 1.2, metal revision 1 on the      290.196 x 151.470  ``make eco-views``,
+                                  base layers of release 1.1                                   ``build/flow/views_metal1``
+2:1         3.2 GS/s     1.6 GHz  release 1.4, the 1.6 GHz grade            290.196 x 151.470  ``make grade-views``,
+                                                                                               ``build/flow/views_1g6``
+Square      3.0 GS/s     1.5 GHz  release 1.5, the square derivative        209.844 x 209.250  ``make square-views``,
+                                                                                               ``build/flow/views_square``
+=========== ============ ======== ========================================= ================== ==================================
+
+No square part is built for a read channel of 3.2 GS/s. The three parts read
+LANES 24, VERSION 2 and METAL_REVISION 1 in CAPABILITY, and the square has
+the function, registers and port behaviour of release 1.2 (mainmast_wsr
+Interface), so software is the same for every part and slot. CAPABILITY does
+not tell the parts apart, and the SoC's own identification does.
+
+A metal revision of the square is made on the square's own base layers, with
+the identity record ``eco/square_1_5.txt``, since its cells, spares and
+revision cells stand elsewhere than in the 2:1 part (mainmast_wsr
+Specification and Plan, section 14.1). A revision made for the 2:1 part does
+not apply to it. A later change of function takes the next free revision
+number, which then names the same function on every part.
+
+The estimates and open points of section 7 hold for the square as well, with
+its own figures in run record square_derivative.

@@ -904,7 +904,9 @@ release 1.4 no longer rebuilds release 1.3's grade. Release 1.3 stays
 buildable from its own commit, and a metal revision of a release 1.3 part is
 made from that commit, on release 1.3's base, with its identity record
 ``eco/grade_1_3.txt``. A metal revision of a release 1.4 grade part is made on
-release 1.4's base with ``eco/grade_1_4.txt``.
+release 1.4's base with ``eco/grade_1_4.txt``. A metal revision of a square
+part (release 1.5, section 14) is made on the square's own base with its
+identity record ``eco/square_1_5.txt``.
 
 A revision is made on the routed database of its base in the following steps
 (``make eco``).
@@ -1534,3 +1536,776 @@ The revision cells' placement (``flow/spare_cells.tcl``) now keeps the pair
 inside the row piece that it chooses, which the grade's readers, placed over a
 macro column, needed. The base's pairs lie inside their pieces, so its
 database is unchanged, as the identity checks show.
+
+14 Square Derivative
+====================
+
+The square derivative serves an SoC floorplan that gives each instance a
+square slot beside its read channel. It is a new base-layer build, released as
+1.5 (level mainmast_wsr_square), with the function of release 1.2, the 1.5 GHz
+clock and the ports, their pin edges, the port budgets, modes, macros and test
+requirements of the 2:1 part. Its 36 macros stand in nine columns of four in a
+square of the 2:1 part's die area. The 1.5 GHz part of release 1.2 and the 1.6
+GHz grade stay as they are.
+
+The targets are given in the following table with their sources. The limits
+are those of ``signoff/mainmast_wsr_square.limits.toml`` (square limits in the
+table).
+
+========================= ================================================= ==============================
+Target                    Value                                             Source
+========================= ================================================= ==============================
+Clock, func and bist      666.7 ps (1.5 GHz)                                square limits
+Clock, shift              5.0 ns                                            square limits
+Clock uncertainty         20 ps setup, 8 ps hold                            square limits
+Port budgets              west 270 ps, east 330 ps, other ports 330 ps,     square limits, Integration 3.3
+                          north edge 2.5 ns in shift
+Port registers            within 5% of the period (33 ps) of the mean       sign-off bars, own clock check
+                          clock arrival, 30 ps by the own clock check
+Size                      LANES 24                                          square limits
+Outline                   die area at most 43,957 um2, width and height     square limits, floorplan check
+                          within 1% of each other
+Memory BIST               all 36 macros within 40,000 cycles at 1.5 GHz,    square limits, section 7.2
+                          naming a failing macro by number
+Static drop               at most 3% per rail, 3.5 mW a macro accessed      square limits
+                          every cycle, 0.2 mW idle, an estimate
+Logic power               power less 126 mW at most 15.0 mW, func mode,     square limits
+                          whole sustained workload
+Layers                    signals on M1 to M7, M8 and M9 the SoC's grid     square limits
+Vt mix                    SLVT at most 35% of cells                         as the 2:1 part
+Utilization               regions sized at about 65%, placed design at      as the 2:1 part, section 14.2
+                          most 72% and each region 78%
+Collars and scan          as the 2:1 part (sections 7.2 and 11.3)           as the 2:1 part
+Setup and hold            +20 ps and +6 ps or more in every mode at         aims of the derivative
+                          sign-off
+========================= ================================================= ==============================
+
+14.1 Kept, changed and built
+----------------------------
+
+The derivative takes release 1.2's function from the sources of revision 1
+(section 10.7) and reads the same CAPABILITY, VERSION 2 and METAL_REVISION 1.
+Its base is built from those sources, so bit 0 of METAL_REVISION is wired to
+its tie-high cell and the other bits to their tie-low cells, as in the grade.
+A later change of function takes the next free revision number, as section
+10.7 gives for both grades.
+
+It carries release 1.4's register bank gates and packed skid and queue arrays
+(section 13.5.2) from its first build, under the define WSR_BANK_GATES, which
+WSR_GRADE_1G6 also sets. The grade's carry-save quad sums stay under
+WSR_GRADE_1G6 alone. Its final netlist is proved equal to revision 1's RTL
+without the define, with the bank gates taken as enables, as the grade's is.
+It takes release 1.4's clock structure (section 13.5.1), with the tap
+correction after global routing on the placement's estimate, and the scan
+chains by avenue (section 11.3).
+
+The outline, the macro arrangement, the avenues and strips, the pin positions,
+the bump rows, the trunk's geometry, the spare clusters' sites and the scan
+bands are the derivative's own (sections 14.2 to 14.9). The derivative is
+built as given in the following table.
+
+================== ===================================================================
+Item               Square derivative, release 1.5
+================== ===================================================================
+Sources            the revision 1 sources in ``build/eco/metal1`` (``make
+                   eco-sources``)
+Defines            WSR_METAL_REVISION=1 and WSR_BANK_GATES
+Flow settings      ``flow/config_square.mk``, which includes ``flow/config.mk``, with
+                   the geometry ``flow/floorplan_square.tcl``, the strip bound
+                   ``flow/regions_square.tcl``, lifted after global placement by
+                   ``flow/global_place_square.tcl``, the tap correction,
+                   repair and Vt recovery ``flow/global_route_square.tcl``,
+                   the trunks' routing bound ``tools/trunk_routing.tcl`` and
+                   the hold repair on the routed database
+                   ``flow/eco_hold_square.tcl``
+Mode constraints   the 1.5 GHz part's ``func.sdc``, ``bist.sdc``, ``shift.sdc`` and
+                   ``flow.sdc`` in ``constraints/``
+Flow variant       square
+Sign-off files     ``signoff/mainmast_wsr_square.toml``, with the square limits
+Design file        ``design_square.json``
+Build and sign-off ``make square`` to GDS, ``make square-signoff``, which runs
+                   ``make square-checks`` after it
+Views              ``make square-views check-square-views``
+Identity record    ``eco/square_1_5.txt`` (``make check-square-identity``)
+================== ===================================================================
+
+A metal revision of a square part is made on the square's base by the steps of
+section 10.7, with the identity record ``eco/square_1_5.txt``. A revision made
+for the 2:1 part does not apply to it, because its cells, spares and revision
+cells stand elsewhere.
+
+14.2 Outline and utilization
+----------------------------
+
+The 36 macros take 25,281 um2 (16.72 x 42.00 um each). The 2:1 part's cells
+after scan, 10,492 um2 (section 10.1), at the starting utilization of 62% ask
+for a core of 25,281 + 10,492 / 0.62 = 42,203 um2, and the limits allow a die
+of 43,957 um2, a square of 209.66 um at most. In such a square four macro rows
+(4 x 42.00 + 3 x 2.16 = 174.48 um) leave about 33 um of height for the strips,
+and nine columns (9 x 16.72 = 150.48 um) about 57 um of width for the avenues.
+Three rows would take twelve columns, 200.6 um, which leave 7 um for the
+avenues, and five rows (218.64 um) do not fit, so the macros stand in nine
+columns of four.
+
+The core lies 1.08 um inside the die on every side. The width is then 152.64
+um plus the avenues and the height 176.64 um plus the strips, so a square
+requires the avenues to total the strips plus 24.0 um. At a side of 209.6 um
+the avenues take 56.96 um and the strips 32.96 um. A micron more of avenue
+widens the die, the strips must then grow by a micron to keep the square, and
+the area limit caps the side, so neither can be widened at the other's
+expense. The floorplan takes avenues of 57.24 um (57.20 um after each avenue's
+east edge is snapped to the 0.054 um site) and two strips of 16.20 um (the
+north strip 16.41 um after the core's height is rounded up to whole rows). The
+die is then 209.844 um wide and 209.250 um tall, 0.28% apart against the 1%
+allowed, and its 43,910 um2 lie under the limit. The last 0.54 um of AV5
+(section 14.9) is taken from the 1% that the sides may differ.
+
+The split of the strips is set by the macros' pins. The macros' M4 pins meet
+the tracks only where the macro rows start a multiple of 2.16 um (a whole
+number of 0.27 um rows and of 0.048 um M4 tracks) from the die's edge, as in
+the 2:1 part. With a south strip of 15.12 um the rows started at 16.20 um,
+half a track off, and the router of run sq4 found no access point on any
+macro pin (5,004 pins). With 16.20 um the rows start at 17.28 um, and equal
+strips centre the macro rows (y = 104.52 um) on the middle bump row (104.62
+um, section 14.5). The outline is given in the following table.
+
+==================================== ==================== ============
+Outline                              Size, um             Area, um2
+==================================== ==================== ============
+Die                                  209.844 x 209.250    43,910
+Core                                 207.684 x 207.090    43,009
+Macros                               36 x 16.72 x 42.00   25,281
+Beside the macros                    --                   17,729
+Gaps between the macros of a column  27 x 16.72 x 2.16    975
+Regions (avenues and strips)         --                   16,754
+==================================== ==================== ============
+
+The gaps hold no cells, since the macros' halos of 1 um leave 0.16 um of each.
+The avenues offer 9,981 um2 (56% of the area beside the macros, 64% in the 2:1
+part) and the strips 6,773 um2 (38%, against 31%).
+
+Run sq1's netlist has 63,083 cells of 8,980 um2 without the macros. Scan
+substitution replaces each of its 11,308 flops by an SDFHx1 cell, 0.0729 um2
+larger than DFFHQNx1, which adds 824 um2, for 9,804 um2 after scan, 6.6% below
+section 10.1's first synthesis. The whole is sized at 9,804 / 17,729 = 55.3%
+(59.2% at section 10.1's figure), and 58.5% of the regions. Run sq1's placed
+design holds 11,206 um2 (63.6% of its 17,617 um2 beside the macros, with AV5
+at 8.10 um). Placement adds 14.3% to the netlist: 516 um2 in the netlist's own
+cells after repair, 510 um2 of repair and port buffers, 249 um2 of tap cells
+and 127 um2 of spare clusters. The 2:1 part's routed cells (11,795 um2, run w)
+would fill 66.5% of the square's area beside the macros, under the floorplan
+check's 72%. Run sq5, on the geometry of this section but with AV5 at 7.02 um
+(17,617 um2 beside the macros), synthesized 63,047 cells and placed at 63.8%,
+and its routed layout holds 74,908 cells of 11,556 um2 (65.6%). Run sq15, the
+record run, placed at 63.1% of 17,729 um2, and its routed layout holds 75,691
+cells of 11,739 um2 (66.2%), 1,418 of them the hold buffers of the repair on
+the routed database (section 14.11).
+
+Each region is sized from the units that the plan assigns to it. The units'
+areas after scan are derived from the cell and flop counts of the first
+synthesis (run record synthesis_width), each flop taken as SDFHx1 (0.3645 um2)
+and every other cell at the mean of the rest (0.118 um2), and are scaled to
+run sq1's 9,804 um2, as given in the following table.
+
+=================================================== ========= =========================
+Unit                                                Area, um2 Regions
+=================================================== ========= =========================
+Correlator, 24 lanes of 187 um2 and three lane      4,961     strips, AV1, AV2
+group replicas of 159 um2
+Readout                                             950       AV4, AV5
+Energy scanner                                      911       AV3, AV4, north strip
+Sample read, 18 slot and address banks of 24.5 um2  812       AV0 to AV3
+and the window alignment (371 um2)
+Collars, 36 of 21.4 um2                             770       beside their macros
+Peak tracker                                        480       AV3
+Configuration                                       289       AV0
+Capture                                             234       AV0
+Top level, reset and BIST status                    150       north strip
+Decision                                            145       AV3
+BIST controllers, four of 25 um2                    101       AV0, AV2, AV3, AV4
+Total                                               9,804
+=================================================== ========= =========================
+
+The lane groups take half of the netlist, and the strips cannot hold them. At
+the sizing rule's 65% the strips hold 4,402 um2, 559 um2 less than the lanes,
+so at least three lanes must stand in avenues. Without a bound, the placer of
+run sq1 filled the strips to 75.7% and 77.0% with cells of the avenues' units
+besides the lanes: 968 of the energy scanner's 1,184 flops, 470 of the
+configuration's 502, 538 of the readout's 1,563, 255 of the peak tracker's 556
+and 106 of the decision's 181 stood in the strips, while AV4 and AV5 stood at
+59.0% and 52.5%. A density bound over each strip (``flow/regions_square.tcl``)
+sends those cells back to the avenues beside their macros. The bound is a
+placement blockage with a maximum density over each strip, and it is taken off
+after global placement (``flow/global_place_square.tcl``), because the
+detailed placer takes such a blockage for a full one. The bound was set from
+the trials given in the following table, all three with the first avenue
+widths (AV1 11.34, AV3 10.80 and AV5 8.10 um, the others as now) and the
+first strips.
+
+===== =========== ============ ============ ================================
+Run   Strip bound South strip  North strip  Avenues
+===== =========== ============ ============ ================================
+sq1   none        75.7%        77.0%        52.5% to 65.4%
+sq2   62%         57.9%        58.6%        62.3% to 79.2%, AV1 and AV3 over
+                                            the floorplan check's 78%
+sq3   70%         62.2%        62.7%        59.5% to 75.1%
+===== =========== ============ ============ ================================
+
+The floorplan takes the bound of 70%. At run sq1's growth of 14.3% it admits
+about 4,150 um2 of the netlist to the strips, 61% of their area. With the top
+level and the rest of the energy scanner there (250 um2), 1,060 um2 of lanes,
+at least six of the 24, must stand in avenues. They stand in AV1 and AV2, the
+sample store's avenues, beside the window alignment that feeds them, since a
+lane in any other avenue would take its 32 samples (256 bits) across a column
+group (section 14.10). At the sizing rule's 65% these two avenues take seven
+lanes, five in AV1 and two in AV2. The strips are then sized at 55% of their
+area, about 63% at run sq1's growth, which leaves the bound 7 points.
+
+The regions are given in the following table. Sized gives the area that the
+assigned units take after scan and its share of the region. The first trial
+column gives run sq1's placed utilization, made without the strip bound, and
+the last column that of run sq15, the record run, made with the 70% bound and
+the widths of the table.
+
+====== ================ =========================================== ============= =========== ===========
+Region Size, um         Holds                                       Sized, um2    First trial Placed
+                                                                                  (run sq1)   (run sq15)
+====== ================ =========================================== ============= =========== ===========
+AV0    7.56 x 174.48    west port registers (fence of 3.24 x 55.8   732, 55.5%    59.6%       68.3%
+                        um), capture, configuration, collars and
+                        slots of S0 to S3, BIST controller 0
+AV1    11.87 x 174.48   collars and slots of S4 to S11, five lanes  1,301, 62.8%  65.4%       75.9%
+                        of lane group 2
+AV2    9.71 x 174.48    collars and slots of S12 to S15, window     1,113, 65.7%  63.0%       72.6%
+                        alignment, replica and two lanes of lane
+                        group 2, BIST controller 1
+AV3    11.36 x 174.48   slots of S16 and S17, collars of S16, S17,  1,227, 61.9%  64.4%       74.9%
+                        C0 to C3, C8 and G8, peak tracker,
+                        decision, energy squarers, BIST
+                        controller 2
+AV4    9.17 x 174.48    collars of C4 to C7 and G0 to G3, read      1,040, 65.0%  59.0%       66.8%
+                        addresses, sources, retry select,
+                        last-good-read select of G0 to G3 and G8,
+                        energy window sums and step, BIST
+                        controller 3
+AV5    7.55 x 174.48    east port registers (fence of 3.24 x 128.0  646, 49.1%    52.5%       57.0%
+                        um), collars of G4 to G7, last-good-read
+                        select of G4 to G7, final OR, station, skid
+                        buffer
+South  207.68 x 16.20   lane group 0                                1,654, 49.2%  75.7%       61.7%
+North  207.68 x 16.41   lane group 1, one lane of group 2, the      2,091, 61.4%  77.0%       62.0%
+                        rest of the energy scanner, reset and BIST
+                        status, clock trunk, clones
+Whole  17,729 um2       --                                          9,804, 55.3%  63.6%       63.1%
+====== ================ =========================================== ============= =========== ===========
+
+The fences of AV0 and AV5 take 181 um2 and 415 um2 for 11 um2 and 60 um2 of
+port registers, so outside them AV0 is sized at 63% and AV5 at 65%. At run
+sq1's growth AV1 to AV4 come to 71% to 75% placed, under the floorplan check's
+78%, the north strip to about 70%, at the bound, and the south strip to 56%.
+
+The avenue widths were first set from the sized shares and then corrected on
+run sq3's placement. There AV1 and AV3 stood at 75.0% and 75.1%, 3 points
+under the check's 78%, and AV5 at 59.5% (AV0, AV2 and AV4 at 69.5%, 73.2% and
+67.9%), so 1.08 um of AV5's width went to AV1 and AV3, 0.54 um each, which
+keeps the avenues' total and the die. In run sq5, with these widths and the
+equal strips, AV1 and AV3 placed at 76.7% and 75.8%, 1.3 and 2.2 points under
+the check's limit, and AV5 at 53.1%. AV5 was then widened by 0.54 um to 7.56
+um, to give its spare clusters room beside the east port fence (section
+14.9). In run sq15 AV1 stands highest, at 75.9%, 2.1 points under the check's
+limit, and the whole at 63.1%.
+
+14.3 Macro arrangement
+----------------------
+
+The data flow sets the order of the stores from west to east, as in the 2:1
+part. The capture in AV0 writes the samples, so the sample store takes the
+four western columns and the upper half of the middle one, and the soft
+stores, which the readout reads for the east port, take the four eastern
+columns, the retry store (C) ahead of the last-good-read store (G). The
+columns stand back to back in pairs, so that AV1, AV3 and AV4 each face two
+columns and AV0, AV2 and AV5 one, and the middle column stands alone between
+AV2 and AV3. The columns are given in the following table, with the x of each
+column's west edge. The macros' lower edges lie at y = 149.76, 105.60, 61.44
+and 17.28 um from north to south.
+
+====== ======== ==================== ================ =========== =====
+Column x, um    Macros, north to     Numbers          Orientation Faces
+                south
+====== ======== ==================== ================ =========== =====
+0      8.640    S0 to S3             0 to 3           R0          AV0
+1      25.360   S4 to S7             4 to 7           MY          AV1
+2      53.946   S8 to S11            8 to 11          R0          AV1
+3      70.666   S12 to S15           12 to 15         MY          AV2
+4      97.092   S16, S17, C8, G8     16, 17, 26, 35   MY          AV3
+5      125.172  C0 to C3             18 to 21         R0          AV3
+6      141.892  C4 to C7             22 to 25         MY          AV4
+7      167.778  G0 to G3             27 to 30         R0          AV4
+8      184.498  G4 to G7             31 to 34         MY          AV5
+====== ======== ==================== ================ =========== =====
+
+The middle column faces AV3 because its soft macros C8 and G8 belong to the
+read cycle (section 11.2), which allows no register between a macro and the
+station, while its sample macros S16 and S17 are read into slot registers
+beside them, and their words reach the window alignment in AV2 in the next
+cycle, since the scan has no latency limit. Facing AV3, C8's and G8's collars
+stand with C0 to C3's, and only the slot words of S16 and S17 (128 bits) cross
+the column westward. Facing AV2 would put C8's and G8's read data across three
+columns within the read cycle.
+
+G8 is the read cycle's farthest macro. Its word travels about 164 um to the
+final OR beside the station in AV5 (85.5 um east and 78 um north), about 65 ps
+at 0.4 ps/um against the 40 ps of section 11.2, so the read cycle's estimate
+grows to 515 ps and leaves 152 ps of the 666.7 ps cycle.
+
+14.4 Pins
+---------
+
+The pins keep the edges and layers of ``flow/pins.tcl`` (section 10.4) and the
+order within each group, at positions computed from the square's geometry. The
+west and east pins are centred on the macro rows (y = 104.52 um), the west
+pins at 40 tracks of 0.048 um and the east pins at 16, and the north pins
+stand around ``clk`` near the middle of the core at 20 tracks. Each scan
+chain's pins stand above the middle of its sixteenth of the core's width,
+12.98 um apart. The positions are given in the following table, on the M4 and
+M5 tracks, as the floorplans of runs sq7 and sq15 placed them (y on the west
+and east edges, x on the north edge).
+
+=============== ======= =========================================== ================ ================ ===========
+Group           Edge,   Pins, in order                              First, um        Last, um         Pitch, um
+                layer
+=============== ======= =========================================== ================ ================ ===========
+West control    west,   ``w_valid``, ``w_sos``, ``w_eos``,          131.388          123.708          1.920
+                M4      ``w_tag[0:1]``
+West samples    west,   ``w_sample0[0:7]``, ``w_sample1[0:7]``      121.788          92.988           1.920
+                M4
+West soft       west,   ``w_soft0[0:3]``, ``w_soft1[0:3]``          91.068           77.628           1.920
+values          M4
+East handshake  east,   ``e_ready``, ``e_valid``, ``e_sop``,        167.484          164.412          0.768
+                M4      ``e_eop``, ``e_resp``
+East data       east,   ``e_data[0:127]``                           163.644          66.108           0.768
+                M4
+East decision   east,   ``e_decision[0:31]``                        65.340           41.532           0.768
+                M4
+North BIST      north,  ``bist_start``, ``bist_done``,              98.700           106.380          0.960
+                M5      ``bist_fail``, ``bist_fail_macro[0:5]``
+North clock     north,  ``clk``                                     107.340          --               --
+                M5
+North control   north,  ``rst_n``, ``test_mode``, ``scan_en``       108.300          110.220          0.960
+                M5
+Scan chains     north,  ``scan_in[k]`` and ``scan_out[k]``,         6.588 and 8.556  201.276 and      12.98 a
+                M5      k = 0 to 15                                                  203.292          chain
+=============== ======= =========================================== ================ ================ ===========
+
+The west pins span 53.8 um and the east pins 126.0 um, as in the 2:1 part.
+``clk`` stands 2.42 um east of the core's middle (104.922 um), about as in the
+2:1 part. The scan pins of chains 7 and 8 fall into the north group, where
+they stood clear of it in the 2:1 part. ``scan_out[7]`` (99.420 um) lies
+between ``bist_start`` and ``bist_done``, five M5 tracks (0.240 um) from
+``bist_done``, and ``scan_in[8]`` (110.412 um) beside ``scan_en``, four tracks
+(0.192 um) from it.
+
+14.5 Power grid
+---------------
+
+The grid is the 2:1 part's (``flow/pdn.tcl``, section 10.5). M1 and M2 rails
+run on every row, straps on M5 (0.120 um every 5.4 um), M6 (0.288 um every 5.4
+um) and M7 (0.544 um every 10.8 um) cover the core, and the SoC's straps on M8
+and M9 (1.6 um) repeat every 21.6 um for each supply. The M9 straps are the
+supply pins: 9 of VDD at x = 15.88 + 21.6k um (k = 0 to 8) and 10 of VSS at
+x = 5.08 + 21.6k um (k = 0 to 9), each over the core's height. The M8 straps
+lie at the same offsets in y.
+
+The SoC's bumps land on the M9 straps in three rows 73.44 um apart, centred on
+the die at y = 31.19, 104.62 and 178.06 um, one bump on every strap of each
+supply in each row, 27 of VDD and 30 of VSS. ``scripts/bump_sources`` writes
+them into ``signoff/mainmast_wsr_square.toml`` as five points 4 um apart for
+each bump's pad. Each VSS bump carries about 6.7 mA and each VDD bump 7.4 mA,
+against 7.2 mA and 7.7 mA in the 2:1 part's 28 and 26.
+
+The rows were chosen from the drop that the straps give before the floorplan
+was fixed. The square takes the 2:1 part's power, 141.0 mW at 0.70 V (run w),
+so each rail carries 201 mA, and a 21.6 um column of one supply carries j =
+0.099 mA for each um of height. Its upright straps in parallel give r = 0.121
+ohm for each um of height: M9 of 1.6 um at 0.36 ohm a square (the 8.9 ohm/um
+at 0.04 um that ``flow/final_report.tcl`` sets), two M7 straps of 0.544 um at
+0.40 ohm a square and four M5 straps of 0.12 um at 0.46 ohm a square (the
+kit's RC table). Midway between two rows L apart the straps drop j r L^2 / 8,
+and beyond an outer row a from the edge j r a^2 / 2. In run w the worst point,
+VSS 18.0 mV (2.57%), lies at a macro clock trunk buffer midway between the
+rows (y = 76.1 um, the rows' middle 73.44 um), where the straps give 8.1 mV,
+so the buffer's rails and vias add about 10 mV. The rows compare as given in
+the following table, the drop with such a buffer midway.
+
+======================================== ========== ========== ================ ===============
+Rows                                     Spacing,   Straps,    With a buffer    Measured
+                                         um         mV         midway
+======================================== ========== ========== ================ ===============
+2:1 part, two rows (36.72, 110.16 um)    73.44      8.1        18.0 mV, 2.57%   VSS 2.57%, VDD
+                                                                                2.08% (run w)
+Square, two rows a quarter in            104.6      16.4       about 26 mV,     --
+(52.3, 156.9 um)                                                3.8%
+Square, three rows (31.19, 104.62,       73.44      8.1 (5.8   about 18 mV,     VDD 2.53%, VSS
+178.06 um)                                          at the     2.6%             2.19% (run sq15)
+                                                    edges)
+======================================== ========== ========== ================ ===============
+
+With two rows a quarter in, the rows stand about 105 um apart, the straps'
+drop midway doubles with the square of the spacing, and a macro clock buffer
+there passes the 21 mV of 3%. With three rows the spacing is the 2:1 part's.
+The macro taps stand at y = 104.52 um, 0.10 um from the middle row, and the
+clock buffers of the second macro row (y = 147.3 um) about 6 um from the
+middle between two rows (141.34 um), where run w's worst point stood. The
+expected drop is therefore run w's at most, VSS 2.57% and VDD 2.08%. Run g8f,
+with the clock structure that the square takes, gave VSS 1.98% and VDD 1.51%.
+
+Run sq5 drew 137.36 mW, 126.07 mW of it in the macros, so its logic power (the
+power less 126 mW) is 11.36 mW. Its drop, VDD 2.75% and VSS 2.47%, is above
+the expected VDD figure but under the 3%. The worst point is not midway
+between two rows but the first clock buffer of the ungated branch of AV5
+(x = 203.0, y = 103.4 um), beside the middle row, in AV5 beside the east port
+fence, then 7.02 um wide. It lies 14.3 um east of the last VDD strap on M9
+(x = 188.68 um) and 3.5 um east of the last VSS strap (x = 199.48 um).
+
+Run sq15, the record run, drew 138.17 mW, so its logic power is 12.17 mW. Its
+drop is VDD 2.53% (17.7 mV) and VSS 2.19% (15.3 mV). The worst VDD point is a
+tree buffer of AV2's ungated branch (x = 88.99, y = 146.07 um), 4.7 um north
+of the middle between the middle and north rows, beside the clock buffers of
+the second macro row, as derived above, and the worst VSS point a cell in AV2
+at y = 91.26 um. The VDD figure lies 0.45 points above run w's and under the
+3%.
+
+14.6 Clock structure
+--------------------
+
+The clock structure is release 1.4's (section 13.5.1). The root buffer under
+``clk`` (x = 107.340 um) drives the trunk driver, which feeds a west split for
+AV0 to AV2 and an east split for AV3 to AV5 in the north strip (y = 199.97
+um), and each split feeds a tap above each avenue of its half. An avenue's
+region reaches to the middle of the column groups beside it (x = 25.36, 70.67,
+105.45, 141.89 and 184.50 um), strips included. At each avenue tap, every gate
+with registers in the region has a clone and the ungated registers have a
+stage buffer, each driving a branch tap through its delays, and an avenue with
+more than 450 registers of one domain has a north and a south branch. Each
+avenue tap also feeds a macro tap at the middle of the macro rows (y = 104.52
+um), which feeds the BUFx8 beside each macro's clock pin. The taps and macro
+clocks are balanced on a trial tree, corrected on the built tree and corrected
+again after global routing on the placement's estimate
+(``flow/clock_trunk.tcl``, ``flow/clock_gate_taps.tcl``,
+``flow/clock_balance.tcl``, ``flow/tap_balance_route.tcl``).
+
+The figures are derived from run g8f, release 1.4's grade, whose clock
+structure and cells are the square's, since the period does not enter the
+insertion delay. The trunk to the farthest avenue tap is 39 um shorter than in
+the 2:1 part, and a branch, from its tap in the north strip to the middle of
+the south strip, 51 um longer. At 0.4 ps/um (section 11.2) the latest register
+comes about 16 ps earlier on the trunk and 20 ps later on the branch, so the
+insertion delay grows by about 4 ps. The latest macro clock is that of the top
+row, whose clock runs down to the macro tap and back up, 182.4 um from the
+avenue tap against 134.6 um, about 19 ps later. The registers' mean moves with
+the latest branch by about 20 ps, so the lead keeps run g8f's range. The port
+registers stand on the stage branches of AV0 and AV5. The correction's
+estimate of a branch came within 3.1 ps of the extraction at the 2:1 part's
+length (run record power_recovery, section 3), about 4.2 ps at 190.8 um, which
+adds about 1 ps to run g8f's figures. The figures are given in the following
+table.
+
+======================================= ================= ================= =================
+Figure                                  Run g8f           Square, derived   Square, run sq15
+======================================= ================= ================= =================
+Root to the farthest avenue tap         141.6 um          102.5 um          --
+Avenue tap to the middle of the south   139.8 um          190.8 um          --
+strip
+Avenue tap to the farthest macro clock  134.6 um          182.4 um          --
+pin
+Insertion delay, sign-off mean at SS    306.5 ps          about 310 ps      322.0 ps
+Port registers from the mean, own       6.4 ps, 9.7 ps    about 8 ps,       3.2 ps, 8.2 ps
+report and sign-off                                       about 11 ps
+Macro clock lead, slow                  27.8 to 47.0 ps   about 28 to 47 ps 21.6 to 47.2 ps
+Macro clock lead, fast                  22.8 to 33.0 ps   about 23 to 33 ps 18.7 to 34.6 ps
+======================================= ================= ================= =================
+
+Run sq15's own clock report gave an insertion delay of 319.4 ps on average and
+332.6 ps at the latest register at the slow corner, with 23.9 ps of spread,
+and its sign-off 23.4 ps of skew. The insertion delay is 12 ps over the
+derivation, which took run g8f's trunk and branch cells, while the square's
+tap correction put 419 delay cells into its branches against 178 in the 2:1
+part (run record square_derivative, section 7). The port registers' figure
+stands well within the 33 ps of 5% of the period and the own check's 30 ps.
+The SoC's tree must balance against 322.0 ps, 45 ps more than the 2:1 part's
+276.7 ps at 1.5 GHz (run w). Each clock trunk is routed first, within 5% of
+its span (``tools/trunk_routing.tcl``), since the avenues' middle carries some
+60 vertical M7 wires, and the global router sent AV2's trunk around them in
+run sq14.
+
+14.7 Memory BIST
+----------------
+
+The four controllers test the macros by group as in the 2:1 part (mainmast_wsr
+Memory BIST and Scan, section 1), and the test takes the same 5,126 cycles, as
+the sign-offs of runs sq5 and sq15 measured. The middle column widens two
+groups: S16 and S17 take group 1 into AV3, and G8 stands in AV3, 44 um west
+of the nearest avenue of its group and 85.5 um west of AV5, so group 3 spans
+three avenues. C8
+stands in AV3 with C0 to C3. The controllers are not fenced, and the placer
+draws each towards its collars (in run sq1, 152 of the controllers' 176 flops
+lay in the avenues). The farthest collar of each group is given in the
+following table, as the Manhattan distance from the place in an avenue that
+makes it least to the middle of the collar's macro, and from the best place in
+the north strip, where the 2:1 part's controllers stand 136 to 139 um from
+their farthest collars.
+
+===== ============ ============================= ================ ================ =========== ===========
+Group Macros       Collars in                    Controller in    Farthest         Distance    From the
+                                                                  collars                      north strip
+===== ============ ============================= ================ ================ =========== ===========
+0     S0 to S8     AV0 (S0 to S3), AV1 (S4 to    AV0, y = 105 um  S4, S7           109 um      183 um
+                   S8)
+1     S9 to S17    AV1 (S9 to S11), AV2 (S12 to  AV2, y = 96 um   S11, S16         102 um      184 um
+                   S15), AV3 (S16, S17)
+2     C0 to C8     AV3 (C0 to C3, C8), AV4 (C4   AV3, y = 105 um  C4, C7           110 um      184 um
+                   to C7)
+3     G0 to G8     AV3 (G8), AV4 (G0 to G3),     AV4, y = 104 um  G8, G4, G7       109 um      204 um
+                   AV5 (G4 to G7)
+===== ============ ============================= ================ ================ =========== ===========
+
+The longest path runs from a controller's data register through the collar's
+mux to a macro input. Its budget at the slow corner is given in the following
+table, for 110 um of wire and, in brackets, for 204 um from the north strip.
+
+============================================================== ==========
+Item                                                           ps
+============================================================== ==========
+Clock to output of the controller's register (52 to 67 ps in   60
+run sq1's placed timing)
+Fan-out of a data register to 288 mux inputs, three buffer     90
+levels of about 30 ps (section 10.6)
+Wire to the farthest collar at 0.4 ps/um                       44 (82)
+Collar's 2:1 mux (AO22, section 10.6)                          61
+Macro setup with the 10% derate                                55
+Setup uncertainty                                              20
+Skew allowance                                                 20
+Early macro clock                                              40
+Total                                                          390 (428)
+============================================================== ==========
+
+The path leaves 277 ps (239 ps) of the 666.7 ps cycle, so the controllers'
+places are free within their groups' avenues and the north strip. In run sq1,
+at placement with ideal clocks, the worst bist-mode path (-13.3 ps) ran inside
+the peak tracker, not from a controller. At sign-off, run sq5's worst setup
+slack in the bist mode equalled that of func (section 14.11).
+
+14.8 Scan
+---------
+
+Every flop of the RTL, the controllers' and collars' included, is on one of 16
+chains. 11,308 scan flops give 706.75 a chain, so 12 chains take 707 flops and
+4 take 706, a spread of 0.14% against the 5% allowed, as runs sq1 and sq5 gave
+(16 chains of 706 to 707 flops). The flops are cut west to east into 16 bands
+of equal count by their placed x (``flow/scan_stitch.tcl`` with
+SCAN_BY_AVENUE = 1). Within its band a chain takes one avenue region after
+another, the regions of the clock (section 14.6), and within a region the
+registers of one branch after another, each in a round trip from the north
+edge. A link therefore joins two avenue regions only where a band straddles
+one of the five seams, and two branches only where the chain moves on from one
+branch's group. The 75 spare flops are on no chain. Shift runs at 200 MHz, and
+run sq1's shift paths kept +2,204.5 ps of setup at placement.
+
+14.9 Spare cells
+----------------
+
+The 75 clusters of 15 cells (1,125 cells, 126.8 um2) keep the 2:1 part's mix
+(section 10.6) and are 1.6% of run sq1's 70,585 placed cells without taps.
+They are shared out by the cells that each region holds. The avenues hold 62%
+of the sized cells and take 48 clusters (64%), 8 in each, and the strips hold
+38% and take 27, 13 in the south strip and 14 in the north strip, which holds
+more of the sized cells. The clusters stand at the middles of equal steps
+along each region's middle line (``flow/spare_cells.tcl``), except in AV5.
+At the avenue's middle line five of them overlapped the exclusive fence and
+spread 11 to 36 um in run sq5, against the spare check's 5 um. At x = 203.10
+um, with AV5 7.02 um wide, four still spread 8 to 36 um in run sq6, and with
+AV5 widened to 7.56 um, in two rows or four between the pin keep-out and the
+fence, the readout's cells still pushed two of them apart (runs sq7 and sq8).
+The fence itself is about 15% full, so AV5's clusters stand inside it, at x =
+207.14 um in four rows, and join its group, which the detailed placer keeps
+them in. From the tree on every cluster keeps its placed cells
+(SPARE_CELLS_FIRM in ``flow/config_square.mk``), since in run sq10 the hold
+buffers that repair put into AV4 after global routing pushed one cluster 5.4
+um apart. A register's worst distance to the nearest cluster's centre lies
+at a region's edge midway between two clusters, the hypotenuse of half the
+step and the distance from the clusters' line to the farther edge, as the
+following table gives.
+
+========== ======== =================================== ================
+Region     Clusters Step, um                            Worst distance,
+                                                        um
+========== ======== =================================== ================
+AV0        8        21.81, over the macro rows          11.5
+AV1        8        21.81                               12.4
+AV2        8        21.81                               11.9
+AV3        8        21.81                               12.3
+AV4        8        21.81                               11.8
+AV5        8        21.81, at x = 207.14 um             12.4
+South      13       15.98, at y = 9.18 um               11.4
+North      14       14.83, at y = 200.07 um             11.1
+========== ======== =================================== ================
+
+Every register lies within 12.4 um of a cluster's centre, against the 30 um of
+the reach. A register midway along an avenue has both neighbouring clusters
+within 12.4 um, and one beside a cluster has the next ones within 22.6 um, so
+at least two clusters lie within reach of every register and an ECO can take a
+cell from the second when the first has spent it. On run sq15's routed layout
+the spare check found every register within 11.79 um of a cluster and no
+cluster spread over 3.62 um.
+
+14.10 Traffic over the columns
+------------------------------
+
+M6 is the only layer that crosses the macro columns (section 10.4). Its tracks
+are 0.064 um apart, 2,726 over the 174.48 um of the columns. The M6 straps, a
+VDD and VSS pair of 0.288 um every 5.4 um with the wide-metal spacing of 0.072
+um, close 13 tracks in each pair's 84, about 420 over the columns, which
+leaves about 2,300 tracks for each column group (1,720 over the 2:1 part's
+130.3 um). The signals that cross each group are counted from the interfaces
+between the units in ``rtl/mainmast_wsr.sv`` and the regions of section 14.2,
+as the following table gives.
+
+===== ======== ================================================================== ======= ======
+Group Columns  Signals that cross                                                 Count   Share
+===== ======== ================================================================== ======= ======
+A     0 and 1  sample writes (64 + 8 + 14), soft writes (64 + 8 + 18), slot       692     30%
+               words of S0 to S3 (256), template to lane group 2 (102),
+               settings for the peak tracker and decision (62), decision record
+               to the configuration (33), responses (27), control and resets
+               (25), read rows of S0 to S3 (11)
+B     2 and 3  sample writes (78), soft writes (90), slot words of S0 to S11      1,560   68%
+               (768), samples and template to lane group 2's five lanes in AV1
+               (288 + 102) and their scores (75), settings, record, responses
+               and control (147), read rows (12)
+C     4        sample writes to S16 and S17 (74), soft writes (90), slot words    791     34%
+               of S16 and S17 (128), window samples to the energy squarers
+               (192 + 15), lane group 2's scores (120 + 15), settings, record,
+               responses and control (147), read rows (10)
+D     5 and 6  soft writes (84), decision to the readout (82), group              551     24%
+               energies and the energy result (69 + 39), read addresses of C0
+               to C3, C8 and G8 (54), retry store's select of C0 to C3 and C8
+               (128), G8's word (64), responses and control (31)
+E     7 and 8  soft writes (76), retry select (128), last-good-read select of     501     22%
+               G0 to G3 and G8 (128), sources (64), read addresses of G4 to G7
+               (36), decision record to the east port (32), responses and
+               control (37)
+===== ======== ================================================================== ======= ======
+
+Group B carries most, because the slot words of the western banks meet the
+window alignment in AV2 and the lanes in AV1 take their samples from AV2.
+Where the alignment's AND-OR first combines each avenue's slot words by slot,
+each avenue sends at most three words (192 bits), and group B carries 984
+signals (43%). The lane groups in the strips take their samples up and down
+AV2 and send their scores along the strips to AV3, so no column group carries
+them. In run sq15 the global router used 42.6% of M6 over the whole die and
+ended with 11 gcell edges over the adjusted capacity, by one track each and
+with free tracks in the layers' reserve, the tightest at (160.7, 66.1) um in
+AV4, and the detailed router finished with no violation. The use of M6 over
+each column group was not measured.
+
+14.11 Hold aim
+--------------
+
+Two registers share the clock down to the stage where their paths part. Two of
+one branch share all of it. Two domains in one avenue share the root, the
+trunk driver, the split and the avenue tap, with a credit of 22.5 ps at SS and
+13.2 ps at FF, two avenues of one half share the root, driver and split (18.9
+ps and 10.8 ps), and the two halves the root and driver (12.5 ps and 6.5 ps),
+by run g7's stage means (run record power_recovery, section 1.7). Register and
+macro paths share the avenue tap, on which the macro tap hangs, and a port
+shares nothing. The balance aims every branch tap at one arrival, and in run
+g8f the taps' mean arrivals spread over 20.5 ps at SS after extraction, about
+13 ps at FF by the corners' ratio of insertion delay (0.64 in run g7). A hold
+buffer gives 14 ps at FF.
+
+The square keeps run g8f's domains and the form of its clock, so run g8f's
+hold buffers by domain pair (run record power_recovery, section 5.1) are the
+base of the aim. At 1.5 GHz the data paths keep more LVT cells than at 1.6 GHz
+(release 1.2 needed 2,352 hold buffers with 27.9% SLVT cells against release
+1.3's 3,801 with 32.7%, on the same floorplan and clock trunks), so run g8f's
+counts are taken as an upper bound.
+
+The square repairs hold once, on the clock corrected after global routing
+(HOLD_REPAIR_AT_ROUTE = 1 in ``flow/config_square.mk``). The tree's hook
+(``flow/cts_post.tcl``) repairs setup only, the flow's own repair after global
+routing is skipped (SKIP_INCREMENTAL_REPAIR = 1), and
+``flow/tap_balance_route.tcl`` repairs slew and load, then setup and then hold
+after the tap correction. Release 1.4's grade kept the buffers of three
+rounds, after the tree, in the flow's repair after global routing and after
+the tap correction, and about 605 of its 1,850 were needed at the final
+extraction (run record power_recovery, section 5.1). A buffer added for a
+clock that later moves stays in the netlist, so the square adds them only for
+the final clock. The repair aims hold at +15 ps (HOLD_SLACK_MARGIN), where the
+2:1 part aims at +10 ps, because it works on the global routes' estimate, and
+run sq6 met +9.9 ps there and +2.9 ps at sign-off.
+
+The square adds one pair. The energy scanner's group sums in AV3 feed its
+window sums in AV4 over 69 paths, which lose the avenue tap's share of the
+common path (5.4 ps at FF) and may see the two branches' 13 ps of spread, 18
+ps in all. Their wire across columns 5 and 6 (about 44 um) gives each path
+about 12 ps of its own at FF, so each needs about half a buffer, about 40 in
+all. The aim by pair is given in the following table.
+
+================================================= ========================= ======== ============ ==============
+Pair                                              Clock shared in the       Run g8f  Square, aim  Run sq15,
+                                                  square                                          kept, needed
+================================================= ========================= ======== ============ ==============
+Input ports into the port registers               none                      155      155          100, 89
+Scan links within a branch, correlator and energy the branch                240      240          699, 192
+Peak tracker into peak tracker                    the branch                122      122          64, 11
+Scan read into the correlator's replicas          AV2's avenue tap          108      108          153, 38
+Readout (AV4) into the station and skid (AV5)     root, driver, east split  144      144          34, 10
+Correlator into peak tracker                      root and driver, or the   80       80           217, 36
+                                                  east split
+Registers into macros (scan read 87, soft writes  avenue tap, or root and   228      228          133, 16
+84, readout 57)                                   driver from AV0
+Ungated registers into the write and skid banks   the avenue tap            148      148          148, 72
+Energy group sums (AV3) into window sums (AV4)    root, driver, east split  --       about 40     38, 1
+Other pairs                                       --                        625      625          821, 192
+Total                                             --                        1,850    about 1,890  2,407, 657
+================================================= ========================= ======== ============ ==============
+
+The aim is 1,900 hold buffers or fewer, the grade's aim, of which about 600
+are needed at the final extraction. At sign-off the derivative aims at +20 ps
+of setup and +6 ps of hold or more in every mode. Run sq5 gave +17.9 ps of
+setup at the slow corner, in func and bist, and +6.9 ps of hold at the fast
+corner in every mode. Its repair aimed setup at +15 ps, as the 2:1 part's
+does, and met +19.7 ps after global routing, so the square's repair aims
+at +25 ps (SETUP_SLACK_MARGIN in ``flow/config_square.mk``). Run sq5 left
+33.7% of its cells SLVT against the 35% allowed. After the repair that follows
+global routing, SLVT cells whose outputs keep 60 ps of setup therefore go back
+to LVT while each keeps 45 ps, the 1.6 GHz grade's rule, until 30% of the
+cells are SLVT (``flow/global_route_square.tcl``). At placement with ideal
+clocks, run sq1 gave +11.3 ps of setup in func and -13.3 ps in bist at the
+slow corner.
+
+The repair after global routing stops short of its margin where the avenues
+are full. Run sq10's flow reported +0.7 ps of hold after it, and its sign-off
+-4.8 ps at FF on 21 ends, scan links and replica loads that cross from one
+avenue's tap to the next. The routed database is therefore repaired once
+more, on its own extraction (``flow/eco_hold_square.tcl``, ``make
+square-hold-eco``). It is timed at both corners, hold buffers go in where a
+path has less than +10 ps at FF while setup keeps +20 ps at SS, the clock
+cells keep their places, and the nets of new and moved cells are routed
+again. The flow's extraction gave run sq10's worst hold path 3 ps more than
+the sign-off's, so the repair aims 4 ps past the aim of +6 ps. Without the
+setup bound, in run sq12, two of its buffers took 12 ps from the worst setup
+path, and sign-off gave +18.5 ps.
+
+Run sq15 met +26.3 ps of setup and +7.6 ps of hold at sign-off, in every
+mode. It keeps 2,407 hold buffers: 989 from the repair after global routing
+and 1,418 from the repair on the routed database. The table above gives them
+by pair, with the number that the sign-off's extraction still needs at the
+repair's margin of +10 ps (``scripts/hold_pairs.tcl`` at both corners, a
+buffer counted where either corner keeps it): 657 in all, 305 of the first
+repair's and 352 of the second's. Both repairs thus put in about four
+buffers for each one needed, where the grade of release 1.4 kept 1,850 and
+needed about 605. Scan links within a branch take 699 buffers, three times
+the aim, of which 192 are needed, and why so many more than the grade's was
+not traced. The port paths and the readout into AV5 take fewer than the aim.
+The total stands 27% over the aim of 1,890.

@@ -12,12 +12,13 @@ mainmast_wsr Memory BIST and Scan
 mainmast_wsr holds 36 single-port SRAM macros of 256 words by 64 bits. Each
 macro sits in a collar, and four BIST controllers in the north strip test the
 macros by group at the functional clock of 1.5 GHz, or of 1.6 GHz in the
-speed grade of release 1.3 (section 1.10). A controller drives one set
-of buses to its nine collars, so that the nine macros of a group are tested in
-parallel, and all four controllers start together. The pins and the order of a
-test at the boundary are those of mainmast_wsr Interface, section 5.2, and the
-limits on ``bist_start`` are those of mainmast_wsr Specification and Plan,
-section 7.2.
+speed grade of release 1.3 (section 1.10). In the square derivative of
+release 1.5 they stand in the avenues beside their macros (section 1.11). A
+controller drives one set of buses to its nine collars, so that the nine
+macros of a group are tested in parallel, and all four controllers start
+together. The pins and the order of a test at the boundary are those of
+mainmast_wsr Interface, section 5.2, and the limits on ``bist_start`` are
+those of mainmast_wsr Specification and Plan, section 7.2.
 
 1.1 Groups and macro numbers
 ----------------------------
@@ -314,6 +315,70 @@ failing macro is named by number as at 1.5 GHz. The sign-off of run g7 timed
 bist mode at 625 ps with +21.3 ps of setup slack at the slow corner and
 +9.1 ps of hold slack at the fast corner.
 
+1.11 At the square derivative
+-----------------------------
+
+In the square derivative (release 1.5, mainmast_wsr Specification and Plan,
+section 14) BIST runs in bist mode at 666.7 ps, as in the 1.5 GHz part. The
+controllers and collars are revision 1's RTL without change, so the groups,
+the macro numbers, the algorithm, the result registers and the procedure at
+the pins are those of sections 1.1 to 1.7. Only the places differ, because
+the 36 macros stand in nine columns of four, numbered 0 to 8 from west to
+east (Specification and Plan, section 14.3). The following table gives the
+columns of each group, the avenues of its collars, the avenues that held its
+controller's 44 flops in run sq15 with the count in each, and the farthest
+collars with their distance from the best place in an avenue (Specification
+and Plan, section 14.7). The last two columns are the plan's, and the macros
+of run sq15 stand at the plan's sites.
+
+===== ========== ================= ========================== ====================== ========== ========
+Group Macros     Columns           Collars in                 Controller in run sq15 Farthest   Distance
+                                                                                     collars
+===== ========== ================= ========================== ====================== ========== ========
+0     S0 to S8   0 (S0 to S3),     AV0 (S0 to S3), AV1 (S4    AV0 37, AV1 4, AV2 3   S4, S7     109 um
+                 1 (S4 to S7),     to S8)
+                 2 (S8)
+1     S9 to S17  2 (S9 to S11),    AV1 (S9 to S11), AV2 (S12  AV2 37, AV3 7          S11, S16   102 um
+                 3 (S12 to S15),   to S15), AV3 (S16, S17)
+                 4 (S16, S17)
+2     C0 to C8   5 (C0 to C3),     AV3 (C0 to C3, C8), AV4    AV4 28, AV3 16         C4, C7     110 um
+                 6 (C4 to C7),     (C4 to C7)
+                 4 (C8)
+3     G0 to G8   7 (G0 to G3),     AV3 (G8), AV4 (G0 to G3),  AV4 38, AV3 6          G8, G4, G7 109 um
+                 8 (G4 to G7),     AV5 (G4 to G7)
+                 4 (G8)
+===== ========== ================= ========================== ====================== ========== ========
+
+Column 4, between AV2 and AV3, holds the last two sample macros and the last
+macro of each soft store, so groups 1 and 3 each span three avenues. The
+controllers are not fenced, and placement draws each towards its collars, so
+their places change from one layout to the next. The distances of the table
+are 102 to 110 um, where the 2:1 part's controllers in the north strip stand
+136 to 139 um from their farthest collars. In run sq15 the median place of
+each controller's flops lay 100 to 149 um from the middle of its farthest
+macro, the most for controller 0 to S8 and for controller 3 to G8.
+
+In run sq15, 2,299 of the 2,304 write data multiplexers stood at their
+macros' pins, within 8.5 um of the pin edge, in the avenue that the macro's
+column faces or in the north strip just above a macro of the top row. The
+other five, one of G5, three of G6 and one of G7, stood in AV4, 34.7 um west
+of the pin edge, beyond the columns of G0 to G3 and G4 to G7. The collar
+check of the same run gave +27.5 ps of setup slack at the slow corner and
++18.4 ps of hold slack at the fast corner on the func paths into the macros,
+estimates since the macro's timing view is typical only. The plan's budget of
+the path from a controller's register to a macro input leaves 239 ps of the
+cycle even at 204 um (Specification and Plan, section 14.7). The sign-off of
+run sq15 timed bist mode at 666.7 ps with +26.3 ps of setup slack at the slow
+corner and +7.6 ps of hold slack at the fast corner, the figures of func
+mode.
+
+A test takes 5,126 cycles from the first edge at which ``bist_start`` is
+sampled high to ``bist_done``, 3.42 us at 666.7 ps, as in the 1.5 GHz part
+(section 1.5), because the controllers' RTL is the same. In the sign-off of
+run sq15 every test of the ``bist``, ``bist_fault``, ``datapath`` and
+``modes`` bench runs on the RTL took 5,126 cycles, and the ``bist_fault`` and
+``datapath`` runs named the same macros as in section 1.10.
+
 2 Scan
 ======
 
@@ -500,6 +565,77 @@ with 11,308 scan flops and the 75 spare flops apart. ``test_mode`` opens
 every clock gate, the 20 register bank gates of release 1.4 and every clone
 included, so shift and capture clock every flop as before. BIST keeps its
 5,126 cycles (3.2 us) at 625 ps in run g8f.
+
+2.8 At the square derivative
+----------------------------
+
+In the square derivative scan shift keeps the period of 5.0 ns (200 MHz),
+the 2.5 ns of ``scan_in`` and ``scan_out`` and the rules of sections 2.3 to
+2.5. Every flop, the controllers' and collars' included, is stitched from
+the square's own placement, which cuts the flops from west to east into 16
+bands of equal count. Within its band a chain takes one avenue region after
+another, and within a region the registers of one clock branch after
+another, each in a round trip from the north edge (mainmast_wsr
+Specification and Plan, section 14.8). The 75 spare flops are on no chain.
+Their clusters stand 8 in each avenue, 13 in the south strip and 14 in the
+north strip, and the flops are named by region and index as in section 2.5
+(``spare_av0_0_flop_0`` to ``spare_south_12_flop_0``).
+
+Each chain's pins stand above the middle of its sixteenth of the core's
+width, about 13 um apart (mainmast_wsr Integration Notes, section 8.2). In
+run sq15 repair left 43 to 177 buffers and 4 to 154 inverters on a chain,
+with an even number of inverters on every link, so a chain inverts exactly
+when its length is odd, and the polarity rules of section 2.3 hold for every
+flop. The chains of run sq15 are given in the following table, traced in its
+final netlist by ``scripts/scan_chains`` (11,308 scan flops, with the 75
+spare flops apart) and with the pin positions of its routed DEF. The scan
+shift simulation of the same netlist found the same lengths and polarities.
+
+====== ============ ============ ======== ================
+Chain  scan_in x,   scan_out x,  Flops    At scan_out
+       um           um
+====== ============ ============ ======== ================
+0      6.588        8.556        706      not inverted
+1      19.548       21.564       707      inverted
+2      32.508       34.524       707      inverted
+3      45.516       47.532       707      inverted
+4      58.476       60.492       706      not inverted
+5      71.484       73.452       707      inverted
+6      84.444       86.460       707      inverted
+7      97.452       99.420       707      inverted
+8      110.412      112.428      706      not inverted
+9      123.372      125.388      707      inverted
+10     136.380      138.396      707      inverted
+11     149.340      151.356      707      inverted
+12     162.348      164.316      706      not inverted
+13     175.308      177.324      707      inverted
+14     188.316      190.284      707      inverted
+15     201.276      203.292      707      inverted
+====== ============ ============ ======== ================
+
+The chains follow the bands and regions of the global placement at which
+they are stitched, and later steps move some flops. In run sq15 a chain
+changes region at 0 to 34 links. Each such link of chains 1, 5, 7, 10 and 13
+has a flop in a strip, and both of its flops lie within 21 um of a seam.
+Chain 14 was stitched wholly in AV5, but 17 of its flops stand in AV4 in the
+final layout, 15 of the readout's skid buffer, one of its data registers and
+one of the configuration's queue. Five of them moved there in the clock tree
+step and 12 in the routing steps. The chain crosses the columns of G0 to G7
+34 times, and its links measure 4,917 um from flop to flop, against 1,431 to
+4,556 um on the other chains.
+
+The order of the flops is that of run sq15, since each layout stitches its
+chains from its own placement, so the SoC test team must take the square's
+own chain description, which ``make square-views`` writes as the
+``mainmast_wsr_scan_chains`` files of section 2.2 in
+``build/flow/views_square``, and not that of release 1.2 or of the grade.
+``make check-square-views`` checks that description against the final
+layout's netlist, and ``make square-checks`` also runs the scan shift
+simulation through every chain of it. The functional paths that a capture
+uses are timed at 666.7 ps in func, as in the 1.5 GHz part. At the slow
+corner the sign-off of run sq15 gave a mean clock arrival at the registers of
+322.0 ps after the ``clk`` pin and +2,231.3 ps of setup slack in shift. ATPG
+patterns are not delivered for the square either (section 2.6).
 
 3 Mutants
 =========
