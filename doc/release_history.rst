@@ -17,8 +17,10 @@ function, outline and pins, which serves a read channel of 3.2 GS/s, as 1.3
 and 1.4 (mainmast_wsr Specification and Plan, section 13). Release 1.4
 recovers a fifth of the grade's logic power with clock gates at the avenue
 taps and on the holding register banks (section 13.5 of the same document).
-Release 1.5, a square derivative at 1.5 GHz signed off against
-``signoff/mainmast_wsr_square.limits.toml``, is in progress.
+Release 1.5 is a square derivative at 1.5 GHz with release 1.2's function
+and ports, laid out anew in a die of 209.844 x 209.250 um for an SoC floorplan
+of square slots, and signed off against
+``signoff/mainmast_wsr_square.limits.toml`` (section 8).
 
 A release is named by its commit. The releases are given in the following
 table.
@@ -37,6 +39,9 @@ Release Grade   Commit      CAPABILITY       Verdict                            
 1.4     1.6 GHz ``dbfa78f`` VERSION 2,       base, revision and grade SIGNOFF   g8f (record), r14
                             METAL_REVISION 1 PASS with ``--release``, every own and s14 (release)
                                              check passes
+1.5     1.5 GHz ``c832439`` VERSION 2,       base, revision, grade and square   sq15 (record), s15
+        square              METAL_REVISION 1 SIGNOFF PASS with ``--release``,   (release)
+                                             every own check passes
 ======= ======= =========== ================ ================================== ====================
 
 What each release changed is given in the following table, with the run
@@ -55,6 +60,9 @@ Release What changed                                                   Run recor
 1.4     power recovery of the grade: one common clock trunk with the   power_recovery
         clock gates cloned at the avenue taps, 20 register bank gates,
         scan chains by avenue
+1.5     square derivative: nine macro columns of four, six avenues,    square_derivative
+        three bump rows, the bank gates under their own define, clock
+        trunks routed first, hold repaired again after routing
 ======= ============================================================== ================================
 
 1.1 Building a Release
@@ -62,16 +70,17 @@ Release What changed                                                   Run recor
 
 A release is built from a fresh clone at its commit, with an empty build
 folder, by the command that made its release run. The commits are
-``dbfa78f`` for release 1.4, ``e4582c0`` for 1.3, ``9f1781e`` for 1.2,
+``c832439`` for release 1.5, ``dbfa78f`` for 1.4, ``e4582c0`` for 1.3, ``9f1781e`` for 1.2,
 ``c220982`` for 1.1 and ``32508aa`` for 1.0.
 
 .. code-block:: sh
 
    git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
-   git checkout dbfa78f
+   git checkout c832439
    make signoff SIGNOFF_FLAGS=--release THREADS=8
    make views-only check-views view-record
-   make grade-views check-grade-views    # releases 1.3 and 1.4
+   make grade-views check-grade-views    # releases 1.3 to 1.5
+   make square-views check-square-views  # release 1.5
 
 Release 1.2 keeps release 1.1's base layers, and its RTL, model, bench, cases
 and layout scripts are release 1.1's. The change is a patch
@@ -86,7 +95,8 @@ stood at its commit and against the locked testbench (``tb/``, ``model/``,
 ``tests/gen_cases.py``, ``tests/run_bench.sh``, ``eco/disagree.patch``).
 Release 1.4 was signed off against the same files with the grade's limits of
 commit ``e44da11``, which add the logic power and cell area goals and fix the
-power's mode as func. When an earlier release is rebuilt beside a later lock,
+power's mode as func. Release 1.5 was signed off against the same files and
+``signoff/mainmast_wsr_square.limits.toml``. When an earlier release is rebuilt beside a later lock,
 its lock check reports the files that were locked after it (for release 1.2,
 the grade's limits), and its other checks stand.
 
@@ -116,6 +126,14 @@ part is made from that commit, on release 1.3's base, with
 ``eco/grade_1_3.txt`` (mainmast_wsr Specification and Plan, section 10.7).
 The 1.5 GHz base and revision 1 are unchanged, and their identity checks
 hold in ``make signoff`` and CI.
+
+At release 1.5, ``make signoff`` builds the base, the grade and the square
+side by side, each at THREADS, then signs off the base, revision 1, the grade
+and the square in turn, each part's own checks running beside the next
+part's sign-off, and ends with the square's own checks and its identity
+against ``eco/square_1_5.txt``. The grade and the square share the bank
+gates' define and the clock scripts, and the grade's identity against
+``eco/grade_1_4.txt`` holds in ``make signoff`` and in CI.
 
 2 The 1.5 GHz Part, Releases 1.0 to 1.2
 =======================================
@@ -730,17 +748,22 @@ following steps.
   the revision's identity against release 1.2 and the spare checks.
 * The 1.6 GHz grade's bench at 625 ps with its faults, its clock gate probe
   and the packing's faults (``make ci-grade-bench``).
-* The grade's layout through detailed routing with its flow check, early
-  sign-off and equivalence (``make ci-grade-route``).
+* The grade's layout to GDS with its identity against ``eco/grade_1_4.txt``,
+  flow check, early sign-off and equivalence (``make ci-grade-route``).
+* The square's layout to GDS with its identity against
+  ``eco/square_1_5.txt``, floorplan check with the square, early sign-off
+  and equivalence (``make ci-square-route``).
 
-The steps run in two lanes side by side, the base with its revision
-(``CI_BASE_STEPS``) and the grade with the benches (``CI_GRADE_STEPS``).
-Each lane runs its steps in order, and each layout is built in a build folder
-of its own (``build/ci``, ``build/ci_grade``). Each lane's log is printed
-when both have ended, with the time of each step. CI passed its 13 steps in
-15 minutes on this machine alone (commit ``a99088f``, the grade's layout the
-longest step at 12 minutes) and in 25 minutes beside a whole sign-off run
-(commit ``dbfa78f``).
+The steps run in three lanes side by side, the base with its revision
+(``CI_BASE_STEPS``), the grade with the benches (``CI_GRADE_STEPS``) and the
+square (``CI_SQUARE_STEPS``). Each lane runs its steps in order, and each
+layout is built in a build folder of its own (``build/ci``,
+``build/ci_grade``, ``build/ci_square``). Each lane's log is printed when all
+have ended, with the time of each step. CI passed its 14 steps in 22
+minutes on a fresh clone of commit ``b4ff5f7`` with an empty HOME, beside a
+whole sign-off run (run s15), the square's lane the longest at 20 minutes and
+the grade's at 19. Earlier, with two lanes, CI passed its 13 steps in 15
+minutes on this machine alone (commit ``a99088f``).
 
 6.2 Build Targets
 -----------------
@@ -751,9 +774,9 @@ The make targets are given in the following table.
 Target                                   Action
 ======================================== ======================================================================
 ``make ci``                              the test command that CI runs (section 6.1)
-``make signoff``                         rebuilds everything to GDS from a clean checkout, runs the whole
-                                         sign-off and the own checks (``make checks check-flow``) for release
-                                         1.2, then the grade's (``make grade-signoff``), and prints the time of
+``make signoff``                         rebuilds the base, grade and square to GDS side by side from a clean
+                                         checkout, runs the whole sign-off and the own checks of release 1.2's
+                                         base and revision, the grade and the square, and prints the time of
                                          each part. ``SIGNOFF_FLAGS=--release`` or ``--record`` go to the
                                          sign-off command
 ``make eco-signoff``                     makes metal revision 1 on the routed base (``make eco``) and signs it
@@ -778,6 +801,16 @@ Target                                   Action
 ``make grade-families FAMILY_RUN=...``   groups a sign-off run's endpoints by path family
 ``make check-grade-bench-faults``        runs the bench's faults on the grade's sources at 625 ps
 ``GRADE=1g6``                            taken by any target, to work on the grade's variant
+``make square``                          builds the square derivative to GDS, with ``make square-hold-eco``
+                                         after detailed routing
+``make square-signoff``                  signs off the square and runs ``make square-checks``: reset, scan
+                                         flush, both equivalences with the function proof's fault, gate
+                                         probe, Vt share, clock report, trunks, collars, spares, floorplan
+                                         with the square and its fault, flow check, views
+``make check-square-identity``           holds the square's layout to ``eco/square_1_5.txt``
+``make square-views check-square-views`` write and check the square's views
+``make square-power-estimate STAGE=...`` typical-corner power of a stage of the square's layout
+``GRADE=square``                         taken by any target, to work on the square's variant
 ``make bench``                           runs the testbench (``tests/run_bench.sh``)
 ``make cases``                           regenerates ``tests/cases`` from the reference model
 other targets                            ``make synth``, ``make place``, ``make route``, ``make gds``, ``make
@@ -809,15 +842,120 @@ Folder           Contents
 ``tests/``       case generator, generated cases, the clock gate probe, the spare check's fault
                  scripts, and the revision's fault patches
 ``eco/``         the change of release 1.2 as a patch, and the checksums of release 1.1's base,
-                 release 1.2's revision and the grade of releases 1.3 and 1.4
+                 release 1.2's revision, the grade of releases 1.3 and 1.4 and the square of
+                 release 1.5
 ``model/``       bit-exact reference model and channel model
 ``constraints/`` SDC by mode
 ``flow/``        layout flow configuration and hooks
 ``tools/``       tool-specific scripts and their README
 ``scripts/``     the project's own checks and view scripts
-``signoff/``     sign-off configurations of the base, of metal revision 1, of the 1.6 GHz grade,
-                 common settings, locked limits and pending list
+``signoff/``     sign-off configurations of the base, of metal revision 1, of the 1.6 GHz grade
+                 and of the square derivative, common settings, locked limits and pending list
 ``doc/``         specification, interface, review table, integration notes, BIST and scan
                  description, release history
 ``runs/``        table of runs and run records
 ================ ====================================================================================
+
+8 Square Derivative, Release 1.5
+================================
+
+8.1 Layout
+----------
+
+The square's routed layout of run sq15 (``make floorplan-picture
+GRADE=square``) is shown in the following picture. The 36 macros stand in
+nine columns of four, the sample store in the west, the soft stores in the
+east and S16, S17, C8 and G8 in the middle column. The white lines are the
+clock: the root under the ``clk`` pin, the common trunk along the north strip
+with its west and east splits, the avenue taps above AV0 to AV5 with their
+clusters of gate clones, and each avenue tap's leg south to its macro tap
+between the second and third macro rows.
+
+.. figure:: ../runs/square_layout.png
+   :width: 70%
+
+   Routed layout of the square derivative of release 1.5, run sq15.
+
+8.2 Sign-off
+------------
+
+The square's figures come from run sq15, the record run of release 1.5
+(``make square THREADS=8`` and ``signoff run signoff/mainmast_wsr_square.toml
+--record``, SIGNOFF PASS with 28 checks), and from the own checks on that
+layout (run record square_derivative).
+
+Release 1.5 is commit ``c832439``. ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` on a fresh clone of it (run s15, 142 minutes, 22 of them beside
+CI) built the base, grade and square side by side in 8 minutes and gave
+SIGNOFF PASS with the release bars for release 1.2's base (28 checks, 24
+minutes), its revision 1 (29 checks, 30 minutes with the change), the 1.4
+grade (28 checks, 30 minutes beside release 1.2's own checks) and the square
+(28 checks, 30 minutes beside the grade's own checks), then ran the square's
+own checks (18 minutes). Every own check passes, and the base, revision, grade
+and square equal their identity records. The clone stood outside the project's
+folder, so the lock check had nothing to compare and reported N/A there; it
+passed in the record run sq15. The square's figures of run s15 equal run
+sq15's.
+
+8.3 Targets and Results
+-----------------------
+
+The square's targets are the specification's (mainmast_wsr Specification and
+Plan, section 14). The figures of run sq15 are given in the following table.
+
+============================ ========================== ============================================ =============================
+Target                       Specification              Measured                                     Source
+============================ ========================== ============================================ =============================
+Die                          at most 43,957 um2, sides  209.844 x 209.250 um, 43,910 um2, sides      signoff goals, floorplan
+                             within 1%                  within 0.28%                                 check, run sq15
+Logic power                  power less 126.0 mW at     12.17 mW (138.17 mW in all); 11.85 mW        signoff power and goals,
+                             most 15.0 mW               estimated after the tree                     ``make square-power-estimate``
+Setup, every mode            +20 ps or more at sign-off +26.3 ps func and bist, +2,231.3 ps shift    signoff slack, run sq15
+Hold, every mode             +6 ps or more at sign-off  +7.6 ps                                      signoff slack, run sq15
+Hold buffers                 aim of about 1,890         2,407 kept, 657 needed at +10 ps             ``scripts/hold_pairs.tcl``
+Utilization by region        about 65% sized, 78%       57.0% (AV5) to 75.9% (AV1) placed, 63.1% in  floorplan check, run sq15
+                             placed                     all
+SLVT share                   at most 35%                28.9%                                        ``scripts/check_vt``
+Static drop                  3% per rail                VDD 2.53%, VSS 2.19%                         signoff ir, run sq15
+Port registers from the mean 33 ps (own check 30 ps)    8.2 ps (own report 3.2 ps slow, 5.6 ps fast) signoff clocks, clock report
+Clock trunks                 each within 10% of its     9 trunks within 1.09                         ``scripts/clock_trunks.tcl``
+                             span
+Spares                       about 1.5%, every register 1.49%, within 11.79 um, spread 3.62 um at    ``scripts/check_spares``
+                             within about 30 um         most
+Scan                         16 chains within 5%        706 and 707 flops                            scan flush, floorplan check
+Memory BIST                  within 40,000 cycles       5,126 cycles                                 signoff goals, run sq15
+Function                     release 1.2's              equal to its RTL, and to revision 1's RTL    ``make check-equivalence
+                                                        without the define, with its fault           GRADE=square``, ``make
+                                                                                                     check-square-function``
+Own checks                   every one passes           every one of ``make square-checks`` passes   run sq15
+============================ ========================== ============================================ =============================
+
+8.4 What Differs from the 2:1 Part
+----------------------------------
+
+The square is compared with run w's layout, rebuilt from this checkout, in
+run record square_derivative, section 7. Its registers draw 2.5 mW less with
+the bank gates, its clock takes 1,739 cells against 1,093 and 34,715 um of
+wire against 27,620 um, its insertion delay is 322.0 ps against 276.7 ps at
+the slow corner, and its VDD drop 2.53% against 2.08%.
+
+8.5 Closed and Open Items
+-------------------------
+
+Release 1.5 closes the square derivative: specification section, floorplan
+and its trials, layout, sign-off with the record and release bars, own
+checks, views, integration notes and the BIST and scan description. The
+following items stay open.
+
+- Of the 2,407 hold buffers, 657 are needed at the final extraction at +10
+  ps, and the total is 27% over the aim; the repair on the routed database
+  adds about five buffers for each end under its margin, and why was not
+  traced (run sq15).
+- AV2's trunk is 1.09 of its span, one point under the check's limit (run
+  sq15).
+- 17 flops of scan chain 14 and five write data multiplexers of the collars
+  of G5 to G7 stand in AV4, across the G0 to G7 columns (run sq15).
+- Bist times two peak tracker paths at least 24 ps slower than func at
+  placement, and the cause was not traced (run sq15).
+- The use of M6 over each column group was not measured.
+- The items of release 1.4 (section 5.1) stand.

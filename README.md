@@ -13,7 +13,8 @@ block in ASAP7 at 1.5 GHz with memory BIST and full scan, built with
 LANES = 24 correlator lanes, and the SoC carries two instances, one per
 actuator's read channel (doc/integration.rst). A 1.6 GHz grade with the same
 function, outline and pins serves a read channel of 3.2 GS/s (doc/plan.rst,
-section 13), and a square derivative at 1.5 GHz is in progress.
+section 13), and a square derivative at 1.5 GHz fits an SoC floorplan of
+square slots (doc/plan.rst, section 14).
 
 <img src="runs/floorplan.png" alt="Floorplan of the routed layout" width="480">
 
@@ -44,16 +45,16 @@ power and IR drop figures rest on the typical-only macro view and the assumed
 | | Outline, pins | release 1.1's | LEF equal to 1.1's (`make check-grade-views`, run g8f) |
 | | Static IR drop | 3% per rail | VDD 1.51%, VSS 1.98% (run g8f) |
 | | Hold buffers | 1,900 or fewer | 1,850 (run g8f) |
-| Square at 1.5 GHz, release 1.5 | Clock, LANES | 1.5 GHz (666.7 ps), 24 lanes | in progress |
-| | Setup, hold, every mode | aim +20 ps, aim +6 ps | in progress |
-| | Logic power, func | power_mw - 126.0 at most 15.0 mW | in progress |
-| | Outline | die area at most 43,957 um2, width and height within 1% | in progress |
-| | Static IR drop | 3% per rail | in progress |
-| | BIST | within 40,000 cycles | in progress |
+| Square at 1.5 GHz, release 1.5 | Clock, LANES | 1.5 GHz (666.7 ps), 24 lanes | SIGNOFF PASS with `--record` (run sq15) and `--release` (run s15) |
+| | Setup, hold, every mode | aim +20 ps, aim +6 ps | +26.3 ps, +7.6 ps (run sq15) |
+| | Logic power, func | power_mw - 126.0 at most 15.0 mW | 12.17 mW, 138.17 mW in all (run sq15) |
+| | Outline | die area at most 43,957 um2, width and height within 1% | 209.844 x 209.250 um, 43,910 um2, 0.28% (run sq15) |
+| | Static IR drop | 3% per rail | VDD 2.53%, VSS 2.19% (run sq15) |
+| | BIST | within 40,000 cycles | 5,126 cycles (run sq15) |
+| | Cells, SLVT | about 80,000 planned, SLVT at most 35% | 75,691 of 11,739 um2, SLVT 28.9% (run sq15) |
 
-The square's targets stand in signoff/mainmast_wsr_square.limits.toml (level
-mainmast_wsr_square). Every target with its figure, and what moved between
-releases, is in doc/release_history.rst.
+Every target with its figure, and what moved between releases, is in
+doc/release_history.rst.
 
 ## Releases
 
@@ -66,7 +67,7 @@ A release is named by its commit.
 | 1.2 | 1.5 GHz | `9f1781e` | VERSION 2, METAL_REVISION 1 | base and revision SIGNOFF PASS, `--release` | y, z | metal revision 1 on 1.1's base layers: DISAGREE in decision record bit 23 |
 | 1.3 | 1.6 GHz | `e4582c0` | VERSION 2, METAL_REVISION 1 | base, revision and grade SIGNOFF PASS, `--release` | g7, r13 | new base layers at 625 ps from revision 1's sources, with release 1.1's outline and pins |
 | 1.4 | 1.6 GHz | `dbfa78f` | VERSION 2, METAL_REVISION 1 | base, revision and grade SIGNOFF PASS, `--release`, every own check passes | g8f, r14 and s14 | power recovery of the grade: one common trunk with the clock gates cloned at the avenue taps, 20 register bank gates, scan chains by avenue |
-| 1.5 | 1.5 GHz, square | | | in progress | | square derivative |
+| 1.5 | 1.5 GHz, square | `c832439` | VERSION 2, METAL_REVISION 1 | base, revision, grade and square SIGNOFF PASS, `--release`, every own check passes | sq15, s15 | square derivative in a 209.84 x 209.25 um die: nine macro columns, six avenues, three bump rows, hold repaired on the routed database |
 
 The first run named is the record run, the others are release runs.
 
@@ -76,10 +77,11 @@ A release is built from a fresh clone at its commit, with an empty build
 folder:
 
     git clone REPOSITORY mainmast-wsr && cd mainmast-wsr
-    git checkout dbfa78f          # release 1.4
+    git checkout c832439          # release 1.5
     make signoff SIGNOFF_FLAGS=--release THREADS=8
     make views-only check-views view-record
-    make grade-views check-grade-views    # releases 1.3 and 1.4
+    make grade-views check-grade-views    # releases 1.3 to 1.5
+    make square-views check-square-views  # release 1.5
 
 Each release was signed off against the locked limits of its day:
 `signoff/mainmast_wsr.limits.toml` for 1.0 to 1.2,
@@ -87,21 +89,26 @@ Each release was signed off against the locked limits of its day:
 for 1.4), and `signoff/mainmast_wsr_square.limits.toml` for 1.5.
 
 The test command, which CI runs (.ci/run), is `make ci`. It builds the
-layout at full size from a clean folder to GDS, runs
-`signoff run signoff/mainmast_wsr.toml --only lock,design,bench,coverage,mutants,placement,goals`,
-`signoff run --early` and the project's own checks, makes revision 1 on the
-base, and runs the 1.6 GHz grade's bench and layout through detailed routing,
-in two lanes side by side. CI passed its 13 steps in 15 minutes on this
-machine alone (commit a99088f, the grade's layout the longest step at 12
-minutes) and in 25 minutes beside a whole sign-off run (commit dbfa78f).
+layout at full size from a clean folder to GDS, runs `signoff run
+signoff/mainmast_wsr.toml --only
+lock,design,bench,coverage,mutants,placement,goals`, `signoff run --early`
+and the project's own checks, makes revision 1 on the base, runs the 1.6 GHz
+grade's bench, and builds the grade and the square to GDS, each held to its
+identity record, in three lanes side by side. CI passed its 14 steps in 22
+minutes on a fresh clone of commit b4ff5f7, beside a whole sign-off run, the
+square's lane the longest at 20 minutes.
 
-`make signoff` rebuilds every level to GDS from a clean checkout, runs the
-whole sign-off and the own checks for release 1.2's base and revision 1,
-then the grade's (`make grade-signoff`), and prints the time of each part.
+`make signoff` rebuilds the base, grade and square to GDS side by side from
+a clean checkout, runs the whole sign-off and the own checks of release
+1.2's base and revision 1, the grade and the square, each part's checks
+beside the next sign-off, and prints the time of each part. Run s15, on a
+fresh clone of commit c832439 with `--release`, took 142 minutes: layouts 8,
+base sign-off 24, revision 30, grade 30, square 30 and the square's own
+checks 18.
 `make views` writes the hand-off views (GDS, LEF, Liberty, SPEF, netlist,
 SDC, scan chains) and `make check-views` checks them. Any target takes
-`GRADE=1g6` for the grade. The other targets are listed in
-doc/release_history.rst, section 6.
+`GRADE=1g6` for the grade or `GRADE=square` for the square. The other
+targets are listed in doc/release_history.rst, section 6.
 
 The project needs the machine's EDA installation: the sign-off command
 `signoff`, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
@@ -115,10 +122,15 @@ tools/README.rst lists the tools' versions and the steps each one runs.
 
 ## Closed and open
 
-Releases 1.0 to 1.4 are closed: specification, model, RTL, testbench,
+Releases 1.0 to 1.5 are closed: specification, model, RTL, testbench,
 constraints, the flow to GDS, metal revision 1, the 1.6 GHz grade and its
-power recovery, each signed off with the release bars. The following items
-are open.
+power recovery, and the square derivative, each signed off with the release
+bars. The following items are open.
+
+- The square keeps 2,407 hold buffers, 657 of them needed at the final extraction at +10 ps, 27% over its aim; its repair on the routed database adds about five buffers an end, and why was not traced (run sq15).
+- The square's AV2 trunk is 1.09 of its span, one point under the limit (run sq15).
+- 17 flops of the square's scan chain 14 and five collar multiplexers of G5 to G7 stand in AV4, across the G columns (run sq15).
+- The square's M6 use over each column group was not measured.
 
 - The function proof's final fault (commit 2efb9ec) was run on run g8f's netlist, not inside a whole `make signoff`.
 - The bank gates saved 3.4 mW of the 4.7 mW derived (run g8f).
@@ -138,7 +150,6 @@ are open.
 - A METAL_REVISION mismatch between bench and RTL is caught only in the revision's gatesim.
 - The drc deck runs on 96 of the die's 480 windows.
 - No ATPG patterns or fault-coverage figure are delivered.
-- Release 1.5, the square derivative, is in progress.
 
 The full lists, release by release, are in doc/release_history.rst,
 section 5.
