@@ -762,7 +762,8 @@ layout is built in a build folder of its own (``build/ci``,
 have ended, with the time of each step. CI passed its 14 steps in 22
 minutes on a fresh clone of commit ``b4ff5f7`` with an empty HOME, beside a
 whole sign-off run (run s15), the square's lane the longest at 20 minutes and
-the grade's at 19. Earlier, with two lanes, CI passed its 13 steps in 15
+the grade's at 19, and in 18 minutes alone on a fresh clone of commit
+``910f43b``. Earlier, with two lanes, CI passed its 13 steps in 15
 minutes on this machine alone (commit ``a99088f``).
 
 6.2 Build Targets
