@@ -303,8 +303,9 @@ with them, and not with the views of release 1.2.
 
 ``rst_n`` is active low and synchronous to ``clk``, and it must stay low for
 at least 16 cycles (mainmast_wsr Specification and Plan, section 7.1). From
-the first edge at which it is sampled low, ``e_valid`` is low and no beat
-transfers, and a west beat in the first cycle with ``rst_n`` high again is
+the first edge at which it is sampled low, ``e_valid`` is low: a beat on the
+port at that edge still transfers if ``e_ready`` is high; none transfers after
+it. A west beat in the first cycle with ``rst_n`` high again is
 taken. The behaviour of every port during and after reset is given in
 mainmast_wsr Interface, section 5.1.
 

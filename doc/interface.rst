@@ -150,8 +150,9 @@ returns.
 ======================= ============================================================= ==========
 Register or field       Changed by                                                    Section
 ======================= ============================================================= ==========
-STATUS.BUSY             set at the last beat of a RETRY capture, cleared when the     3.2
-                        last beat of its readout has left the east port
+STATUS.BUSY             set at the last beat of a RETRY capture, cleared at the edge  3.2
+                        after the transfer of its readout's last beat, from which a
+                        start mark is accepted
 STATUS.LGR_VALID        set when the last beat of a complete LGR load is written,     3.4
                         cleared by an LGR start mark, accepted or dropped
 STATUS.RESPONSE_DROPPED set by a READ beat that finds the response queue full,        5.1, 5.3
@@ -183,14 +184,18 @@ shows.
 Port or state                   While rst_n is low                           First cycle with rst_n high again
 =============================== ============================================ ====================================
 e_valid                         low from the first edge at which rst_n is    low until a beat is ready
-                                sampled low, so no beat transfers
+                                sampled low; a beat on the port at that edge
+                                still transfers if e_ready is high; none
+                                transfers after it
 West beats                      not taken, and any capture is cut off        taken, whatever their kind
 Response queue and skid buffer  emptied                                      empty
 Registers                       reset values of section 5.1                  reset values, until a beat writes
 Last-good-read valid flag       cleared                                      clear
 Memories                        contents kept                                contents kept
-bist_done, bist_fail            low                                          low
-bist_fail_macro                 no failing macro (section 7.2)               no failing macro
+bist_done, bist_fail            low from the third edge at which rst_n is    low
+                                sampled low
+bist_fail_macro                 no failing macro (section 7.2) from the      no failing macro
+                                third edge at which rst_n is sampled low
 =============================== ============================================ ====================================
 
 A sector that was in readout reaches the decoder without ``e_eop`` and is
@@ -206,16 +211,18 @@ boundary in the following order:
 
 1. ``bist_start`` rises. It stays high until ``bist_done`` rises and for at
    least the minimum high time of section 7.2.
-2. From the third clock edge after ``bist_start`` is first sampled high, the
-   functional engine is held in reset, ``e_valid`` is low, west beats are
-   ignored and the last-good-read valid flag is cleared. A sector in readout is
-   cut off without ``e_eop``. The register file, the counters, LAST_DECISION
-   and LGR_ID keep their values.
+2. The functional engine is held in reset and the last-good-read valid flag
+   is cleared. Counting the first edge at which ``bist_start`` is sampled high
+   as edge 1, west beats from edge 3 on are ignored and ``e_valid`` is low after
+   edge 3, so a beat on the port can still transfer at edge 3. A sector in
+   readout is cut off without ``e_eop``. The register file, the counters,
+   LAST_DECISION and LGR_ID keep their values.
 3. ``bist_done`` rises when all four controllers have finished. The tester then
    reads ``bist_fail`` and ``bist_fail_macro``.
-4. ``bist_start`` falls, and the engine returns to idle. The results hold until
-   the next rising edge of ``bist_start`` or reset, and BIST_MAP0 to BIST_MAP2
-   can be read in-band.
+4. ``bist_start`` falls, and the engine returns to idle. West beats are taken
+   again from the second edge at which ``bist_start`` is sampled low. The
+   results hold until the next rising edge of ``bist_start`` or reset, and
+   BIST_MAP0 to BIST_MAP2 can be read in-band.
 5. ``bist_start`` stays low for at least the minimum low time of section 7.2
    before the next test.
 
@@ -278,7 +285,9 @@ order is free, with the sections of the specification that fix it.
      - Responses leave only between sectors. No response is offered from the
        cycle in which a readout's first beat is offered until its last beat has
        transferred. A response already on the port when the readout is ready
-       stays there until it transfers, and the first beat follows it. Responses
+       stays there until it transfers, and the first beat is offered in the
+       cycle after it transfers; the bound of section 3.2 does not hold while
+       such a response waits. Responses
        to READ beats taken during a readout leave after its last beat, in beat
        order.
      - 5.3, 6.2
@@ -314,10 +323,11 @@ order is free, with the sections of the specification that fix it.
        engine busy.
      - 3.3
    * - Start mark after a RETRY sector, by spacing
-     - Accepted at the minimum sector spacing or later while ``e_ready`` is
-       high, and dropped when it comes before the lower bound of section 3.2.
-       Between the two, the outcome follows STATUS.BUSY,
-       which clears when the last beat of the readout has left the east port.
+     - Accepted at the minimum sector spacing or later with ``e_ready`` high
+       at every edge from the RETRY's last beat, and dropped when it comes
+       before the lower bound of section 3.2. Between the two, the outcome
+       follows STATUS.BUSY, which is cleared at the edge after the transfer
+       of the readout's last beat, from which a start mark is accepted.
      - 3.2
    * - Sample beat without a start mark whose tag differs from the open
        capture's, or that arrives with no capture open
@@ -337,14 +347,18 @@ order is free, with the sections of the specification that fix it.
        against free places in it, so no beat is lost or sent twice.
      - 6.2
    * - ``bist_start`` and a transfer on the east port
-     - From the cycle in which the synchronized ``bist_start`` is high,
-       ``e_valid`` is low and no beat transfers. The sector in readout is cut
-       off without ``e_eop`` and is discarded by the decoder at the next
-       ``e_sop``. Waiting responses are emptied with the engine's reset.
+     - Counting the first edge at which ``bist_start`` is sampled high as edge 1,
+       west beats from edge 3 on are ignored and ``e_valid`` is low after edge
+       3, so a beat on the port can still transfer at edge 3. The sector in
+       readout is cut off without ``e_eop`` and is discarded by the decoder at
+       the next ``e_sop``. Waiting responses are emptied with the engine's
+       reset.
      - 7.1, 7.2
    * - ``bist_start`` and west beats
-     - From the cycle in which the synchronized ``bist_start`` is high, west
-       beats are ignored and any open capture is cut off.
+     - Counting the first edge at which ``bist_start`` is sampled high as edge 1,
+       west beats from edge 3 on are ignored and ``e_valid`` is low after edge
+       3, so a beat on the port can still transfer at edge 3. Any open
+       capture is cut off.
      - 7.1, 7.2
    * - Memory BIST and functional access to the macros
      - They never meet, because the functional engine is held in reset for the
@@ -352,8 +366,9 @@ order is free, with the sections of the specification that fix it.
        substituted into a readout.
      - 7.2
    * - ``rst_n`` and a transfer on the east port
-     - No beat transfers from the first clock edge at which ``rst_n`` is
-       sampled low. A sector cut off this way lacks ``e_eop`` and is discarded
+     - At the first clock edge at which ``rst_n`` is sampled low, a beat on
+       the port at that edge still transfers if ``e_ready`` is high; none
+       transfers after it. A sector cut off this way lacks ``e_eop`` and is discarded
        by the decoder at the next ``e_sop``. Waiting responses are emptied.
      - 7.1
    * - ``rst_n`` and west beats

@@ -87,12 +87,14 @@ Readout             decision made                    1,152 beats                
 =================== ================================ ========================== ==========================
 
 The engine is busy from the last beat of a RETRY capture until the last beat of
-its readout has left the east port. With ``e_ready`` high, a start mark at least
-36,864 / W + 64 + 1,152 + 16 cycles after a RETRY's last beat is accepted (the
-minimum sector spacing). A start mark that comes before 36,864 / W cycles have
-passed is dropped, and one that comes in between may be either. The phase from a sector's last beat to the
-first beat of its readout is bounded by 36,864 / W + 64 cycles, and the readout
-sends one beat a cycle while ``e_ready`` is high.
+its readout has left the east port. With ``e_ready`` high at every edge from the
+RETRY's last beat, a start mark at least 36,864 / W + 64 + 1,152 + 16 cycles
+after that last beat is accepted (the minimum sector spacing). A start mark that
+comes before 36,864 / W cycles have passed is dropped, and one that comes in
+between may be either. The phase from a sector's last beat to the first beat of
+its readout is bounded by 36,864 / W + 64 cycles, except while a response holds
+the port (mainmast_wsr Interface, section 6), and the readout sends one beat a
+cycle while ``e_ready`` is high.
 
 3.3 Capture and limit cases
 ---------------------------
@@ -272,7 +274,7 @@ Address Name               Access Reset    Fields
 to 0x0F
 0x10    STATUS             RO     0x0000   [0] BUSY, [1] LGR_VALID, [2] RESPONSE_DROPPED,
                                            [3] BIST_DONE, [4] BIST_FAIL
-0x11    STATUS_CLEAR       WO     --       [2] writes 1 to clear RESPONSE_DROPPED
+0x11    STATUS_CLEAR       WO     --       [2] writes 1 to clear RESPONSE_DROPPED, reads as 0
 0x12    DROP_COUNT         RO     0x0000   [15:0] sectors dropped while busy, saturating
 0x13    CUT_COUNT          RO     0x0000   [15:0] captures cut off, saturating
 0x14    LAST_DECISION_LO   RO     0x0000   record bits [15:0] of the last decision
@@ -317,7 +319,9 @@ it transfers, and a response that transfers in the cycle of a READ beat no
 longer counts. A READ beat that finds four waiting is dropped and sets
 RESPONSE_DROPPED. Beats are taken in
 order, so a READ that follows a CONFIG write to the same register returns the new
-value. The response beat is given in the following table.
+value. With no readout in progress and the port free, a response transfers at
+the fourth edge after its READ beat when ``e_ready`` is high, and waiting
+responses leave one a cycle. The response beat is given in the following table.
 
 =========== =====================================
 Port        Value
@@ -376,7 +380,7 @@ least 16 cycles, which covers the two reset pipeline registers, the BIST
 synchronizer, the six-beat skid buffer and the four-entry response queue with
 margin. ``e_valid`` takes ``rst_n`` directly and is low from the first clock edge
 at which ``rst_n`` is sampled low, and ``e_sop``, ``e_eop`` and ``e_resp`` are 0
-while it is low. The first reset register clears the west capture and the
+from that edge while ``rst_n`` is low. The first reset register clears the west capture and the
 configuration, and the second carries the reset to all other control registers. Reset returns every
 register to its reset value, empties the queues, cuts off any capture, scan or
 readout and clears the last-good-read valid flag. Memory contents are kept. No
@@ -401,8 +405,9 @@ reset.
 
 While the synchronized ``bist_start`` is high, the functional engine is held in
 reset, ``e_valid`` is low, west beats are ignored and the last-good-read valid
-flag is cleared. This takes effect at the third clock edge after ``bist_start``
-is first sampled high. The test resets the capture, scan, readout, skid buffer,
+flag is cleared. Counting the first edge at which ``bist_start`` is sampled high
+as edge 1, west beats from edge 3 on are ignored and ``e_valid`` is low after
+edge 3, so a beat on the port can still transfer at edge 3. The test resets the capture, scan, readout, skid buffer,
 response queue and east port, and the register file, the counters,
 LAST_DECISION and LGR_ID keep their values. The collars follow the controllers
 only while the synchronized ``bist_start`` is high, so a test ended early
@@ -410,7 +415,8 @@ returns every macro to the functional side. The synchronizer has no reset, so a
 ``bist_start`` held high through a reset starts no new test until it has
 fallen. ``bist_start`` must stay high until ``bist_done`` rises and for
 at least 8 cycles, and low for at least 16 cycles between tests. The engine
-returns to idle when it falls.
+returns to idle when it falls. West beats are taken again from the second edge
+at which ``bist_start`` is sampled low.
 
 The macros are numbered as in the following table.
 
@@ -494,6 +500,8 @@ LGR_VALID, ID_MATCH         recorded in every record, also with basis 0
 SHORT and LONG              both 0 when the 18,432nd beat carries the end mark
 Span bounds                 P - G and P + G are each clipped to 0 to L
 Retry identifier            taken at the accepted RETRY start mark
+LGR_VALID frozen at a       set by an LGR load whose 18,432nd beat came on an
+RETRY's last beat           earlier beat, also while its write completes
 =========================== ===================================================
 
 8.2 Channel model
@@ -508,8 +516,11 @@ SNR is 12 dB, which is a noise deviation of 11.4.
 
 A write that is cut off ends with the write driver's shut-down sequence, 31 bit
 cells of a 2T tone of fixed polarity (+1 +1 -1 -1 repeated, ending in -1). The
-write current then stops, and the sector's old data follows. The splice is the
-first sample of old data. Old data was written with its own clock and at
+write current then stops, and the sector's old data follows. From the splice
+on, the new write holds its last level (-1), so its PR4 samples end two samples
+after the splice, and the old data is read as transitions from that level, the
+first at the splice from -1 to the old data's first level times its amplitude.
+The splice is the first sample of old data. Old data was written with its own clock and at
 another radial offset, so it is read at a bit phase drawn uniformly from 0 to 1
 bit cell and at 0.35 to 0.65 of the new amplitude, also drawn uniformly. Its
 samples are formed with the band-limited PR4 transition response

@@ -228,7 +228,7 @@ Both plusargs also take comma-separated lists of equal length, such as
 ``+ram_fault=g_sample_bank[8],g_good_bank[8] +ram_fault_cycles=6000,12000``, in
 which the k-th count ends the fault of the k-th name. An instance that several
 names match keeps its fault until the last of their ends, and lists of
-different lengths stop the simulation.
+different lengths stop the simulation. Lists take at most 16 names.
 
 A name should end with the closing bracket of the bank index, such as
 ``g_sample_bank[1]``, because ``g_sample_bank[1`` also matches banks 10 to 17.
