@@ -629,8 +629,45 @@ check-flow: route
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# scan_en to every scan flop's SE in the shift mode: setup at the slow
+# corner and hold at the fast one, on the flow's extraction of the final
+# layout (SCAN_ENABLE_ODB), each pin timed and met. The fault holds scan_en
+# high in shift on a copy of the constraints, as they stood before scan_en
+# was timed, and must leave every pin untimed.
+SCAN_ENABLE_ODB ?= $(RESULTS)/6_final.odb
+SCAN_ENABLE_DIR ?= $(BUILD)/check_scan_enable_$(notdir $(patsubst %/,%,$(dir $(SCAN_ENABLE_ODB))))
+SCAN_ENABLE_SDC  = shift$(SDC_SUFFIX).sdc
+
+define scan_enable_check
+	ODB_FILE=$(SCAN_ENABLE_ODB) SDC_FILE=$(1)/$(SCAN_ENABLE_SDC) SPEF_FILE=$(abspath $(SCAN_ENABLE_DIR))/final.spef \
+	  REPORT_FILE=$(SCAN_ENABLE_DIR)/$(2).rpt FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_scan_enable.tcl > $(SCAN_ENABLE_DIR)/$(2).log 2>&1
+endef
+
+.PHONY: check-scan-enable check-scan-enable-faults
+check-scan-enable:
+	test -f $(SCAN_ENABLE_ODB)
+	mkdir -p $(SCAN_ENABLE_DIR)
+	$(call scan_enable_check,constraints,timed); \
+	  status=$$?; grep '^scan flops\|at slow\|at fast\|^SCAN ENABLE\|^Error' $(SCAN_ENABLE_DIR)/timed.log; exit $$status
+
+check-scan-enable-faults:
+	test -f $(SCAN_ENABLE_ODB)
+	rm -rf $(SCAN_ENABLE_DIR)/held
+	mkdir -p $(SCAN_ENABLE_DIR)/held
+	cp constraints/*.sdc $(SCAN_ENABLE_DIR)/held/
+	sed -i 's/^set_case_analysis 1 \[get_ports test_mode\]$$/&\nset_case_analysis 1 [get_ports scan_en]/' \
+	  $(SCAN_ENABLE_DIR)/held/shift.sdc
+	grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(SCAN_ENABLE_DIR)/held/shift.sdc
+	$(call scan_enable_check,$(SCAN_ENABLE_DIR)/held,held); \
+	  status=$$?; grep 'at slow\|at fast\|^SCAN ENABLE\|^Error' $(SCAN_ENABLE_DIR)/held.log; \
+	  if [ $$status -ne 0 ] && grep -q '^setup at slow: 0 of [0-9]* SE pins timed from scan_en$$' $(SCAN_ENABLE_DIR)/held.log \
+	    && grep -q '^hold at fast: 0 of [0-9]* SE pins timed from scan_en$$' $(SCAN_ENABLE_DIR)/held.log; then \
+	    echo "SCAN ENABLE FAULT held SEEN"; else echo "SCAN ENABLE FAULT held MISSED"; exit 1; fi
+
 checks: check-reset check-scan check-equivalence check-vt check-clock check-collar check-spares check-gating \
-  check-eco-spares check-eco-equivalence check-eco-scan eco-paths
+  check-eco-spares check-eco-equivalence check-eco-scan eco-paths check-scan-enable check-scan-enable-faults
+	$(MAKE) --no-print-directory check-scan-enable SCAN_ENABLE_ODB=$(ECO_RESULTS)/6_final.odb
 
 # The base with revision 1, the grade and the square, each signed off with
 # its own configuration. SIGNOFF_FLAGS takes --record after a change that
@@ -742,6 +779,7 @@ ci-floorplan:
 
 ci-flow:
 	$(MAKE) --no-print-directory check-flow BUILD=$(CI_BUILD)
+	$(MAKE) --no-print-directory check-scan-enable check-scan-enable-faults BUILD=$(CI_BUILD)
 
 ci-equivalence:
 	$(MAKE) --no-print-directory check-equivalence BUILD=$(CI_BUILD) NETLIST_STAGE=5_route
@@ -774,7 +812,7 @@ ci-grade-route: eco-sources
 	$(MAKE) --no-print-directory gds GRADE=1g6 BUILD=$(CI_GRADE_BUILD) > $(CI_GRADE_BUILD).route.log 2>&1 \
 	  || (tail -40 $(CI_GRADE_BUILD).route.log; exit 1)
 	$(MAKE) --no-print-directory check-grade-identity BUILD=$(CI_GRADE_BUILD)
-	$(MAKE) --no-print-directory check-flow GRADE=1g6 BUILD=$(CI_GRADE_BUILD)
+	$(MAKE) --no-print-directory check-flow check-scan-enable GRADE=1g6 BUILD=$(CI_GRADE_BUILD)
 	$(MAKE) --no-print-directory early GRADE=1g6 BUILD=$(CI_GRADE_BUILD)
 	$(MAKE) --no-print-directory check-equivalence GRADE=1g6 BUILD=$(CI_GRADE_BUILD) NETLIST_STAGE=5_route
 
@@ -786,7 +824,7 @@ ci-square-route: eco-sources
 	$(MAKE) --no-print-directory gds GRADE=square BUILD=$(CI_SQUARE_BUILD) > $(CI_SQUARE_BUILD).route.log 2>&1 \
 	  || (tail -40 $(CI_SQUARE_BUILD).route.log; exit 1)
 	$(MAKE) --no-print-directory check-square-identity BUILD=$(CI_SQUARE_BUILD)
-	$(MAKE) --no-print-directory check-floorplan GRADE=square BUILD=$(CI_SQUARE_BUILD)
+	$(MAKE) --no-print-directory check-floorplan check-scan-enable GRADE=square BUILD=$(CI_SQUARE_BUILD)
 	$(MAKE) --no-print-directory early GRADE=square BUILD=$(CI_SQUARE_BUILD)
 	$(MAKE) --no-print-directory check-equivalence GRADE=square BUILD=$(CI_SQUARE_BUILD) NETLIST_STAGE=5_route
 
@@ -835,14 +873,14 @@ grade-signoff: grade macro-view
 # The own checks on the grade's final layout: the four-state reset and the
 # scan flush of its netlist, equivalence with its RTL and defines, the Vt
 # share, the clock report, the collars, the spares and revision cells at
-# revision 1, the routed design against the pending list, the function
-# against revision 1's RTL, the trunks, the identity, the clock gate probe
+# revision 1, the routed design against the pending list, scan_en timed to
+# every SE in shift, the function against revision 1's RTL, the trunks, the identity, the clock gate probe
 # and the scripts that follow cells by name
 grade-checks:
 	$(MAKE) --no-print-directory GRADE=1g6 netlist
 	tools/x_reset_check $(GRADE_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory GRADE=1g6 check-scan check-equivalence check-vt check-clock check-collar \
-	  check-spares check-flow
+	  check-spares check-flow check-scan-enable
 	$(MAKE) --no-print-directory check-grade-trunks check-grade-identity check-grade-gating check-grade-names \
 	  check-grade-equivalence-faults check-grade-pack-faults check-grade-function check-grade-function-faults
 
@@ -1012,13 +1050,13 @@ square-signoff: square macro-view
 # scan flush of its netlist, equivalence with its RTL and defines, the Vt
 # share, the clock report, the collars, the spares and revision cells at
 # revision 1, the floorplan with its square, the routed design against the
-# pending list, the trunks, the function against revision 1's RTL with its
+# pending list, scan_en timed to every SE in shift, the trunks, the function against revision 1's RTL with its
 # fault, the clock gate probe and the views
 square-checks:
 	$(MAKE) --no-print-directory GRADE=square netlist
 	tools/x_reset_check $(SQUARE_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory GRADE=square check-scan check-equivalence check-vt check-clock check-collar \
-	  check-spares check-floorplan check-flow
+	  check-spares check-floorplan check-flow check-scan-enable
 	$(MAKE) --no-print-directory check-square-trunks check-square-gating check-square-function \
 	  check-square-function-faults check-square-floorplan-faults
 	$(MAKE) --no-print-directory square-views check-square-views

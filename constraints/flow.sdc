@@ -22,8 +22,10 @@ source [file join $constraints_dir derates.sdc]
 # Static test controls
 # ----------------------------------------------------------------------------
 
-# test_mode and scan_en are constant in func and bist, and in shift they
-# have 2.5 ns of the 5 ns period, so their setup at the functional clock is
-# no real path. Their hold stays timed, so that the shift paths get hold
-# repair.
+# test_mode is held constant in every mode, so a setup check from it is no
+# path. scan_en is held low in func and bist and changes only at the 5 ns
+# shift clock, where shift.sdc gives it the 2.5 ns budget of the scan and BIST
+# pins and sign-off times its setup to every scan flop's SE in the shift mode;
+# at the functional clock its setup is no path. The hold of both stays timed
+# here, so that the scan-enable tree and the shift paths get hold repair.
 set_false_path -setup -from [get_ports {test_mode scan_en}]

@@ -5,15 +5,15 @@
 # Budgets count from the mean clock arrival at the registers. Before the
 # clock tree is built at_mean_arrival gives the ideal clock. The mode file sets
 # west_delay and north_test_delay, the budgets of the west stream and of the
-# scan and BIST pins.
+# scan and BIST pins, scan_en among them.
 
 source /opt/signoff/sdc.tcl
 
 set west_inputs   [get_ports w_*]
 set east_inputs   [get_ports e_ready]
 set east_outputs  [get_ports {e_valid e_sop e_eop e_resp e_data[*] e_decision[*]}]
-set north_inputs  [get_ports {rst_n test_mode scan_en}]
-set test_inputs   [get_ports {bist_start scan_in[*]}]
+set north_inputs  [get_ports {rst_n test_mode}]
+set test_inputs   [get_ports {bist_start scan_en scan_in[*]}]
 set test_outputs  [get_ports {bist_done bist_fail bist_fail_macro[*] scan_out[*]}]
 
 # ----------------------------------------------------------------------------

@@ -19,8 +19,10 @@ source [file join $constraints_dir clock.sdc]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan flops take SI, and test_mode holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode holds every clock gate open. scan_en is not held: the tester
+# changes it between shift and capture, so it is timed with the budget of the
+# scan and BIST pins from the pin to every scan flop's SE, and the scan flops'
+# D and SI paths are both timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # bist_start is not held in shift. It is a tester input with the north
