@@ -649,7 +649,7 @@ check-scan-enable:
 	test -f $(SCAN_ENABLE_ODB)
 	mkdir -p $(SCAN_ENABLE_DIR)
 	$(call scan_enable_check,constraints,timed); \
-	  status=$$?; grep '^scan flops\|at slow\|at fast\|^SCAN ENABLE\|^Error' $(SCAN_ENABLE_DIR)/timed.log; exit $$status
+	  status=$$?; grep '^scan flops\|^scan_en tree\|at slow\|at fast\|^SCAN ENABLE\|^Error' $(SCAN_ENABLE_DIR)/timed.log; exit $$status
 
 check-scan-enable-faults:
 	test -f $(SCAN_ENABLE_ODB)

@@ -56,6 +56,49 @@ if {$total == 0} {
 puts "scan flops: $total, spare flops apart: $spares"
 
 # ----------------------------------------------------------------------------
+# The scan-enable tree
+# ----------------------------------------------------------------------------
+
+# From the scan_en port through buffers and inverters to the pins that they
+# drive, for the report: the tree's cells, the depth of its deepest branch
+# and any pin other than a scan flop's SE.
+set frontier [list [list [[$block findBTerm scan_en] getNet] 0]]
+set tree_cells 0
+set deepest 0
+set tree_se 0
+set other {}
+while {[llength $frontier]} {
+  set next {}
+  foreach item $frontier {
+    lassign $item net depth
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        incr tree_cells
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+        incr tree_se
+        set deepest [expr {max($deepest, $depth)}]
+      } else {
+        lappend other "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set frontier $next
+}
+set tree_line "scan_en tree: $tree_cells buffers and inverters, $tree_se SE pins, deepest branch $deepest cells"
+if {[llength $other]} {
+  append tree_line ", other pins: [join $other {, }]"
+}
+puts $tree_line
+
+# ----------------------------------------------------------------------------
 # Constraints and wires
 # ----------------------------------------------------------------------------
 
@@ -79,6 +122,7 @@ read_spef -corner fast $spef
 # ----------------------------------------------------------------------------
 
 set report [open $::env(REPORT_FILE) w]
+puts $report $tree_line
 set failures 0
 set scan_en [get_ports scan_en]
 foreach {check corner delay} {setup slow max hold fast min} {
