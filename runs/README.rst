@@ -35,7 +35,9 @@ is the grade's record run; run r13 is release 1.3's release
 run. Runs g8a to g8f belong to release 1.4's power recovery of the grade
 (power_recovery): layout trials of one change each, g8a and g8f signed off in
 part and g8f whole as the record run; run r14 is release 1.4's release run
-of the grade. The grade's slack is taken over all modes, setup at SS and hold at FF.
+of the grade. The grade's slack is taken over all modes, setup at SS and hold at FF. Run sc1
+(scan_enable) signs off all four parts again, on layouts equal to their
+records, with ``scan_en`` timed in shift; its slack is taken over all modes.
 
 The releases are given in the following table.
 
@@ -106,4 +108,8 @@ release_1_3 (run g7)         sign-off     +21.3      0          +9.1      0     
 release_1_3 (run r13, 1.3)   sign-off     +21.3      0          +9.1      --         0         12,224
 power_recovery, run g8a      sign-off     +21.8      0          +8.0      0          --        12,052
 power_recovery (run g8f)     sign-off     +19.4      0          +8.8      0          0         11,888
+scan_enable (run sc1, base)  sign-off     +26.8      0          +6.4      --         0         11,795
+scan_enable (run sc1, rev.)  sign-off     +26.8      0          +6.2      --         0         11,795
+scan_enable (run sc1, grade) sign-off     +19.4      0          +8.8      --         0         11,888
+scan_enable (run sc1, sq.)   sign-off     +26.3      0          +7.6      --         0         11,739
 ============================ ============ ========== ========== ========= ========== ========= ===========
