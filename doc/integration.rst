@@ -263,7 +263,7 @@ e_valid, e_sop, e_eop, e_resp, e_data, e_decision  all          --           330
 rst_n                                              all          330 ps       --
 bist_start, scan_in                                func, bist   330 ps       --
 bist_done, bist_fail, bist_fail_macro, scan_out    func, bist   --           330 ps
-bist_start, scan_in                                shift        2.5 ns       --
+bist_start, scan_en, scan_in                       shift        2.5 ns       --
 bist_done, bist_fail, bist_fail_macro, scan_out    shift        --           2.5 ns
 ================================================== ============ ============ ============
 
@@ -281,8 +281,9 @@ e_* (east port) input and output       330 ps     336.7 ps          295 ps
 every other input and output           330 ps     336.7 ps          295 ps
 ====================================== ========== ================= =================
 
-``test_mode`` and ``scan_en`` are held constant by each mode (section 4), and
-``bist_start`` is held high through a test in bist mode and low in func mode.
+``test_mode`` is held constant in every mode and ``scan_en`` low in func and
+bist (section 4), and ``bist_start`` is held high through a test in bist mode
+and low in func mode.
 The budgets assume that every input, ``clk`` included, is driven by a
 BUFx2_ASAP7_75t_L and that every output drives 4.0 fF. The hand-off Liberty
 views are written from constraints without the driving cell, so that the SoC's
@@ -316,11 +317,12 @@ in mainmast_wsr Interface, section 5.2. ``bist_start`` passes a two-flop
 synchronizer, so the SoC may drive it from any source that is static during a
 test.
 
-``test_mode`` and ``scan_en`` are low in func and bist, and both are high in
-scan shift with ``clk`` at 5.0 ns (mainmast_wsr Specification and Plan,
-section 7.3, and mainmast_wsr Interface, section 5.3). The SoC must tie or
-drive both low in functional operation, since ``test_mode`` opens every clock
-gate.
+``test_mode`` and ``scan_en`` are low in func and bist. In scan, with ``clk``
+at 5.0 ns, ``test_mode`` is high, and ``scan_en`` is high while the chains
+shift and low in a capture cycle, driven within its 2.5 ns budget of section
+3.3 (mainmast_wsr Specification and Plan, section 7.3, and mainmast_wsr
+Interface, section 5.3). The SoC must tie or drive both low in functional
+operation, since ``test_mode`` opens every clock gate.
 
 5 Power
 =======
@@ -560,9 +562,9 @@ Macros in DRC and LVS              Black boxes, taken as their LEF pins.
 Antennas                           Not checked, since the kit has no antenna rules.
 Clock at the fast corner           The taps are aimed at both corners together, so neither is
                                    balanced exactly, and hold repair covers what is left.
-Scan capture                       Capture with ``test_mode`` high and ``scan_en`` low is not a
-                                   sign-off mode (mainmast_wsr Memory BIST and Scan,
-                                   section 2.4).
+Scan capture                       Timed at the 5.0 ns shift clock within the shift mode, whose
+                                   ``scan_en`` is free, and not at 666.7 ps (mainmast_wsr Memory
+                                   BIST and Scan, section 2.4).
 Timing in the SoC                  Only the block's own views were timed. Flat timing with the
                                    SoC is the SoC's to run, and the block's hold slack of
                                    +6.4 ps (+6.2 ps in release 1.2, +9.1 ps in the grade) is its

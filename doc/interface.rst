@@ -42,7 +42,8 @@ e_resp, e_data, e_decision
 e_ready                     in     func, bist   330 ps input       load enable of the east port register only
 clk                         in     all          set by section 7.3 clock root
 rst_n                       in     all          330 ps input       e_valid flop and the reset pipeline
-test_mode, scan_en          in     all          constant per mode  clock gate test enables and scan selects
+test_mode                   in     all          constant per mode  clock gate test enables
+scan_en                     in     shift        2.5 ns input       SE of every scan flop, by a buffer tree
 scan_in                     in     shift        2.5 ns input       first flop of each chain
 scan_out                    out    shift        2.5 ns output      last flop of each chain
 bist_start                  in     shift        2.5 ns input       two-flop synchronizer
@@ -55,8 +56,13 @@ Every west input and ``e_ready`` ends in the first flop after its pin, and
 ``e_valid`` flop, and every east output leaves a flop with no logic after it. A registered
 copy of ``e_ready`` serves all logic other than the east port register's load
 enable. In the func and bist modes, ``bist_start`` is static during a test and
-the BIST outputs are static while the tester reads them. ``test_mode`` and
-``scan_en`` are held by the case analysis of section 7.3 of the specification.
+the BIST outputs are static while the tester reads them. ``test_mode`` is held
+by the case analysis of section 7.3 of the specification in every mode, and
+``scan_en`` is held low in func and bist. In shift ``scan_en`` is timed with its
+2.5 ns budget to the SE pin of each of the 11,308 scan flops, setup at the slow
+corner and hold at the fast one. Run sc1 gave setup slack of +581.9 ps or
+more at sign-off and hold slack of +30.9 ps or more on the flow's extraction,
+in every part (run record scan_enable).
 The readout latency bound of section 6.2 is measured from the read address
 register to the east port register.
 The delays are the same for the 1.6 GHz grade, whose clock period is given in
@@ -235,8 +241,10 @@ a complete LGR load has rewritten it.
 5.3 Scan
 --------
 
-In scan shift ``test_mode`` and ``scan_en`` are high and ``clk`` runs at the
-shift period of section 7.3. ``test_mode`` opens every clock gate. The chains
+In scan shift ``test_mode`` is high and ``clk`` runs at the shift period of
+section 7.3. ``test_mode`` opens every clock gate. ``scan_en`` is high while
+the chains shift and low in a capture cycle, and may change at the shift
+clock within the 2.5 ns budget of the port table. The chains
 shift from ``scan_in`` to ``scan_out`` with the delays of the port table. In
 the RTL ``scan_out`` is tied low, and the chains exist only after scan
 insertion.

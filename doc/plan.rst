@@ -442,15 +442,20 @@ rest on it are estimates.
 7.3 Modes
 ---------
 
-The three modes are held by case analysis, as the following table shows.
+The three modes are set by case analysis, as the following table shows.
 
-====== ========== ========= =========== ============
-Mode   clk        scan_en   test_mode   bist_start
-====== ========== ========= =========== ============
-func   666.7 ps   0         0           0
-bist   666.7 ps   0         0           1
-shift  5.0 ns     1         1           timed, 2.5 ns
-====== ========== ========= =========== ============
+====== ========== ============= =========== =============
+Mode   clk        scan_en       test_mode   bist_start
+====== ========== ============= =========== =============
+func   666.7 ps   0             0           0
+bist   666.7 ps   0             0           1
+shift  5.0 ns     timed, 2.5 ns 1           timed, 2.5 ns
+====== ========== ============= =========== =============
+
+In shift ``scan_en`` is not held, since the tester changes it between shift
+and capture. It is timed from its pin with the 2.5 ns budget of the scan and
+BIST pins to the SE pin of every scan flop, and the scan flops' D and SI
+paths are both timed at the shift clock, with every clock gate open.
 
 8 Reference Model and Channel
 =============================
@@ -1105,7 +1110,8 @@ avenue after another within its band, and the gates' groups within each
 avenue, since each avenue has clock branches of its own (section 13.5.1).
 SDFH cells have only an inverted output, so each chain
 inverts, which the scan shift simulation allows for. ``scan_en`` reaches the
-flops through a buffer tree. The 75 spare flops of section 10.6 are placed after
+flops through a buffer tree, which the shift mode times from the pin
+(section 7.3). The 75 spare flops of section 10.6 are placed after
 the chains are stitched and are on no chain. They hold a tied 0 and drive
 nothing, so they need no test until an ECO uses one, and an ECO that does can
 link it into the chain beside it in metal as well.

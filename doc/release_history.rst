@@ -960,3 +960,55 @@ following items stay open.
   placement, and the cause was not traced (run sq15).
 - The use of M6 over each column group was not measured.
 - The items of release 1.4 (section 5.1) stand.
+
+9 Scan Enable Timed in Shift, after Release 1.5
+===============================================
+
+9.1 Change
+----------
+
+From commit 1257dba on, the shift mode holds only ``test_mode`` by case
+analysis. ``scan_en`` has the 2.5 ns input budget of the scan and BIST pins in
+shift and is timed from its pin to the SE pin of each of the 11,308 scan
+flops, setup at the slow corner and hold at the fast one, in every part; the
+scan flops' D and SI paths are both timed at the shift clock. func and bist
+still hold ``scan_en`` low. In release 1.5 and earlier, ``scan_en`` was held
+high in shift as well, so no path from it was timed in any mode (run record
+scan_enable, section 1). The layout flow's constraints keep their values, so
+every layout is unchanged and equals its identity record.
+``scripts/check_scan_enable.tcl`` (``make check-scan-enable``) holds every SE
+pin to a timed path from ``scan_en`` with non-negative slack, and fails with no
+pin timed on the constraints of release 1.5.
+
+9.2 Sign-off
+------------
+
+Run sc1 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` at commit
+d2b95a2, on layouts rebuilt from that commit. It gave the following figures
+for the shift mode; every other figure of the four parts equals its record
+(sections 2.3, 4.3 and 8.3), and ``runs/signoff.csv`` changed only in the
+timed endpoints (up by the 11,308 SE pins) and the exceptions (8 to 7).
+
+============ ============= ============== ================ ================
+Part         Verdict       Setup, shift   scan_en setup,   scan_en hold,
+                           (SS, sign-off) slow (own check) fast (own check)
+============ ============= ============== ================ ================
+base         SIGNOFF PASS  +757.6 ps      +734.4 ps        +49.7 ps
+revision 1   SIGNOFF PASS  +758.3 ps      +734.4 ps        +49.7 ps
+grade        SIGNOFF PASS  +743.5 ps      +715.5 ps        +30.9 ps
+square       SIGNOFF PASS  +581.9 ps      +551.8 ps        +42.2 ps
+============ ============= ============== ================ ================
+
+The worst setup path of the shift mode at the slow corner now runs from
+``scan_en`` to an SE pin in every part. The own check reads the flow's
+extraction, sign-off its own.
+
+9.3 Open Items
+--------------
+
+- The scan-enable tree is the one that the flow's repair built on the
+  high-fanout net. Its deepest branch passes 20 to 26 cells and takes about
+  1.7 ns at the slow corner, within the budget but not balanced (run sc1).
+- No run with ``--release`` was made of this change.
+- The scan shift simulation holds ``scan_en`` high, so the change into and out
+  of capture is judged by timing alone.

@@ -453,16 +453,18 @@ finds each flop's data input and output.
 
 In scan shift ``test_mode`` and ``scan_en`` are high and ``clk`` runs at
 5.0 ns (200 MHz), the shift period of the specification, section 7.3.
+``scan_en`` falls for a capture cycle and rises again after it.
 ``test_mode`` opens every clock gate, the BIST gates included, so every chain
 shifts on every clock edge. ``rst_n`` is held high and ``bist_start`` low, and
 the west inputs and ``e_ready`` are held at any constant value.
 
-``scan_in`` and ``scan_out`` have 2.5 ns of the shift period each, counted
-from the mean clock arrival at the block's registers (about 0.27 ns after the
-``clk`` pin at the slow corner). The scan shift simulation changes ``scan_in``
-and strobes ``scan_out`` at the falling edge of ``clk``, half a period from
-the rising edge at which the chains shift. The sign-off of run q gave
-+2,248 ps of setup slack in shift at the slow corner.
+``scan_en``, ``scan_in`` and ``scan_out`` have 2.5 ns of the shift period
+each, counted from the mean clock arrival at the block's registers (about 0.27
+ns after the ``clk`` pin at the slow corner). The scan shift simulation
+changes ``scan_in`` and strobes ``scan_out`` at the falling edge of ``clk``,
+half a period from the rising edge at which the chains shift. The sign-off of
+run sc1 gave +757.6 ps of setup slack in shift at the slow corner, on a path
+from ``scan_en`` to an SE pin (run record scan_enable).
 
 A load takes as many shift edges as the longest chain, 707 in run q, and a
 chain of 706 flops takes one leading filler bit. Counting the flops of a chain
@@ -488,13 +490,13 @@ themselves are tested only by BIST.
 -----------
 
 A capture cycle has ``scan_en`` low and ``test_mode`` high, so that every
-clock gate stays open. This combination is not one of the sign-off's modes,
-which are func, bist and shift (mainmast_wsr Specification and Plan, section
-7.3). The paths that a capture uses are the functional ones, which the
-sign-off times at 1.5 GHz in func with the clock gates under their enables,
-and at the shift period they have seven and a half times that time. Their
-hold was timed in func and bist, with the clock gates under their enables,
-and not with every gate open. In a capture cycle the read data of the macros
+clock gate stays open. The shift mode holds only ``test_mode`` (mainmast_wsr
+Specification and Plan, section 7.3), so it times the capture cycle as well:
+the scan flops' D paths, which are the functional ones, at the 5.0 ns shift
+clock with every clock gate open, setup at the slow corner and hold at the
+fast one, beside the SI paths, and ``scan_en`` with its 2.5 ns budget to every
+SE pin. The same functional paths are timed at 1.5 GHz in func, with the clock
+gates under their enables. In a capture cycle the read data of the macros
 are unknown to the pattern generator, which masks the flops that take them,
 the first functional registers after each macro and the collars' fail flags.
 
