@@ -738,7 +738,9 @@ following steps.
 
 * ``signoff run --early`` on the placed DEF.
 * The floorplan and scan check (``scripts/check_floorplan.tcl``).
-* The routed design against ``signoff/pending`` (``scripts/check_flow.tcl``).
+* The routed design against ``signoff/pending`` (``scripts/check_flow.tcl``),
+  and ``scan_en`` timed to every SE pin in shift
+  (``scripts/check_scan_enable.tcl``) with its fault.
 * The equivalence of the routed netlist with the RTL.
 * The collar check (``scripts/check_collar``) and the spare and revision cell
   check (``scripts/check_spares``) on the final database.
@@ -749,21 +751,20 @@ following steps.
 * The 1.6 GHz grade's bench at 625 ps with its faults, its clock gate probe
   and the packing's faults (``make ci-grade-bench``).
 * The grade's layout to GDS with its identity against ``eco/grade_1_4.txt``,
-  flow check, early sign-off and equivalence (``make ci-grade-route``).
+  flow check, scan enable check, early sign-off and equivalence (``make
+  ci-grade-route``).
 * The square's layout to GDS with its identity against
-  ``eco/square_1_5.txt``, floorplan check with the square, early sign-off
-  and equivalence (``make ci-square-route``).
+  ``eco/square_1_5.txt``, floorplan check with the square, scan enable
+  check, early sign-off and equivalence (``make ci-square-route``).
 
 The steps run in three lanes side by side, the base with its revision
 (``CI_BASE_STEPS``), the grade with the benches (``CI_GRADE_STEPS``) and the
 square (``CI_SQUARE_STEPS``). Each lane runs its steps in order, and each
 layout is built in a build folder of its own (``build/ci``,
 ``build/ci_grade``, ``build/ci_square``). Each lane's log is printed when all
-have ended, with the time of each step. CI passed its 14 steps in 22
-minutes on a fresh clone of commit ``b4ff5f7`` with an empty HOME, beside a
-whole sign-off run (run s15), the square's lane the longest at 20 minutes and
-the grade's at 19, and in 18 minutes alone on a fresh clone of commit
-``910f43b``. Earlier, with two lanes, CI passed its 13 steps in 15
+have ended, with the time of each step. CI passed its 14 steps in 21
+minutes alone on a fresh clone of commit ``1cdd019`` with an empty HOME, the
+grade's lane the longest at 20 minutes and the square's at 18. Earlier, with two lanes, CI passed its 13 steps in 15
 minutes on this machine alone (commit ``a99088f``).
 
 6.2 Build Targets

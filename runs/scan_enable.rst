@@ -127,7 +127,10 @@ square       SIGNOFF PASS +581.9 ps    +7.6 ps      +26.3 ps     +7.6 ps    87,7
 
 The whole run took 137 minutes: the parts above and the square's own checks
 (18 minutes), every own check passing. In ``runs/signoff.csv`` only the timed
-endpoints and the exceptions of each part changed.
+endpoints and the exceptions of each part changed. The base's hand-off views,
+written again from its final layout (``make views-only check-views``), pass
+their checks, and the shift mode's SDC view now gives ``scan_en`` its 2.5 ns
+budget.
 
 5 The Scan-Enable Tree
 ======================

@@ -95,9 +95,9 @@ signoff/mainmast_wsr.toml --only
 lock,design,bench,coverage,mutants,placement,goals`, `signoff run --early`
 and the project's own checks, makes revision 1 on the base, runs the 1.6 GHz
 grade's bench, and builds the grade and the square to GDS, each held to its
-identity record, in three lanes side by side. CI passed its 14 steps in 22
-minutes on a fresh clone of commit b4ff5f7, beside a whole sign-off run, and
-in 18 minutes alone on commit 910f43b, the square's lane the longest.
+identity record, in three lanes side by side. CI passed its 14 steps in 21
+minutes alone on a fresh clone of commit 1cdd019, the grade's lane the
+longest.
 
 `make signoff` rebuilds the base, grade and square to GDS side by side from
 a clean checkout, runs the whole sign-off and the own checks of release
