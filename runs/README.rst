@@ -38,6 +38,7 @@ part and g8f whole as the record run; run r14 is release 1.4's release run
 of the grade. The grade's slack is taken over all modes, setup at SS and hold at FF. Run sc1
 (scan_enable) signs off all four parts again, on layouts equal to their
 records, with ``scan_en`` timed in shift; its slack is taken over all modes.
+Run sc2 is its release run on a fresh clone, with the same figures.
 
 The releases are given in the following table.
 

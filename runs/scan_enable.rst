@@ -143,10 +143,20 @@ is 0.55 to 0.76 ns. It meets its budget in every part, so it was not
 repaired. Its hold is repaired by the flow at the functional clock, against
 the same minimum input delay of 0 that the shift mode gives.
 
+5.1 Release Run sc2
+-------------------
+
+Run sc2 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a fresh clone
+of commit 99c754f, made beside the project's folder so that the lock check
+compared the locked limits, with an empty build folder. It took 139 minutes:
+layouts 7, base 25, revision 1 28, grade 28, square 29 and the square's own
+checks 18. All four parts gave SIGNOFF PASS with the release bars, with the
+figures of run sc1, every own check passed, and each layout equals its
+identity record.
+
 6 Not Run
 =========
 
-* No run with ``--release`` was made; run sc1 used ``--record``.
 * The scan shift simulation does not change ``scan_en``: it shifts with
   ``scan_en`` high, so the transition into and out of capture is judged by
   timing alone.

@@ -52,7 +52,7 @@ power and IR drop figures rest on the typical-only macro view and the assumed
 | | Static IR drop | 3% per rail | VDD 2.53%, VSS 2.19% (run sq15) |
 | | BIST | within 40,000 cycles | 5,126 cycles (run sq15) |
 | | Cells, SLVT | about 80,000 planned, SLVT at most 35% | 75,691 of 11,739 um2, SLVT 28.9% (run sq15) |
-| Every part, after 1.5 | `scan_en` in shift | 2.5 ns input, setup and hold at every SE pin | SIGNOFF PASS of all four; setup +581.9 ps (square) to +758.3 ps; hold +30.9 ps or more, own check (run sc1) |
+| Every part, after 1.5 | `scan_en` in shift | 2.5 ns input, setup and hold at every SE pin | SIGNOFF PASS of all four, `--record` (run sc1) and `--release` (run sc2); setup +581.9 ps (square) to +758.3 ps; hold +30.9 ps or more, own check (run sc1) |
 
 Every target with its figure, and what moved between releases, is in
 doc/release_history.rst.
@@ -107,7 +107,8 @@ fresh clone of commit c832439 with `--release`, took 142 minutes: layouts 8,
 base sign-off 24, revision 30, grade 30, square 30 and the square's own
 checks 18. Run sc1 (`--record`, commit d2b95a2) signed off all four again
 with `scan_en` timed in shift in 137 minutes, on layouts rebuilt just before
-in 9 and equal to their records (runs/scan_enable.rst).
+in 9 and equal to their records, and run sc2 with `--release` on a fresh
+clone of commit 99c754f in 139 (runs/scan_enable.rst).
 `make views` writes the hand-off views (GDS, LEF, Liberty, SPEF, netlist,
 SDC, scan chains) and `make check-views` checks them. Any target takes
 `GRADE=1g6` for the grade or `GRADE=square` for the square. The other
@@ -131,7 +132,7 @@ power recovery, and the square derivative, each signed off with the release
 bars. After 1.5, `scan_en` is timed in shift in every part (run sc1). The
 following items are open.
 
-- The `scan_en` tree is the repair's own, 20 to 26 cells deep, about 1.7 ns of its 2.5 ns budget (run sc1), and its change is not signed off with `--release`.
+- The `scan_en` tree is the repair's own, 20 to 26 cells deep, about 1.7 ns of its 2.5 ns budget (run sc1).
 
 - The square keeps 2,407 hold buffers, 657 of them needed at the final extraction at +10 ps, 27% over its aim; its repair on the routed database adds about five buffers an end, and why was not traced (run sq15).
 - The square's AV2 trunk is 1.09 of its span, one point under the limit (run sq15).
